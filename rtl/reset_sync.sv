@@ -1,0 +1,15 @@
+module reset_sync (
+  input  logic clk,
+  input  logic reset_n,
+  output logic reset
+);
+
+  logic [2:0] stages;
+
+  always_ff @(posedge clk) begin
+    stages <= {stages[1:0], !reset_n};
+  end
+
+  assign reset = stages[2];
+
+endmodule

@@ -1,0 +1,21 @@
+module sram_128x64 (
+  input  logic clk,
+  input  logic enable,
+  input  logic write_enable,
+  input  logic [6:0] address,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data,
+  input  logic scan_en
+);
+
+  // enable held low in scan shift
+  fakeram7_128x64 u_macro (
+    .clk(clk),
+    .ce_in(enable && !scan_en),
+    .we_in(write_enable),
+    .addr_in(address),
+    .wd_in(write_data),
+    .rd_out(read_data)
+  );
+
+endmodule
