@@ -1,0 +1,46 @@
+LIBERTY_DIR = $(PLATFORM_DIR)/lib/NLDM
+
+# libraries that the netlists may use at the slow corner; repair in layout may pick any of the three
+SLOW_LIBS = $(foreach vt,LVT RVT SLVT,\
+  $(LIBERTY_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIBERTY_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIBERTY_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIBERTY_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIBERTY_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+MACRO_LIBS = $(foreach macro,$(MACROS),$(LIBERTY_DIR)/$(macro).lib)
+
+# synthesis
+synthesis = gatesyn tools/synth.tcl > $(BUILD_DIR)/synth/synth.log 2>&1
+
+# one stage of the router: $(call router,STAGE)
+router = laypnr -exit flow/$(1).tcl > $(BUILD_DIR)/logs/$(1).log 2>&1
+
+# a script of the project's own in the router: $(call router_script,SCRIPT,LOG)
+router_script = laypnr -exit $(1) > $(2) 2>&1
+
+# the layout picture needs the GUI build of OpenROAD
+picture = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(BUILD_DIR)/logs/picture.log 2>&1
+
+# four-state simulation: $(call four_state,FILES,LOG,PLUSARGS)
+four_state = poppy sim $(1) --top four_state_tb $(3) > $(2) 2>&1
+
+# cell models for simulating a netlist, from the Liberty files
+cell_models = gatesyn models $(addprefix --lib ,$(SLOW_LIBS)) -o $(1) > $(1).log 2>&1
+
+# reference for the equivalence check, from the RTL with the scan outputs taken off
+equivalence_reference = gatesyn ref --top $(DESIGN) -G GHASH_DIGIT=$(GHASH_DIGIT) \
+  $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
+  -o $(1) --findings $(1).findings $(RTL_FILES) > $(1).log 2>&1
+
+# the equivalence jobs, filled from their templates: $(call equivalence_job,NAME,FOLDER)
+comma := ,
+space := $(subst x, ,x)
+equivalence_libs = $(subst $(space),$(comma)$(space),$(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),'$(lib)'))
+equivalence_job = sed -e 's|@DESIGN@|$(DESIGN)|g' -e 's|@THREADS@|$(THREADS)|g' \
+  -e "s|@LIBS@|$(equivalence_libs)|" tools/equivalence_$(1).yaml > $(2)/$(1).yaml
+
+# one equivalence job, run inside its folder: $(call equivalence,NAME,FOLDER)
+equivalence = cd $(2) && eqcheck --config $(1).yaml > $(1).log 2>&1
+
+# every command that the flow calls, for a check before a run
+TOOL_COMMANDS = gatesyn laypnr poppy eqcheck openroad signoff verilator python3 sha256sum
