@@ -1,0 +1,162 @@
+DESIGN ?= camera_bridge
+THREADS ?= 8
+GHASH_DIGIT ?= 32
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+BUILD_DIR ?= build/$(DESIGN)
+SDC ?= constraints/$(DESIGN)_func.sdc
+SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+SIGNOFF_DIR = build/signoff
+
+MACROS = fakeram_256x64 fakeram7_64x256 fakeram7_128x64
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+export DESIGN THREADS GHASH_DIGIT FLOW_HOME PLATFORM_DIR BUILD_DIR SDC RTL_FILES
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+include tools/tools.mk
+
+export LIBERTY_FILES = $(SLOW_LIBS) $(MACRO_LIBS)
+
+# A stage is redone when the content of its inputs or its settings change, not their dates.
+# $(call stage,NAME,INPUTS,OUTPUT,SETTINGS,COMMAND)
+define stage
+	@mkdir -p $(BUILD_DIR)/stamps $(BUILD_DIR)/logs
+	@digest=$$({ sha256sum $(2); echo '$(4)'; } | sha256sum | cut -c1-64); \
+	if [ -f $(3) ] && [ "$$digest" = "$$(cat $(BUILD_DIR)/stamps/$(1) 2>/dev/null)" ]; then \
+	  echo "$(1): up to date"; \
+	else \
+	  echo "$(1): running"; \
+	  rm -f $(BUILD_DIR)/stamps/$(1); \
+	  $(5) || { echo "$(1) failed: see its log in $(BUILD_DIR)"; exit 1; }; \
+	  echo "$$digest" > $(BUILD_DIR)/stamps/$(1); \
+	fi
+endef
+
+STAGES = floorplan scan_swap pdn global_place scan_stitch place
+LATER_STAGES = cts global_route detail_route final
+FLOW_SHARED = $(filter-out $(foreach name,$(STAGES) $(LATER_STAGES) picture,flow/$(name).tcl),$(wildcard flow/*.tcl))
+LAYOUT_SETTINGS = THREADS=$(THREADS)
+
+.PHONY: all tools synth $(STAGES) picture model bench fourstate fourstate_rtl fourstate_netlist \
+	vt_share flow_check equivalence early floorplan_check signoff_ci ci signoff clean
+
+all: place
+
+tools:
+	@for command in $(TOOL_COMMANDS); do \
+	  command -v $$command > /dev/null || { echo "missing command: $$command"; exit 1; }; \
+	done
+
+# synthesis
+SYNTH_NETLIST = $(BUILD_DIR)/synth/$(DESIGN).v
+
+synth:
+	@mkdir -p $(BUILD_DIR)/synth
+	$(call stage,synth,design.json $(RTL_FILES) tools/synth.tcl $(SDC),$(SYNTH_NETLIST),GHASH_DIGIT=$(GHASH_DIGIT),$(synthesis))
+
+# layout, one database per stage
+floorplan: synth
+	$(call stage,floorplan,$(SYNTH_NETLIST) $(FLOW_SHARED) flow/floorplan.tcl $(SDC),$(BUILD_DIR)/1_floorplan.odb,$(LAYOUT_SETTINGS),$(call router,floorplan))
+
+scan_swap: floorplan
+	$(call stage,scan_swap,$(BUILD_DIR)/1_floorplan.odb $(FLOW_SHARED) flow/scan_swap.tcl,$(BUILD_DIR)/2_scan_swap.odb,$(LAYOUT_SETTINGS),$(call router,scan_swap))
+
+pdn: scan_swap
+	$(call stage,pdn,$(BUILD_DIR)/2_scan_swap.odb $(FLOW_SHARED) flow/pdn.tcl,$(BUILD_DIR)/3_pdn.odb,$(LAYOUT_SETTINGS),$(call router,pdn))
+
+global_place: pdn
+	$(call stage,global_place,$(BUILD_DIR)/3_pdn.odb $(FLOW_SHARED) flow/global_place.tcl $(SDC),$(BUILD_DIR)/4_global_place.odb,$(LAYOUT_SETTINGS),$(call router,global_place))
+
+scan_stitch: global_place
+	$(call stage,scan_stitch,$(BUILD_DIR)/4_global_place.odb $(FLOW_SHARED) flow/scan_stitch.tcl,$(BUILD_DIR)/5_scan_stitch.odb,$(LAYOUT_SETTINGS),$(call router,scan_stitch))
+
+place: scan_stitch
+	$(call stage,place,$(BUILD_DIR)/5_scan_stitch.odb $(FLOW_SHARED) flow/place.tcl $(SDC),$(BUILD_DIR)/6_place.odb,$(LAYOUT_SETTINGS),$(call router,place))
+
+picture: place
+	$(picture)
+
+# checks of the placed design
+PLACED_DEF = $(BUILD_DIR)/6_place.def
+
+flow_check: place
+	@$(call router_script,scripts/check_flow.tcl,$(BUILD_DIR)/logs/flow_check.log) \
+	  || { tail -20 $(BUILD_DIR)/logs/flow_check.log; exit 1; }
+	@tail -8 $(BUILD_DIR)/logs/flow_check.log
+
+vt_share: place
+	python3 scripts/check_vt_share.py $(PLACED_DEF)
+
+floorplan_check: place
+	python3 scripts/check_floorplan.py $(PLACED_DEF)
+
+# equivalence of the placed netlist with the RTL, scan outputs taken off and scan_en held at 0
+# The proof goes through the synthesized netlist: the RTL against it with the hints of synthesis, then it
+# against the placed netlist, which takes seconds where a direct proof ran out of its 30 minutes.
+# The checker refuses paths through links, and build is one, so its folder is named by its real path.
+EQUIVALENCE_DIR = $(shell mkdir -p $(BUILD_DIR) && realpath $(BUILD_DIR))/equivalence
+
+equivalence: place
+	@echo "equivalence: $(EQUIVALENCE_DIR)"
+	@rm -rf $(EQUIVALENCE_DIR)
+	@mkdir -p $(EQUIVALENCE_DIR)/in
+	@cp -r $(BUILD_DIR)/synth/stages $(EQUIVALENCE_DIR)/in/stages
+	@$(call router_script,scripts/write_netlist.tcl,$(EQUIVALENCE_DIR)/netlist.log)
+	@python3 scripts/drop_ports.py scan_out < $(SYNTH_NETLIST) > $(EQUIVALENCE_DIR)/in/synth.v
+	@python3 scripts/drop_ports.py scan_out < $(BUILD_DIR)/6_place.v > $(EQUIVALENCE_DIR)/in/placed.v
+	@$(call equivalence_reference,$(EQUIVALENCE_DIR)/in/reference.v)
+	@for job in rtl layout; do \
+	  $(call equivalence_job,$$job,$(EQUIVALENCE_DIR)); \
+	  ( $(call equivalence,$$job,$(EQUIVALENCE_DIR)) ) || { tail -20 $(EQUIVALENCE_DIR)/$$job.log; exit 1; }; \
+	  tail -1 $(EQUIVALENCE_DIR)/$$job.log | cut -c1-200; \
+	done
+
+# sign-off's constraint and tap checks on the placed layout
+early: place
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out $(SIGNOFF_DIR)/$(DESIGN).early
+
+# four-state simulation: no control output is unknown after reset
+FOUR_STATE_DIR = $(BUILD_DIR)/four_state
+FOUR_STATE_BENCH = tests/four_state/four_state_tb.sv
+FOUR_STATE_MODELS = sim/ICGx1_ASAP7_75t_R.sv $(foreach macro,$(MACROS),sim/$(macro).sv)
+FOURSTATE_ARGS ?=
+
+fourstate: fourstate_rtl fourstate_netlist
+
+fourstate_rtl:
+	@mkdir -p $(FOUR_STATE_DIR)
+	@$(call four_state,$(RTL_FILES) $(FOUR_STATE_MODELS) $(FOUR_STATE_BENCH),$(FOUR_STATE_DIR)/rtl.log,$(FOURSTATE_ARGS)) \
+	  || { tail -20 $(FOUR_STATE_DIR)/rtl.log; exit 1; }
+	@tail -1 $(FOUR_STATE_DIR)/rtl.log
+
+fourstate_netlist: synth
+	@mkdir -p $(FOUR_STATE_DIR)
+	@$(call cell_models,$(FOUR_STATE_DIR)/cells.v)
+	@$(call four_state,$(FOUR_STATE_DIR)/cells.v $(SYNTH_NETLIST) $(FOUR_STATE_MODELS) $(FOUR_STATE_BENCH),$(FOUR_STATE_DIR)/netlist.log,$(FOURSTATE_ARGS)) \
+	  || { tail -20 $(FOUR_STATE_DIR)/netlist.log; exit 1; }
+	@tail -1 $(FOUR_STATE_DIR)/netlist.log
+
+# protocol models, outside CI
+model:
+	model/murphi/run.sh
+
+# the testbench through the sign-off command
+bench:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only design,bench --out $(SIGNOFF_DIR)/$(DESIGN).bench
+
+# what CI runs on every landing; -k carries on past a failure so that one run shows them all
+signoff_ci:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_DIR)/$(DESIGN).ci
+
+ci:
+	$(MAKE) -k signoff_ci flow_check vt_share floorplan_check fourstate equivalence early
+
+# the whole sign-off; it needs the routed database, which the later stages build
+signoff: flow_check vt_share floorplan_check fourstate equivalence
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+
+clean:
+	rm -rf $(BUILD_DIR) $(SIGNOFF_DIR)
