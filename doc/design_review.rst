@@ -1,0 +1,122 @@
+=====================================
+camera_bridge: design review
+=====================================
+
+The plan was reviewed before design work by engineers who had no part in it,
+working concrete cases through it. Each fault below was shown with its failing
+case and fixed in the plan, and the specification follows the fix. The first
+seven rows come from the review of the plan, and the last six from a second
+review of the fixed plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Every frame word went in and out of the single-port egress buffer. At
+       1,440-byte payloads a frame needs 188 writes and then 188 reads, GHASH
+       stalls and the figure falls to 21.4 Gb/s. The buffer also cannot hold one
+       frame and the next.
+     - blocking
+     - Two passes over each reassembly buffer. The integrity pass writes only
+       the header and the ICV to the egress buffer as a record, and the transmit
+       pass takes the payload from the reassembly buffer.
+     - workload (hashed_gbps of at least 32), slow_mac
+   * - 2
+     - A sending channel whose ready is only registered reacts a cycle late.
+       With eg_ready 0, 1, 1 the MAC takes one beat twice, and with 1, 0 a beat
+       is lost. B and R repeat a response the same way.
+     - blocking
+     - eg_ready, s_axil_bready and s_axil_rready drive the hold enable of their
+       output registers directly, and those flops stand at the pins.
+     - random_ready, first placed timing run
+   * - 3
+     - The AES needs about 44 cycles a mask, but a 64-byte payload hashes in 36.
+       The masks fall 8 cycles further behind every frame until the ICV is late,
+       and an install in front of a frame makes it worse.
+     - serious
+     - Minimum payload of 88 bytes (11 blocks), derived from the AES's
+       measured cycles. Lines are cut into fragments no shorter than that, masks
+       are computed two frames ahead, an install takes the AES only between
+       masks, and a frame starts only once its ICV is in its record.
+     - min_payload, with the RTL assertion on the 16-cycle ICV latency
+   * - 4
+     - Round robin over buffers sent one stream's fragments out of order. With
+       fragments of 960, 960 and 480 bytes on port 0, the second fragment of a
+       line leaves before the first.
+     - serious
+     - The scheduler arbitrates over ports, and each port offers only its
+       oldest closed buffer.
+     - stream_order, buffer ownership model
+   * - 5
+     - A reset of one domain alone broke its neighbours. rst_n in mid-frame
+       dropped eg_valid without eg_last, rst_n flipped an event toggle that was
+       then counted, and axi_rst_n during an install let the old acknowledge end
+       the next command.
+     - serious
+     - A core reset ends the frame with one beat carrying eg_last and eg_error.
+       Resets cross as levels, the register file ignores toggles during a core
+       reset and one cycle after, and a command sender leaves reset waiting for
+       the acknowledge to fall.
+     - resets
+   * - 6
+     - Nothing stopped an SA at PN exhaustion. At 64-byte payloads one stream
+       wraps its PN in about 400 s and repeats J0 under one key, which reveals
+       H.
+     - serious
+     - An SA whose next PN is 0xFFFFFFFF drops the stream's frames, counts them
+       and sets EXHAUSTED and the interrupt until software switches. The ECO
+       clears the old SA's valid flag when it switches.
+     - pn_exhaustion
+   * - 7
+     - The register-to-register budget of 850 ps was about 50 ps too high.
+     - minor
+     - Corrected to 800 ps.
+     - first placed timing run
+   * - 8
+     - A fragment that waits in its buffer while the frame end and the next
+       frame start arrive took the new frame's capture time, so its
+       presentation time was wrong.
+     - serious
+     - The capture time is copied into each buffer when its fragment opens.
+     - presentation_time
+   * - 9
+     - An SA was re-keyed while frames using it were still queued, so a frame
+       could get its mask under one key and its hash key under another.
+     - serious
+     - INSTALL waits until no frame in flight uses the SA and holds new
+       assignments to it meanwhile.
+     - rekey, SA pipeline model
+   * - 10
+     - The skew between the clk and axi_clk pins was not budgeted, although the
+       two clocks are timed against each other with no synchronizer.
+     - serious
+     - The chip's clock tree holds the pin skew within 20 ps, and the 20 ps is
+       added to the setup and hold uncertainty between the clocks.
+     - first placed timing run
+   * - 11
+     - The SA valid flags live in SRAM, which is not reset, so after power-up
+       an SA never installed could send frames under a random key.
+     - serious
+     - The 64 state words are cleared after every core reset before
+       core_ready, and csiN_ready stays low until then.
+     - sa_init
+   * - 12
+     - After a core reset in mid-packet, payload words could be parsed as a
+       packet header.
+     - serious
+     - The ingress discards input up to the first accepted csiN_last, and each
+       virtual channel discards long packets until its next frame start.
+     - resets, crc_error
+   * - 13
+     - The outcome of a CRC error was not defined, and a line's last fragment
+       could be queued before its CRC was checked.
+     - serious
+     - The last fragment is queued only after the CRC check. On an error it is
+       dropped and counted, and it still consumes its sequence number.
+     - crc_error

@@ -1,0 +1,831 @@
+=======================================
+camera_bridge: specification
+=======================================
+
+Design
+======
+
+camera_bridge takes four CSI-2 camera ports and sends their video lines to one
+25 Gb/s Ethernet MAC as IEEE 1722 (AVTP) stream frames protected by MACsec
+GCM-AES-128 in integrity-only mode. Each line is cut into Ethernet-sized
+fragments, and every fragment becomes one frame on the wire. The block is one
+flat hardened level in ASAP7, clocked at 1.0 GHz at the SS corner (0.63 V,
+100 C), with a 500 MHz AXI4-Lite register bus. Two instances serve one zonal
+aggregation chip, one for each uplink.
+
+The ports and registers are specified in the camera_bridge interface
+specification, and the clocking, timing budgets and bring-up in the
+camera_bridge integration notes. Sizes marked as estimates stand until the first
+synthesis.
+
+Data flow
+=========
+
+A camera's packets enter an ingress unit, which parses each long packet, checks
+its CRC-16, and writes the payload bytes into one of the port's two reassembly
+buffers. A buffer holds exactly one fragment: part of one CSI-2 long packet (one
+line) of one stream. When a fragment is complete the buffer is closed, and the
+reassembly manager offers the port's oldest closed buffer to the scheduler.
+
+The scheduler grants one port at a time. The granted buffer becomes a frame
+record in the frame queue, and the SA context unit assigns it the stream's
+active security association, reads its packet number (PN), and has the AES
+compute the frame's tag mask. The frame then passes twice over its buffer.
+
+* Integrity pass. The encapsulator reads the stream descriptor, builds the
+  58-byte header and streams header and payload once through GHASH. It writes
+  the header words and, once the hash is in, the ICV into the egress elastic
+  buffer as the frame's record.
+* Transmit pass. When the record is complete, the egress port sends the header
+  from the record, the payload from the reassembly buffer realigned by two
+  bytes, and the ICV right behind the last payload byte in the same beat or the
+  next. It then releases the buffer to the reassembly manager.
+
+The integrity pass of frame n+1 runs while frame n is sent, on another macro, so
+hashing never waits for the MAC and no macro is accessed twice in one cycle.
+Because a buffer is held until its frame is sent, each port has about one frame
+time of slack against the MAC.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - function
+     - cells (estimate)
+   * - g_port[0..3].u_ingress
+     - csi2_ingress
+     - packet parse, CRC-16 over 8 bytes a cycle, 4-byte realign, frame start
+       and end tracking, gPTP capture, fragment cutting, buffer writes
+     - 4 x 3,000
+   * - g_port[0..3].u_pair
+     - buffer_pair
+     - the port's two reassembly buffers with one write register and two read
+       registers
+     - counted with the ingress
+   * - u_reasm
+     - reassembly_manager
+     - buffer ownership, age order per port, AVTP sequence numbers, frame queue
+     - 4,000
+   * - u_sched
+     - egress_scheduler
+     - strict priority between two classes, round robin among the ports of one
+       class
+     - 1,500
+   * - u_sa
+     - sa_context
+     - SA commands, active AN per stream, PN read, use and write-back,
+       exhaustion, mask requests, context FIFO
+     - 2,500
+   * - u_aes
+     - aes128_column
+     - AES-128 encryption, one 32-bit column a cycle
+     - 5,000
+   * - u_ghash
+     - ghash_digit
+     - GF(2^128) multiply by H, 32 operand bits a cycle, hash key prefetch
+     - 9,000
+   * - u_encap
+     - encapsulator
+     - header build, integrity-pass read path, block assembly, ICV
+     - 5,000
+   * - u_egress
+     - egress_port
+     - record queue, transmit-pass read path, ICV merge, MAC interface
+     - 3,000
+   * - u_regs
+     - axil_regs
+     - AXI4-Lite slave and register file on axi_clk, command and event
+       crossing
+     - 5,000
+   * - u_core_reset_sync, u_axi_reset_sync, clock gates
+     - reset_sync, clock_gate
+     - reset pipelines, unit clock gates
+     - 500
+
+The total is about 48,000 instances. The GHASH digit width (GHASH_DIGIT, 32 or
+64) moves the size most. It is planned at 32 and set after the first synthesis
+to the value whose count comes nearest 50,000. At 64 a block takes two cycles
+and the throughput margin doubles.
+
+Memories
+========
+
+Every memory is a single-port macro with registered read data and no write mask,
+behind a wrapper that holds its enable low while scan_en is high. Every macro
+output goes straight into a register, and a partial update is a
+read-modify-write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - wrapper
+     - macro
+     - size (um)
+     - contents
+   * - g_port[p].u_pair.u_buf_even, u_buf_odd
+     - sram_256x64
+     - fakeram_256x64
+     - 16.72 x 42.0
+     - reassembly buffers 2p and 2p+1, payload byte i at word i/8, byte lane
+       i mod 8
+   * - u_egress_buf
+     - sram_256x64
+     - fakeram_256x64
+     - 16.72 x 42.0
+     - 16 records of 16 words at {record, word}: words 0 to 7 hold frame bytes
+       0 to 63 (bytes 58 to 63 zero), words 8 and 9 the ICV
+   * - u_sa_key
+     - sram_64x256
+     - fakeram7_64x256
+     - 33.25 x 46.8
+     - per SA: key in bits [127:0], H in bits [255:128]
+   * - u_sa_state
+     - sram_64x256
+     - fakeram7_64x256
+     - 33.25 x 46.8
+     - per SA: SCI in bits [63:0], next_pn in [95:64], valid in [96], in_use in
+       [97] (reserved, written 0), others 0
+   * - u_desc
+     - sram_128x64
+     - fakeram7_128x64
+     - 16.72 x 21.6
+     - 16 streams of 8 words at {stream, word}
+
+The SA address is {stream[3:0], AN[1:0]}. The macro Liberty is typical only, so
+the timing of the macros is derated by 10% and every figure that rests on it is
+an estimate.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - clk
+     - 1.000 ns
+     - everything except the register file
+   * - axi_clk
+     - 2.000 ns, divided by 2 from clk outside the block, rising edges aligned
+     - u_regs
+
+The two clocks are synchronous. Every path between them is timed with 1 ns in
+both directions, and there is no synchronizer between them. Register-file
+outputs to the core are quasi-static configuration, commands cross by a 4-phase
+handshake whose payload is held stable, and core events cross as toggles or
+levels, never as single-cycle pulses, because axi_clk samples every other clk
+edge.
+
+Both resets are active low and synchronous. Each passes through its own
+three-flop pipeline (reset_sync) in its own domain and reaches the units three
+cycles later, for as long as the pin was low, as an active-high synchronous
+input, because the ASAP7 scan flops have no asynchronous reset. No port accepts
+a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - reason for the length
+   * - rst_n
+     - 16 clk cycles
+     - Every core control register clears in the first cycle of core_reset.
+       The register file must see core_in_reset on two axi_clk edges to drop
+       a pending request and stop counting events, and 16 cycles give it eight.
+   * - axi_rst_n
+     - 8 axi_clk cycles (16 clk)
+     - The register file, its skid buffers and output registers clear in the
+       first cycle of axi_reset. Eight cycles are the same 16 clk cycles as
+       rst_n, so both resets can be held together for one length.
+
+A core reset alone (rst_n) does the following.
+
+* csiN_ready falls and stays low until the SA-state sweep has finished.
+* A frame on the egress port is ended by one beat that carries eg_last and
+  eg_error, held until eg_ready takes it. A beat already presented stays valid
+  and unchanged until taken.
+* The core drops cmd_ack. The register file sees core_in_reset, drops cmd_req,
+  marks the command aborted (COMMAND bit 17) and accepts no new command until
+  the core is out of reset and core_ready.
+* The register file ignores event toggles during the reset and for one axi_clk
+  cycle after it, and then reloads its reference copies, so the reset is never
+  counted as an event. Counters, IRQ state and configuration keep their values.
+* After the reset the SA context unit writes all 64 u_sa_state words to zero
+  (64 cycles) and then raises core_ready. Software must install the SAs again.
+* The AVTP sequence numbers restart at 0, the active AN of every stream is 0,
+  and every ingress discards input up to and including the first accepted word
+  with csiN_last, then treats the next word as a packet header. Each virtual
+  channel discards long packets until its next frame start.
+
+A register-file reset alone (axi_rst_n) does the following.
+
+* The AXI ready outputs fall, and every register, counter and IRQ flag returns
+  to its reset value. CONTROL.port_enable becomes 0, so every ingress discards
+  input from its next packet header on.
+* The register file leaves reset with cmd_req low and reports busy until it sees
+  cmd_ack low. The core completes a command that it has started, without
+  acknowledging it.
+* The core, its SA tables and the frames in flight are not affected.
+
+Modes
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - scan_en
+   * - func
+     - clk 1.0 ns, axi_clk 2.0 ns
+     - 0
+   * - shift
+     - both clock ports driven by the tester at 10 ns
+     - 1
+
+Every flop is a scan flop. Sixteen chains are stitched by location after the
+first global placement, each inside one clock domain, so no lockup latch is
+needed, and their lengths are balanced within 10%. The SRAM enables are held low
+and the clock gates are open while scan_en is high.
+
+Streams and fragments
+=====================
+
+The stream number is {port[1:0], vc[1:0]}, which gives 16 streams. Packets of
+different virtual channels never interleave inside one long packet. Each stream
+has a payload size P, a multiple of 8 bytes from 88 to 1,440. A register value
+outside that range is clamped, and its low three bits are ignored. A frame of
+1,440 payload bytes with its FCS is 1,518 bytes, within the 1,522 allowed for a
+tagged frame.
+
+A line of WC payload bytes is cut into fragments by this rule, in which
+"remaining" is the number of bytes of the line not yet assigned.
+
+#. If remaining is at most P, the fragment is the rest of the line and is the
+   last fragment of the line.
+#. Otherwise, if remaining is at least P + 88, the fragment is P bytes.
+#. Otherwise the fragment is remaining / 2 rounded up to a multiple of 8.
+
+The last two fragments of a line are then nearly equal, and neither is shorter
+than 88 bytes when P is at least 176. Every fragment but the last of a line is a
+multiple of 8 bytes. A line shorter than 88 bytes is sent as it is, which costs
+only throughput. For example, a 2,900-byte line at P = 1,440 gives fragments of
+1,440, 736 and 724 bytes.
+
+Minimum payload
+---------------
+
+The AES produces one tag mask per frame, so a frame must take at least as long
+to hash as the AES takes for a mask, or the masks fall behind and the ICV comes
+late. A frame of P payload bytes has ceil((58 + P) / 16) data blocks and one
+length block, and GHASH takes 4 cycles a block. The AES takes 40 cycles from its
+start pulse to done (ten rounds of four column steps), and the SA context unit
+can start the next mask in the cycle after done, so a mask costs 41 cycles. The
+plan allowed 44.
+
+The smallest payload that meets a mask time of up to 44 cycles needs 11 blocks.
+With P = 88 the frame has 58 + 88 = 146 bytes, which is 10 data blocks and the
+length block, so it hashes in exactly 44 cycles. P = 80 gives 138 bytes, 9 data
+blocks and 40 cycles, which is shorter than a mask. The minimum payload is
+therefore 88 bytes. If the AES timing changes (a two-stage S-box would cost about
+54 cycles), the minimum is derived again by the same rule.
+
+Frame format
+============
+
+The frame on the wire, from its first byte, is given below. Byte k of a beat is
+eg_data[8k+7:8k]. The MAC adds the FCS. Multi-byte fields are sent most
+significant byte first unless stated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - bytes
+     - field
+   * - 0
+     - 6
+     - destination address, descriptor word 0 bytes 0 to 5 (byte k in bits
+       [8k+7:8k])
+   * - 6
+     - 6
+     - source address, descriptor word 1 bytes 0 to 5
+   * - 12
+     - 2
+     - 0x88, 0xE5 (MACsec EtherType)
+   * - 14
+     - 1
+     - TCI and AN: 0x20 or AN (SC = 1, E = 0, C = 0)
+   * - 15
+     - 1
+     - short length, 0x00
+   * - 16
+     - 4
+     - PN
+   * - 20
+     - 8
+     - SCI
+   * - 28
+     - 2
+     - 0x81, 0x00 (802.1Q tag)
+   * - 30
+     - 2
+     - VLAN TCI, descriptor word 1 bits [63:48], bits [63:56] first
+   * - 32
+     - 2
+     - 0x22, 0xF0 (AVTP EtherType)
+   * - 34
+     - 1
+     - AVTP subtype, descriptor word 3 bits [7:0]
+   * - 35
+     - 1
+     - 0x81 (sv = 1, version 0, mr = 0, tv = 1)
+   * - 36
+     - 1
+     - sequence_num, per stream, 0 after a core reset
+   * - 37
+     - 1
+     - 0x00
+   * - 38
+     - 8
+     - stream_id, descriptor word 2, bits [63:56] first
+   * - 46
+     - 4
+     - avtp_timestamp, the low 32 bits of capture time plus presentation
+       offset (descriptor word 3 bits [63:32], unsigned ns)
+   * - 50
+     - 2
+     - line number
+   * - 52
+     - 1
+     - fragment index within the line, from 0
+   * - 53
+     - 1
+     - flags, bit 0 set on the last fragment of its line
+   * - 54
+     - 2
+     - stream_data_length, the payload bytes of this fragment
+   * - 56
+     - 1
+     - CSI-2 data type, 6 bits zero extended
+   * - 57
+     - 1
+     - low 8 bits of the frame number from the frame start that opened the
+       frame
+   * - 58
+     - P
+     - payload, the fragment's bytes in order
+   * - 58 + P
+     - 16
+     - ICV, tag bits [127:120] first
+
+The header is 58 bytes, so payload byte 0 is byte lane 2 of beat 7. Descriptor
+words 4 to 7 are reserved. Every fragment of a stream carries its own sequence
+number, assigned when its buffer closes. A fragment dropped for a CRC error
+still consumes its number.
+
+The capture time is taken per virtual channel at frame start and copied into
+each buffer when its fragment opens, so a fragment that waits while the next
+frame starts keeps its own frame's presentation time.
+
+Integrity computation
+=====================
+
+The integrity check is GMAC, which is GCM-AES-128 with an empty plaintext, as in
+NIST SP 800-38D (sections 6.4, 7.1) and IEEE 802.1AE (section 14, integrity
+without confidentiality).
+
+* The additional authenticated data A is frame bytes 0 to 57 + P, and the
+  ciphertext is empty.
+* Block j is frame bytes 16j to 16j + 15, with byte 16j in bits [127:120]. The
+  last partial block is zero padded. The last block is the length block, with
+  len(A) in bits as a 64-bit number in bits [127:64] and zero below.
+* H = AES_K(0^128). GHASH starts from Y0 = 0 and computes
+  Yj = (Y(j-1) xor Xj) * H in GF(2^128) with GCM's bit order and the
+  polynomial x^128 + x^7 + x^2 + x + 1.
+* J0 = SCI[63:0] || PN[31:0] || 32'h00000001.
+* The tag is GHASH_H(A) xor AES_K(J0), and the ICV is the whole tag.
+* Key byte 0 is K[127:120], as in FIPS-197 (section 5).
+
+The AES follows the round structure of FIPS-197 (section 5.1) and of the
+reference design in "Design and Implementation of Real-Time Image Acquisition
+Chip Based on Triple-Hybrid Encryption System", Electronics 2022, sections 2.1
+and 4.2: ten rounds of SubBytes, ShiftRows, MixColumns and AddRoundKey, the last
+without MixColumns. It is column serial, with one 32-bit column and one round
+step a cycle and the round keys expanded on the fly by a key schedule with its
+own four S-boxes. It computes H when an SA is installed and the tag mask
+AES_K(J0) for every frame. Masks are computed up to two frames ahead of hashing
+(a context FIFO of two entries behind the AES), and an install takes the AES
+only between two masks.
+
+Key material never reads back over the register bus, as in section 4.1 of the
+same reference. The key registers read as zero, and keys live only in u_sa_key,
+the command payload register and the AES datapath.
+
+GHASH absorbs one block every 4 cycles at GHASH_DIGIT = 32. The length block of
+frame n and the first block of frame n+1 take consecutive slots, and the hash
+key of frame n+1 is loaded into the multiply loop from a prefetch register in
+that boundary cycle, so GHASH never idles between back-to-back frames. The ICV
+is in the frame's record within 16 cycles of the integrity pass's last buffer
+read, which an RTL assertion checks.
+
+PN rules and SA commands
+========================
+
+Each SA holds next_pn (32 bits). A frame assigned to an SA uses PN = next_pn,
+and next_pn + 1 is written back. The PN of an SA only rises, and no PN is sent
+twice under one key.
+
+* A frame whose active SA is not valid is dropped: its buffer is released, it is
+  not hashed or sent, and it is counted in the stream's FRAMES_DROPPED.
+* An SA whose next_pn is 0xFFFFFFFF is exhausted. Frames of a stream whose active
+  SA is exhausted are dropped and counted in the same way.
+* The stream's EXHAUSTED bit rises when a frame uses PN 0xFFFFFFFE (the SA's last)
+  or finds its active SA exhausted, and the PN_EXHAUSTED interrupt cause is set
+  on that rise. The bit stays set until software switches the stream's AN or
+  installs its active SA again.
+
+A frame takes its SA from the stream's active AN when the SA context unit
+accepts it. The commands act as follows.
+
+* INSTALL(sa) holds any new frame that would use the SA, with the frames
+  behind it, and waits until no frame in flight uses the SA (accepted by the SA
+  context unit, waiting for or in the AES, in the context FIFO, or being hashed
+  until its ICV is computed). It then computes H on
+  the AES, writes u_sa_key = {H, K} and u_sa_state = {valid = 1, next_pn =
+  PN_INIT, SCI}, and clears the stream's EXHAUSTED bit if the SA is the active
+  one.
+* INVALIDATE(sa) waits in the same way and then clears the valid bit by a
+  read-modify-write.
+* SWITCH(stream, an) sets the stream's active AN and clears its EXHAUSTED bit.
+  Frames assigned after the command completes use the new AN.
+* DESC_WRITE(address) writes the descriptor word into u_desc. The write has
+  priority over the encapsulator's reads of u_desc.
+
+After every core reset the 64 u_sa_state words are written to zero before any
+command or frame is taken, because the SRAM powers up with random contents and
+an SA that was never installed must drop its frames.
+
+Protocol models
+===============
+
+Two Murphi models check the protocols that decide ownership and the PN. They
+are run by ``make model`` with rumur (outside CI), at the smallest size at which
+requests collide.
+
+Buffer ownership
+----------------
+
+The first model follows the messages between the ingress units, the reassembly
+manager, the scheduler, the SA context unit, the integrity pass, the transmit
+pass and the two release paths. A message that its receiver does not expect in
+its current state is an error. It has two ports with two buffers each and one
+stream per port, a frame queue and a context FIFO of two entries, and two egress
+records. It checks the following.
+
+* Every buffer is in exactly one place, and the manager's table agrees with the
+  unit that holds it.
+* At most one unit accesses a buffer at a time.
+* A stream's fragments pass the integrity pass and leave on the wire in the
+  order in which their buffers closed.
+* From every state all buffers can become free again, so no buffer is lost and
+  nothing deadlocks.
+
+It found the following, and the design follows each result.
+
+* The scheduler must leave a cycle after every grant. The reassembly manager's
+  offer_valid and queue_has_room reflect a grant one cycle late, so a second
+  grant in the next cycle can go to a port whose only closed buffer has been
+  taken. The counterexample, found within 703 states, has one closed buffer on
+  a port and two grants.
+* Each port must offer its oldest closed buffer. Taking the newer one sends a
+  stream's fragments out of order.
+* The transmit pass must release a buffer only after its last read. An earlier
+  release lets the ingress write a buffer that is still being read.
+
+The model leaves out the exact timing of open, close and buffer_free, which it
+treats as seen by the manager in the cycle they are sent. This holds because
+buffer_free falls in the cycle after open_valid and a fragment lasts longer. It
+also leaves out core reset, the data in the buffers, frames of several streams
+on one port (the port's age order covers them) and the full 16 records.
+
+SA pipeline
+-----------
+
+The second model follows the SA context pipeline cycle by cycle, with both
+tables, for one stream with two ANs, PNs from 0 to 2 (2 stands for 0xFFFFFFFF)
+and an AES run of two cycles. A frame is read from u_sa_state and u_sa_key,
+its data is registered, and in the use stage its PN is taken and next_pn + 1 is
+written back. It then waits for or runs in the AES (two frames at most from read
+to AES), enters the context FIFO of two, and is hashed. A frame can be read one
+cycle after the previous one. The only write that can fall between a frame's
+read and its use is the previous frame's write-back, so the use stage takes the
+word from that write-back when it was to the same SA (stream and AN). INSTALL,
+SWITCH and INVALIDATE arrive at any cycle. It checks the following.
+
+* No PN is used twice under one key. The use stage must see exactly the latest
+  next_pn of its SA, which only rises.
+* A frame's mask and hash key come from one key, installed together with the
+  state word that gave its PN.
+* u_sa_state and u_sa_key have at most one access per cycle.
+* An INVALIDATE's read-modify-write sees no other write to its SA.
+* EXHAUSTED is set only while the active SA is exhausted.
+* From every state, with no new frame or command and the integrity pass ready,
+  the pipeline drains and every command finishes.
+
+It found the following, and the design follows each result.
+
+* Without the bypass, two back-to-back frames of one SA use the same PN. The
+  counterexample is found within 588 states.
+* A frame assigned before a SWITCH can exhaust its old SA after the switch. If
+  that sets EXHAUSTED, the stream reports a new SA that is not exhausted, so the
+  bit is set only for a frame whose AN is still the stream's active AN, and a
+  SWITCH in the same cycle wins.
+* An install that reserved the AES from the start of its wait deadlocks, because
+  the frames that it waits for need the AES for their masks. The install takes
+  the AES only after its wait.
+* A frame is taken only in a cycle without another access to u_sa_state. The
+  use stage's write-back and then the command accesses have the port.
+
+The SA context unit as built reads the next frame's state only after the
+previous write-back has reached the macro, so it needs no bypass. That is the
+model with frames spaced by at least three cycles. The model leaves out the
+SA-state sweep, DESC_WRITE, the register-file side of the handshake, core reset,
+the ECO's automatic switch, and the 41-cycle AES run, which it shortens to two
+cycles.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - states
+     - rules fired
+     - time (4 threads)
+     - result
+   * - buffer_ownership
+     - 4,340,544
+     - 15,234,048
+     - 78 s
+     - no error
+   * - sa_pipeline
+     - 1,790,256
+     - 44,756,179
+     - 43 s
+     - no error
+
+Throughput
+==========
+
+The integrity engine hashes 32 bits a cycle, 32 Gb/s at 1.0 GHz, sustained
+across back-to-back frames. The figure is 128 bits for every block that GHASH
+absorbs, length blocks included, over the window from the cycle in which the
+first block enters GHASH to the cycle in which the last block leaves it, with
+the MAC always ready. It must be at least 32. The testbench measures this window
+from events at the ports.
+
+The line is slower than GHASH. A frame of P payload bytes takes
+P + 58 + 16 + 4 (FCS) + 20 (preamble and inter-frame gap) bytes on the line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - payload (bytes)
+     - blocks
+     - GHASH time (ns)
+     - line time at 25 Gb/s (ns)
+     - payload rate on the line (Gb/s)
+   * - 88
+     - 11
+     - 44
+     - 59.5
+     - 11.8
+   * - 720
+     - 50
+     - 200
+     - 261.8
+     - 22.0
+   * - 1,440
+     - 95
+     - 380
+     - 492.2
+     - 23.4
+
+csiN_ready stays high while the ports' total payload rate stays below the line's
+payload rate at the configured payload sizes and every port's camera takes at
+least four line times of its frames to fill a buffer. Four cameras of 5.5 Gb/s
+(22 Gb/s) therefore need payloads of at least 720 bytes, and 1,440 bytes leave
+6% of margin. What the receive controller must buffer when csiN_ready falls is
+given in the integration notes.
+
+Timing plan
+===========
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget item (ps)
+     - register to register
+     - macro read to register
+   * - period
+     - 1,000
+     - 1,000
+   * - setup uncertainty
+     - 30
+     - 30
+   * - clock skew
+     - 30
+     - 30
+   * - on-chip variation, 5% of the path
+     - 40
+     - 30
+   * - launch (flop clock to output, or macro clock to output with 10% derate)
+     - 70
+     - 240
+   * - capture flop setup
+     - 30
+     - 30
+   * - left for logic and wire
+     - about 800
+     - about 640
+
+Between clk and axi_clk the setup uncertainty is 50 ps and the hold uncertainty
+28 ps, which is 30 and 8 ps plus the 20 ps allowed between the two clock pins.
+The hard paths are planned as follows.
+
+* The GHASH digit loop holds the 128-bit accumulator, a 128 x 32 AND array from
+  the digit and H registers, the XOR tree, the reduction and the frame-boundary
+  reload mux. It is about 11 gate levels (about 700 ps at SS) and is placed as
+  one compact cluster.
+* The AES column does SubBytes of one column, MixColumns and AddRoundKey in one
+  cycle. If it cannot close, the S-box takes two stages and the minimum payload
+  rises by the rule above.
+* The CRC-16 over 64 bits with a keep mask is one XOR tree of about six levels.
+* The reassembly buffers feed two read registers beside each pair, then two
+  registered 4:1 selects in the centre, one toward GHASH and one toward the
+  egress, three cycles from request to data.
+* gPTP time is registered at the south pins and again beside each ingress, so
+  the capture time is the value on ptp_time two cycles before the frame start
+  is accepted.
+* eg_ready drives the hold enable of the 75 ``eg_`` output flops through a buffer
+  tree within the 350 ps left after its 650 ps budget, so those flops stand at
+  the east pins. s_axil_bready and s_axil_rready do the same for the B and R
+  output registers.
+
+Placed timing at SS, with scan flops, clock gates, OCV and uncertainty, must be
+within 5% of the period (WNS of at least -50 ps) before RTL changes stop being
+cheap.
+
+First floorplan
+===============
+
+Utilization is the synthesized standard-cell area (scan flops and clock gates
+in, taps and fill out) plus the macro area, over the core area. It starts at
+53%, set by die cost, and the core is a 3:2 rectangle.
+
+The macro area from the LEFs is 9 x 16.72 x 42.0 + 2 x 33.25 x 46.8 +
+16.72 x 21.6 = 6,320 + 3,112 + 361 = 9,794 um2. The core area is
+(A_cells + 9,794) / 0.53, with A_cells taken from the first synthesis. With the
+plan's estimate of 7,400 um2 of cells, the core is 32,440 um2, which is about
+220.6 x 147.1 um. The floorplan script computes the core from the synthesized
+netlist, and the result is locked as a goal at RTL freeze.
+
+Data flows west to east. Macros stand flush with the north and south core
+edges, and none stands in front of another's pin edge (the fakeram pins are on
+the macros' left edges, on M4).
+
+* West strip (x 0 to 30 um): the four ingress units, csi0 at the top, each
+  beside its pins.
+* Reassembly pairs (x 30 to 125 um): each port's two buffers face one common
+  channel of about 12 um (MY, channel, R0), which holds the write register and
+  the two read registers. The pairs of csi0 and csi1 are flush with the north
+  edge and those of csi2 and csi3 with the south edge. The middle band between
+  the rows (about 60 um) carries the writes and both read paths east and holds
+  u_reasm and u_sched.
+* Centre (x 125 to 170 um): u_encap. u_desc is flush with the south edge beside
+  the csi3 pair, mirrored so that its pins face east.
+* North-east: u_sa_state (x about 140 to 173 um) and u_sa_key (x about 186 to
+  219 um), R0 and flush with the north edge, each pin edge facing a channel of
+  at least 12 um. u_ghash sits below u_sa_key, between u_encap and the egress.
+* South-east: u_egress_buf flush with the south and east edges, R0, with its
+  pins facing west into u_egress. The ``eg_`` pins are on the east edge above it,
+  between about y 45 and 100 um.
+* South edge (x 145 to 200 um): ``s_axil_``, irq, ptp_time, the clocks, resets and
+  scan pins, with u_regs behind them. No pins are on the north edge.
+
+Each macro has a 2 um halo and soft blockages over its pin channel, so that the
+placer leaves room for pin escape and hold buffers (the fakeram inputs need
+about 50 ps of hold). The SRAM clock pins hang on the register tree. If the core
+comes out narrower than the north row needs (about 220 um), the SA RAMs move
+first.
+
+Power grid and IR budget
+========================
+
+The rails are on M1 with the platform's M2 overlay. Sparse straps on M5 and M6
+run over the standard cells, M7 straps are added where the macro grid needs
+them, and a dense mesh on M8 (horizontal) and M9 (vertical) carries only power.
+The macros connect from M5 straps to their M4 supply pins. Signals route on M2
+to M7.
+
+The block is fed from the chip's flip-chip bumps, taken as 16 um wide on a
+50 um pitch for each rail, with VDD and VSS offset by 25 um. Over a core of
+about 220 x 147 um that gives about 12 bumps a rail, and no point of the core is
+more than about 35 um from a bump of each rail.
+
+The static drop must stay within 3% of 0.63 V (18.9 mV) on each rail. The block
+is flat, so the whole budget is the block's. The analysis uses the workload
+run's activity plus 3 mW for each of the nine 256x64 macros, 4 mW for each
+64x256 and 2 mW for the 128x64, 37 mW of macro power in all. An estimate from
+reading (about 2.2 W/mm2) gives a drop of about 2%, which is not a run.
+
+ECO readiness
+=============
+
+The ECO changes the SA context unit's read address and adds a compare on
+u_sa_state read data, beside the 64x256 macros. When the active SA's next_pn
+reaches PN_THRESHOLD, the stream's next frame switches to its valid standby SA
+(AN xor 1), the old SA's valid flag is cleared so that a stream never switches
+back past its threshold, and the stream's SWITCHED bit and the SA_SWITCHED
+cause are set.
+
+The base revision already holds PN_THRESHOLD, the per-stream active AN
+registers, the SA valid flags and the reserved status bits. After global
+placement, spare gates and spare scan flops (no dont_touch on the flops) are
+placed in the u_sa region, where the local density is held about 10 points
+below the core average. The ECO may add at most 150 instances and move at most
+500. New flops join the nearest existing clock leaf net and scan chain, and the
+macros, pins and clock tree stay frozen. The ECO database is proved equivalent
+to the changed RTL and signed off to the same targets.
+
+Verification
+============
+
+The self-checking testbench is written from this specification and its
+reference model, not from the RTL. It has these runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks
+   * - workload
+     - back-to-back frames of four streams at 1,440 bytes with the MAC always
+       ready, and the throughput figure
+   * - min_payload
+     - back-to-back 88-byte frames at full rate with an SA install in the middle
+   * - slow_mac
+     - the MAC ready one cycle in three, with no idle beat inside a frame
+   * - random_ready
+     - random ready on ``eg_``, B and R and random valid gaps on the inputs, every
+       beat and response checked against the model
+   * - stream_order
+     - both buffers of a port closed at once with unequal fragments, order of
+       sequence numbers and payload per stream
+   * - pn_exhaustion
+     - an SA installed near 0xFFFFFFFF, drops, counts, EXHAUSTED and irq, no PN
+       repeated
+   * - resets
+     - each reset alone and both together at minimum length from a random state,
+       in mid-frame and in each cycle of a command handshake, with an access in
+       the first cycle after each reset
+   * - crc_error
+     - a CRC error on a line's last fragment and a bad packet right after reset
+   * - presentation_time
+     - a waiting fragment keeps its own frame's presentation time
+   * - rekey
+     - SWITCH and INSTALL on a stream with frames queued, every ICV under one key
+   * - sa_init
+     - an SA never installed drops its frames after reset
+
+Names
+=====
+
+The level and top module is camera_bridge. Its clocks are clk and axi_clk, and
+its modes func and shift. The workload run prints the throughput figure as
+``FIGURE hashed_gbps N``.
+
+References
+==========
+
+* "Design and Implementation of Real-Time Image Acquisition Chip Based on
+  Triple-Hybrid Encryption System", Electronics 2022, sections 2.1, 4.1 and 4.2.
+* FIPS-197, Advanced Encryption Standard, sections 5 and 5.1.
+* NIST SP 800-38D, Recommendation for Block Cipher Modes of Operation:
+  Galois/Counter Mode (GCM) and GMAC, sections 6 and 7.
+* IEEE 802.1AE, MAC Security, sections 9 (SecTAG) and 14 (cipher suites).
+* IEEE 1722, Transport Protocol for Time-Sensitive Applications in Bridged
+  Local Area Networks, section 4.4 (AVTPDU common header and common stream
+  header).
+* MIPI CSI-2, Camera Serial Interface 2, sections 9.1 (low level protocol packet
+  format) and 9.6 (checksum generation).
