@@ -162,6 +162,7 @@ module camera_bridge
   // ingress ports and buffer pairs
   for (genvar p = 0; p < 4; p++) begin : g_port
     logic ingress_clk;
+    logic ingress_busy;
     logic [10:0] port_payload_size [4];
     logic write_enable;
     logic write_select;
@@ -172,16 +173,17 @@ module camera_bridge
       assign port_payload_size[vc] = payload_size[4*p + vc];
     end
 
-    // no idle signal from the ingress yet, so its gate stays open
+    // ingress, clocked while busy
     clock_gate u_ingress_clock_gate (
       .clk(clk),
-      .enable(1'b1),
+      .enable(ingress_busy),
       .test_enable(scan_en),
       .gated_clk(ingress_clk)
     );
 
     csi2_ingress u_ingress (
       .clk(ingress_clk),
+      .free_clk(clk),
       .reset(core_reset),
       .port_enable(port_enable[p]),
       .core_ready(core_ready),
@@ -205,7 +207,8 @@ module camera_bridge
       .close_length(close_length[p]),
       .close_last(close_last[p]),
       .close_error(close_error[p]),
-      .crc_error_toggle(crc_error_toggle[p])
+      .crc_error_toggle(crc_error_toggle[p]),
+      .busy(ingress_busy)
     );
 
     buffer_pair #(
@@ -396,8 +399,9 @@ module camera_bridge
     .result(aes_result)
   );
 
-  // ghash, gate open until the unit reports idle
+  // ghash, clocked while busy
   logic ghash_clk;
+  logic ghash_busy;
   logic ghash_key_valid;
   logic [127:0] ghash_key;
   logic ghash_block_valid;
@@ -410,7 +414,7 @@ module camera_bridge
 
   clock_gate u_ghash_clock_gate (
     .clk(clk),
-    .enable(1'b1),
+    .enable(ghash_busy),
     .test_enable(scan_en),
     .gated_clk(ghash_clk)
   );
@@ -428,7 +432,8 @@ module camera_bridge
     .block_first(ghash_block_first),
     .block_last(ghash_block_last),
     .hash_valid(ghash_hash_valid),
-    .hash(ghash_hash)
+    .hash(ghash_hash),
+    .busy(ghash_busy)
   );
 
   // encapsulator and descriptors
@@ -445,7 +450,9 @@ module camera_bridge
   logic record_done_ready;
   record_t record_done;
 
-  encapsulator u_encap (
+  encapsulator #(
+    .GHASH_DIGIT(GHASH_DIGIT)
+  ) u_encap (
     .clk(clk),
     .reset(core_reset),
     .ctx_valid(ctx_valid),
@@ -497,8 +504,9 @@ module camera_bridge
     .scan_en(scan_en)
   );
 
-  // egress, gate open until the unit reports idle
+  // egress, clocked while busy
   logic egress_clk;
+  logic egress_busy;
   logic egress_buffer_enable;
   logic egress_buffer_write_enable;
   logic [7:0] egress_buffer_address;
@@ -507,13 +515,14 @@ module camera_bridge
 
   clock_gate u_egress_clock_gate (
     .clk(clk),
-    .enable(1'b1),
+    .enable(egress_busy),
     .test_enable(scan_en),
     .gated_clk(egress_clk)
   );
 
   egress_port u_egress (
     .clk(egress_clk),
+    .free_clk(clk),
     .reset(core_reset),
     .record_write_valid(record_write_valid),
     .record_write_ready(record_write_ready),
@@ -539,7 +548,8 @@ module camera_bridge
     .eg_last(eg_last),
     .eg_error(eg_error),
     .eg_valid(eg_valid),
-    .eg_ready(eg_ready)
+    .eg_ready(eg_ready),
+    .busy(egress_busy)
   );
 
   sram_256x64 u_egress_buf (

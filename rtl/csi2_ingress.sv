@@ -2,6 +2,7 @@ module csi2_ingress
   import camera_bridge_pkg::*;
 (
   input  logic clk,
+  input  logic free_clk,
   input  logic reset,
   input  logic port_enable,
   input  logic core_ready,
@@ -29,11 +30,13 @@ module csi2_ingress
   output logic close_last,
   output logic close_error,
 
-  output logic crc_error_toggle
+  output logic crc_error_toggle,
+  output logic busy
 );
 
   localparam int SKID_WIDTH = 64 + 1 + 8 + 64;
   localparam logic [7:0] MIN_WORDS = 8'(MIN_PAYLOAD / 8);
+  localparam int SETTLE_CYCLES = 3;
 
   typedef enum logic [1:0] {
     CUT_IDLE,
@@ -46,7 +49,7 @@ module csi2_ingress
     return 8'hFF >> (3'd7 - last_lane);
   endfunction
 
-  // pin registers and configuration
+  // pin registers and configuration, on the free clock
   logic [63:0] time_register;
   logic core_ready_register;
   logic port_enabled;
@@ -54,7 +57,7 @@ module csi2_ingress
   logic [7:0] size_words [4];
   logic [7:0] size_limit_words [4];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     time_register <= ptp_time;
     for (int c = 0; c < 4; c++) begin
       size_words[c] <= payload_size[c][10:3];
@@ -62,7 +65,7 @@ module csi2_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     if (reset) begin
       core_ready_register <= 1'b0;
       port_enabled <= 1'b0;
@@ -85,7 +88,7 @@ module csi2_ingress
   skid_buffer #(
     .WIDTH(SKID_WIDTH)
   ) u_skid (
-    .clk(clk),
+    .clk(free_clk),
     .reset(skid_reset),
     .in_valid(csi_valid),
     .in_ready(csi_ready),
@@ -554,6 +557,39 @@ module csi2_ingress
       end
     end
   end
+
+  // clock request
+  // the registers that load every cycle settle within two cycles of the last change,
+  // so the request is held a few cycles after the activity ends
+  logic activity;
+  logic [1:0] settle_count;
+
+  assign activity = reset
+                 || skid_valid
+                 || word_valid
+                 || flush_pending
+                 || write_enable
+                 || open_valid
+                 || cut_close
+                 || crc_valid
+                 || line_end
+                 || check_valid
+                 || close_valid
+                 || (cut_step != CUT_IDLE)
+                 || (error_pending != 2'd0)
+                 || error_recent
+                 || (!port_enabled && (synced || (in_frame != 4'b0000)))
+                 || ((claimed & ~free_register) != 2'b00);
+
+  always_ff @(posedge clk) begin
+    if (activity) begin
+      settle_count <= 2'(SETTLE_CYCLES);
+    end else if (settle_count != 2'd0) begin
+      settle_count <= settle_count - 2'd1;
+    end
+  end
+
+  assign busy = activity || (settle_count != 2'd0);
 
   always @(posedge clk) begin
     if (!reset) begin

@@ -2,6 +2,7 @@ module egress_port
   import camera_bridge_pkg::*;
 (
   input  logic clk,
+  input  logic free_clk,
   input  logic reset,
 
   input  logic record_write_valid,
@@ -34,12 +35,15 @@ module egress_port
   output logic eg_last,
   output logic eg_error,
   output logic eg_valid,
-  input  logic eg_ready
+  input  logic eg_ready,
+
+  output logic busy
 );
 
   localparam int QUEUE_DEPTH = 8;
   localparam int BEAT_DEPTH = 8;
   localparam int ICV_BYTES = 16;
+  localparam int SETTLE_CYCLES = 5;
 
   typedef enum logic [2:0] {
     KIND_HEADER,
@@ -437,7 +441,7 @@ module egress_port
     end
   end
 
-  // eg_ output stage
+  // eg_ output stage, on the free clock
   // core reset does not clear this stage. a beat on the port is held until taken, and
   // a frame cut short ends with one beat carrying eg_last and eg_error, which is kept
   // pending when the cut beat is held past the end of the reset
@@ -478,7 +482,7 @@ module egress_port
     hold_error = eg_valid ? eg_error : next_error;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     eg_valid <= eg_ready ? next_valid : hold_valid;
     eg_data <= eg_ready ? next_data : hold_data;
     eg_keep <= eg_ready ? next_keep : hold_keep;
@@ -486,7 +490,7 @@ module egress_port
     eg_error <= eg_ready ? next_error : hold_error;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     ready_seen <= eg_ready;
     valid_seen <= eg_valid;
     last_seen <= eg_last;
@@ -526,6 +530,42 @@ module egress_port
       sent_stream[sent_tail] <= frame_stream;
     end
   end
+
+  // clock request
+  // the token stages load every cycle and settle four cycles after the last change,
+  // so the request is held a few cycles after the activity ends
+  logic activity;
+  logic [2:0] settle_count;
+
+  assign activity = reset
+                 || record_write_valid
+                 || record_done_valid
+                 || !record_write_ready
+                 || (queue_count != 4'd0)
+                 || read_valid
+                 || read_data_valid
+                 || frame_active
+                 || (credits_used != 4'd0)
+                 || tx_read_enable
+                 || token_s1.valid
+                 || token_s2.valid
+                 || token_s3.valid
+                 || token_s4.valid
+                 || release_valid
+                 || (beat_count != 4'd0)
+                 || candidate_seen
+                 || eg_valid
+                 || valid_seen;
+
+  always_ff @(posedge clk) begin
+    if (activity) begin
+      settle_count <= 3'(SETTLE_CYCLES);
+    end else if (settle_count != 3'd0) begin
+      settle_count <= settle_count - 3'd1;
+    end
+  end
+
+  assign busy = activity || (settle_count != 3'd0);
 
   // checks
   always @(posedge clk) begin

@@ -11,7 +11,8 @@ module ghash_digit #(
   input  logic block_first,
   input  logic block_last,
   output logic hash_valid,
-  output logic [127:0] hash
+  output logic [127:0] hash,
+  output logic busy
 );
 
   localparam int STEPS = 128 / GHASH_DIGIT;
@@ -28,7 +29,6 @@ module ghash_digit #(
   logic first_step;
   logic last_block;
   logic [COUNT_BITS-1:0] count;
-  logic hash_pending;
 
   logic final_step;
   logic accept;
@@ -104,14 +104,12 @@ module ghash_digit #(
       first_step <= 1'b0;
       last_block <= 1'b0;
       block_ready <= 1'b0;
-      hash_pending <= 1'b0;
       hash_valid <= 1'b0;
     end else begin
       active <= active_next;
       count <= count_next;
       block_ready <= !active_next || (count_next == COUNT_BITS'(STEPS - 1));
-      hash_pending <= final_step && last_block;
-      hash_valid <= hash_pending;
+      hash_valid <= final_step && last_block;
       if (accept) begin
         first_step <= 1'b1;
         last_block <= block_last;
@@ -120,6 +118,14 @@ module ghash_digit #(
       end
     end
   end
+
+  // clock request, also after reset until block_ready is up
+  assign busy = reset
+             || active
+             || key_valid
+             || block_valid
+             || hash_valid
+             || !block_ready;
 
   // datapath
   always_ff @(posedge clk) begin
@@ -140,10 +146,10 @@ module ghash_digit #(
     if (accept && block_first) begin
       hash_key <= key_valid ? key : key_prefetch;
     end
-
-    if (hash_pending) begin
-      hash <= accumulator;
-    end
   end
+
+  // hash holds the result in the hash_valid cycle only. a first block taken in the last
+  // step overwrites the accumulator one cycle later.
+  assign hash = accumulator;
 
 endmodule

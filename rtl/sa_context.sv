@@ -101,6 +101,8 @@ module sa_context
   logic [31:0] command_pn;
   logic [63:0] command_desc;
   logic [6:0] command_argument;
+  logic command_withdrawn;
+  logic command_acknowledge;
 
   // lookup stage
   lookup_state_t lookup_state;
@@ -369,14 +371,25 @@ module sa_context
   end
 
   // commands
+  // cmd_req falls before cmd_ack only in a register-file reset. the command still completes,
+  // but without cmd_ack, which the register file would take as the end of its next command.
+  assign command_acknowledge = cmd_req && !command_withdrawn;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       command_state <= COMMAND_IDLE;
       command_opcode <= 3'd0;
       command_argument <= 7'd0;
+      command_withdrawn <= 1'b0;
       cmd_ack <= 1'b0;
       desc_write_enable <= 1'b0;
     end else begin
+      if (command_state == COMMAND_IDLE) begin
+        command_withdrawn <= 1'b0;
+      end else if (!cmd_req) begin
+        command_withdrawn <= 1'b1;
+      end
+
       case (command_state)
         COMMAND_IDLE: begin
           if (core_ready && cmd_req && !cmd_ack) begin
@@ -398,8 +411,8 @@ module sa_context
         COMMAND_DESC: begin
           if (desc_write_ready) begin
             desc_write_enable <= 1'b0;
-            command_state <= COMMAND_ACK;
-            cmd_ack <= 1'b1;
+            command_state <= command_acknowledge ? COMMAND_ACK : COMMAND_IDLE;
+            cmd_ack <= command_acknowledge;
           end
         end
         COMMAND_DRAIN: begin
@@ -426,8 +439,8 @@ module sa_context
         COMMAND_CAPTURE: command_state <= COMMAND_WRITE;
         COMMAND_WRITE: begin
           if (command_port_grant) begin
-            command_state <= COMMAND_ACK;
-            cmd_ack <= 1'b1;
+            command_state <= command_acknowledge ? COMMAND_ACK : COMMAND_IDLE;
+            cmd_ack <= command_acknowledge;
           end
         end
         COMMAND_ACK: begin
