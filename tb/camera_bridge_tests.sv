@@ -1,0 +1,1178 @@
+package camera_bridge_tests_pkg;
+  import camera_bridge_model::*;
+  import camera_bridge_tb_pkg::*;
+  import axil_master_pkg::*;
+
+  class camera_bridge_tests;
+    virtual camera_bridge_if vif;
+    axil_master axil;
+    real period_ns;
+
+    function new(virtual camera_bridge_if bus, real period);
+      vif = bus;
+      period_ns = period;
+      axil = new(bus);
+      irq_enable = 5'd0;
+    endfunction
+
+    // register model
+    logic [31:0] register_value [logic [15:0]];
+    logic [31:0] key_register [4];
+    logic [4:0] irq_enable;
+
+    function automatic logic [31:0] writable_bits(logic [15:0] address);
+      if (address == REG_CONTROL) return 32'h0000_000f;
+      if (address == REG_IRQ_ENABLE) return 32'h0000_001f;
+      if (address inside {REG_PN_THRESHOLD, REG_SCI_LO, REG_SCI_HI, REG_PN_INIT, REG_DESC_LO, REG_DESC_HI}) return '1;
+      if (address >= REG_STREAM_CFG && address < REG_STREAM_CFG + 16'd64 && address[1:0] == 2'd0) return 32'h0001_07ff;
+      return '0;
+    endfunction
+
+    function automatic logic [31:0] merge(logic [31:0] old, logic [31:0] value, logic [3:0] strobe);
+      logic [31:0] result;
+      for (int k = 0; k < 4; k++) result[8 * k +: 8] = strobe[k] ? value[8 * k +: 8] : old[8 * k +: 8];
+      return result;
+    endfunction
+
+    function automatic void registers_reset();
+      register_value.delete();
+      register_value[REG_CONTROL] = 32'd0;
+      register_value[REG_PN_THRESHOLD] = 32'hc000_0000;
+      for (int s = 0; s < 16; s++) register_value[REG_STREAM_CFG + 16'(4 * s)] = 32'd1440;
+      for (int k = 0; k < 4; k++) key_register[k] = 'x;
+    endfunction
+
+    function automatic bit unmapped(logic [15:0] address);
+      if (address <= REG_ACTIVE_AN) return 1'b0;
+      if (address >= REG_KEY0 && address <= REG_PN_INIT) return 1'b0;
+      if (address inside {REG_DESC_LO, REG_DESC_HI, REG_COMMAND}) return 1'b0;
+      if (address >= REG_FRAMES_SENT && address < REG_CRC_ERRORS + 16'd16) return 1'b0;
+      if (address >= REG_STREAM_CFG && address < REG_STREAM_CFG + 16'd64) return 1'b0;
+      return 1'b1;
+    endfunction
+
+    // register access
+    task automatic write_register(logic [15:0] address, logic [31:0] value, logic [3:0] strobe = 4'hf, bit now = 1'b0);
+      logic [1:0] response;
+      logic [31:0] mask;
+      axil.write(address, value, strobe, response, now);
+      if (response !== 2'b00) fail($sformatf("write of %h returned response %b", address, response));
+      mask = writable_bits(address);
+      if (mask != 0) begin
+        logic [31:0] old;
+        old = register_value.exists(address) ? register_value[address] : 'x;
+        register_value[address] = merge(old, value, strobe) & mask;
+      end
+      if (address >= REG_KEY0 && address < REG_KEY0 + 16'd16) begin
+        key_register[address[3:2]] = merge(key_register[address[3:2]], value, strobe);
+      end
+      if (address == REG_IRQ_ENABLE) irq_enable = register_value[address][4:0];
+    endtask
+
+    task automatic read_register(logic [15:0] address, output logic [31:0] value, input bit now = 1'b0);
+      logic [1:0] response;
+      axil.read(address, value, response, now);
+      if (response !== 2'b00) fail($sformatf("read of %h returned response %b", address, response));
+    endtask
+
+    task automatic check_register(logic [15:0] address, logic [31:0] expected, logic [31:0] mask = '1, string what = "");
+      logic [31:0] value;
+      read_register(address, value);
+      if ((value & mask) !== (expected & mask)) begin
+        fail($sformatf("register %h%s reads %h, expected %h (mask %h)", address, what, value, expected, mask));
+      end
+    endtask
+
+    // expected read value of a register whose contents the bench knows
+    task automatic check_known_register(logic [15:0] address);
+      if (address == REG_ID) check_register(address, ID_VALUE);
+      else if (address >= REG_KEY0 && address < REG_KEY0 + 16'd16) check_register(address, 32'd0, '1, " (key)");
+      else if (address == REG_SWITCHED) check_register(address, 32'd0);
+      else if (unmapped(address)) check_register(address, 32'd0, '1, " (unmapped)");
+      else if (writable_bits(address) != 0 && register_value.exists(address) && !$isunknown(register_value[address])) begin
+        // bit 3 of IRQ_ENABLE belongs to the ECO revision
+        check_register(address, register_value[address], address == REG_IRQ_ENABLE ? 32'hffff_fff7 : 32'hffff_ffff);
+      end
+    endtask
+
+    task automatic wait_cycles(int count);
+      repeat (count) @(negedge vif.clk);
+    endtask
+
+    task automatic wait_core_ready(int limit = 3000);
+      logic [31:0] status;
+      int polls;
+      polls = 0;
+      do begin
+        read_register(REG_STATUS, status);
+        polls++;
+        if (polls * 8 > limit) begin
+          fail($sformatf("STATUS %h: the core did not become ready", status));
+          return;
+        end
+      end while (status[1:0] !== 2'b10);
+    endtask
+
+    // command handshake
+    task automatic wait_command_idle(int limit = 4000);
+      logic [31:0] status;
+      int polls;
+      polls = 0;
+      do begin
+        read_register(REG_STATUS, status);
+        polls++;
+        if (polls * 8 > limit) begin
+          fail($sformatf("STATUS %h: the command interface stayed busy", status));
+          return;
+        end
+      end while (status[2] !== 1'b0 || status[1] !== 1'b1);
+    endtask
+
+    task automatic run_command(logic [2:0] opcode, logic [6:0] argument);
+      logic [31:0] value;
+      int polls;
+      wait_command_idle();
+      write_register(REG_COMMAND, {17'd0, argument, 5'd0, opcode});
+      polls = 0;
+      do begin
+        read_register(REG_COMMAND, value);
+        polls++;
+        if (polls > 500) begin
+          fail($sformatf("COMMAND %h: command %0d did not finish", value, opcode));
+          return;
+        end
+      end while (value[16] !== 1'b0);
+      if (value[2:0] !== opcode || value[14:8] !== argument || value[17] !== 1'b0) begin
+        fail($sformatf("COMMAND reads %h after command %0d with argument %h", value, opcode, argument));
+      end
+    endtask
+
+    task automatic load_sa_registers(logic [127:0] key, logic [63:0] sci, logic [31:0] first_pn);
+      write_register(REG_KEY0, key[127:96]);
+      write_register(REG_KEY0 + 16'd4, key[95:64]);
+      write_register(REG_KEY0 + 16'd8, key[63:32]);
+      write_register(REG_KEY0 + 16'd12, key[31:0]);
+      write_register(REG_SCI_LO, sci[31:0]);
+      write_register(REG_SCI_HI, sci[63:32]);
+      write_register(REG_PN_INIT, first_pn);
+    endtask
+
+    task automatic install_sa(int stream, int an, logic [127:0] key, logic [63:0] sci, logic [31:0] first_pn);
+      load_sa_registers(key, sci, first_pn);
+      board.install(4 * stream + an, key, sci, first_pn);
+      run_command(OP_INSTALL, {1'b0, 4'(stream), 2'(an)});
+    endtask
+
+    task automatic install_random_sa(int stream, int an, logic [31:0] first_pn);
+      install_sa(stream, an, random128(), random64(), first_pn);
+    endtask
+
+    task automatic switch_an(int stream, int an);
+      board.switch_an(stream, an);
+      run_command(OP_SWITCH, {1'b0, 2'(an), 4'(stream)});
+    endtask
+
+    task automatic write_descriptor(int stream, int word, logic [63:0] value);
+      write_register(REG_DESC_LO, value[31:0]);
+      write_register(REG_DESC_HI, value[63:32]);
+      run_command(OP_DESC_WRITE, {4'(stream), 3'(word)});
+      if (word < 4) board.descriptor[stream][word] = value;
+    endtask
+
+    task automatic set_stream(int stream, int payload_size, bit high_priority = 1'b0);
+      write_register(REG_STREAM_CFG + 16'(4 * stream), {15'd0, high_priority, 5'd0, 11'(payload_size)});
+      board.ingress[stream / 4].payload_size[stream % 4] = clamp_payload_size(payload_size);
+    endtask
+
+    // descriptor words 0..3 with a stream_id that names the stream, and random reserved words
+    task automatic configure_stream(int stream, int payload_size, bit high_priority = 1'b0, bit reserved_words = 1'b0);
+      write_descriptor(stream, 0, random64());
+      write_descriptor(stream, 1, random64());
+      write_descriptor(stream, 2, {random32(), random32() & 32'hffff_ff00 | 32'(8'ha0 + stream)});
+      write_descriptor(stream, 3, random64());
+      if (reserved_words) begin
+        for (int word = 4; word < 8; word++) write_descriptor(stream, word, random64());
+      end
+      set_stream(stream, payload_size, high_priority);
+    endtask
+
+    task automatic enable_ports(logic [3:0] ports);
+      write_register(REG_CONTROL, {28'd0, ports});
+      for (int p = 0; p < 4; p++) begin
+        if (ports[p]) begin
+          board.ingress[p].resync();
+          send_flush(p);
+        end
+      end
+    endtask
+
+    // counter values when the bench last cleared its own counts
+    logic [31:0] base_sent [16];
+    logic [31:0] base_dropped [16];
+    logic [31:0] base_crc [4];
+
+    task automatic rebase_counters();
+      for (int s = 0; s < 16; s++) begin
+        read_register(REG_FRAMES_SENT + 16'(4 * s), base_sent[s]);
+        read_register(REG_FRAMES_DROPPED + 16'(4 * s), base_dropped[s]);
+      end
+      for (int p = 0; p < 4; p++) read_register(REG_CRC_ERRORS + 16'(4 * p), base_crc[p]);
+      board.clear_counts();
+    endtask
+
+    // csi-2 packets
+    function automatic void push_word(int port, logic [63:0] data, logic [7:0] keep, logic last, capture_record capture = null);
+      csi_word word;
+      word = new;
+      word.data = data;
+      word.keep = keep;
+      word.last = last;
+      word.capture = capture;
+      csi_queue[port].push_back(word);
+    endfunction
+
+    function automatic void send_short(int port, int vc, logic [5:0] data_type, logic [15:0] value,
+                                       capture_record capture = null);
+      push_word(port, {random32(), 8'($urandom), value, 2'(vc), data_type}, 8'h0f, 1'b1, capture);
+    endfunction
+
+    function automatic void send_flush(int port);
+      send_short(port, 0, DT_GENERIC_SHORT, 16'(random32()));
+    endfunction
+
+    function automatic void send_frame_start(int port, int vc, logic [15:0] number);
+      capture_record capture;
+      capture = new;
+      capture.known = 1'b0;
+      board.ingress[port].frame_start(vc, number, capture);
+      send_short(port, vc, DT_FRAME_START, number, capture);
+    endfunction
+
+    function automatic void send_frame_end(int port, int vc);
+      send_short(port, vc, DT_FRAME_END, board.ingress[port].frame_number[vc]);
+    endfunction
+
+    function automatic void send_line(int port, int vc, int line_bytes, bit bad_crc = 1'b0, logic [5:0] data_type = 6'h2a);
+      byte_queue_t payload;
+      byte_queue_t packet;
+      logic [15:0] crc;
+      fragment_queue_t fragments;
+
+      for (int k = 0; k < line_bytes; k++) payload.push_back(8'($urandom));
+      crc = csi2_crc16(payload);
+      if (bad_crc) crc ^= 16'(1 << $urandom_range(15));
+
+      packet.push_back({2'(vc), data_type});
+      packet.push_back(line_bytes[7:0]);
+      packet.push_back(line_bytes[15:8]);
+      packet.push_back(8'($urandom));
+      foreach (payload[k]) packet.push_back(payload[k]);
+      packet.push_back(crc[7:0]);
+      packet.push_back(crc[15:8]);
+
+      for (int first = 0; first < packet.size(); first += 8) begin
+        logic [63:0] data;
+        logic [7:0] keep;
+        data = random64();
+        keep = 8'h00;
+        for (int k = 0; k < 8 && first + k < packet.size(); k++) begin
+          data[8 * k +: 8] = packet[first + k];
+          keep[k] = 1'b1;
+        end
+        push_word(port, data, keep, first + 8 >= packet.size());
+      end
+
+      fragments = board.ingress[port].long_packet(vc, data_type, payload, bad_crc);
+      foreach (fragments[i]) board.expect_fragment(fragments[i]);
+      if (bad_crc && fragments.size() > 0) board.crc_errors[port]++;
+    endfunction
+
+    function automatic void send_frame(int port, int vc, int lines, int line_bytes, logic [15:0] number);
+      send_frame_start(port, vc, number);
+      for (int line = 0; line < lines; line++) send_line(port, vc, line_bytes);
+      send_frame_end(port, vc);
+    endfunction
+
+    function automatic bit sources_busy();
+      for (int p = 0; p < 4; p++) if (csi_busy[p]) return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // wait until every fragment sent into the block is counted as sent or dropped, then compare
+    task automatic drain(int limit = 200000);
+      int waited;
+      bit done;
+      logic [31:0] sent [16];
+      logic [31:0] dropped [16];
+      logic [31:0] crc;
+
+      waited = 0;
+      while (sources_busy() && waited < limit) begin
+        wait_cycles(10);
+        waited += 10;
+      end
+
+      do begin
+        done = 1'b1;
+        for (int s = 0; s < 16; s++) begin
+          if (board.generated[s] > 0) begin
+            read_register(REG_FRAMES_SENT + 16'(4 * s), sent[s]);
+            read_register(REG_FRAMES_DROPPED + 16'(4 * s), dropped[s]);
+            if (int'(sent[s] - base_sent[s]) + int'(dropped[s] - base_dropped[s]) < board.generated[s]) done = 1'b0;
+          end
+        end
+        if (!done) begin
+          wait_cycles(200);
+          waited += 300;
+        end
+      end while (!done && waited < limit);
+      if (!done) begin
+        for (int s = 0; s < 16; s++) begin
+          if (board.generated[s] > 0) begin
+            $display("stream %0d: %0d fragments in, block counts %0d sent and %0d dropped, bench saw %0d frames", s,
+                     board.generated[s], sent[s] - base_sent[s], dropped[s] - base_dropped[s], board.sent[s]);
+          end
+        end
+        fail("time-out: fragments are still in the block");
+        return;
+      end
+
+      wait_cycles(50);
+      board.settle();
+      for (int s = 0; s < 16; s++) begin
+        if (board.generated[s] > 0) begin
+          if (int'(sent[s] - base_sent[s]) != board.sent[s]) begin
+            fail($sformatf("FRAMES_SENT[%0d] counted %0d, the MAC took %0d", s, sent[s] - base_sent[s], board.sent[s]));
+          end
+          if (int'(dropped[s] - base_dropped[s]) != board.dropped[s]) begin
+            fail($sformatf("FRAMES_DROPPED[%0d] counted %0d, expected %0d", s, dropped[s] - base_dropped[s], board.dropped[s]));
+          end
+        end
+      end
+      for (int p = 0; p < 4; p++) begin
+        read_register(REG_CRC_ERRORS + 16'(4 * p), crc);
+        if (int'(crc - base_crc[p]) != board.crc_errors[p]) begin
+          fail($sformatf("CRC_ERRORS[%0d] counted %0d, expected %0d", p, crc - base_crc[p], board.crc_errors[p]));
+        end
+      end
+    endtask
+
+    task automatic check_irq_pin();
+      logic [31:0] status;
+      read_register(REG_IRQ_STATUS, status);
+      axil.step();
+      axil.step();
+      if (vif.irq !== |(status[4:0] & irq_enable & 5'b10111)) begin
+        fail($sformatf("irq is %b with IRQ_STATUS %h and IRQ_ENABLE %h", vif.irq, status, irq_enable));
+      end
+    endtask
+
+    // resets
+    task automatic core_reset(int cycles = 16);
+      @(negedge vif.clk);
+      vif.rst_n = 1'b0;
+      repeat (cycles) @(negedge vif.clk);
+      vif.rst_n = 1'b1;
+    endtask
+
+    task automatic axi_reset(int cycles = 8);
+      axil.step();
+      vif.axi_rst_n = 1'b0;
+      repeat (cycles) axil.step();
+      vif.axi_rst_n = 1'b1;
+      registers_reset();
+    endtask
+
+    // words already waiting at the ports are dropped, except the rest of a packet that has started
+    function automatic void flush_sources();
+      for (int p = 0; p < 4; p++) begin
+        int keep_words;
+        keep_words = 0;
+        if (csi_mid_packet[p]) begin
+          while (keep_words < csi_queue[p].size() && !csi_queue[p][keep_words].last) keep_words++;
+          if (keep_words < csi_queue[p].size()) keep_words++;
+        end
+        while (csi_queue[p].size() > keep_words) void'(csi_queue[p].pop_back());
+      end
+    endfunction
+
+    // bring-up from a random state, with both resets at their minimum lengths
+    task automatic bring_up();
+      vif.rst_n = 1'b0;
+      vif.axi_rst_n = 1'b0;
+      repeat (16) @(negedge vif.clk);
+      vif.rst_n = 1'b1;
+      vif.axi_rst_n = 1'b1;
+      checking = 1'b1;
+      registers_reset();
+      irq_enable = 5'd0;
+      check_register(REG_ID, ID_VALUE);
+      wait_core_ready();
+      check_register(REG_STATUS, 32'h0000_0002);
+      check_register(REG_CONTROL, 32'd0);
+      check_register(REG_PN_THRESHOLD, 32'hc000_0000);
+      check_register(REG_STREAM_CFG, 32'd1440);
+      check_register(REG_EXHAUSTED, 32'd0);
+      check_register(REG_ACTIVE_AN, 32'd0);
+      write_register(REG_IRQ_ENABLE, 32'd0);
+    endtask
+
+    // sustained hashing rate, seen from the mac side
+    // with the mac always ready the egress sends a frame in fewer cycles than ghash takes for it, so each
+    // last beat follows its frame's length block by the same latency. the window runs from the last beat of
+    // the first frame to the last beat of the last frame, and holds the blocks of every frame after the
+    // first, ceil((58 + P) / 16) + 1 each.
+    function automatic real hashed_gbps(int first, int last, output longint unsigned window, output longint blocks,
+                                        output longint unsigned shortest, output longint unsigned longest);
+      blocks = 0;
+      shortest = '1;
+      longest = 0;
+      for (int i = first + 1; i <= last; i++) begin
+        longint unsigned gap;
+        blocks += ghash_blocks(board.frames[i].payload_bytes);
+        gap = board.frames[i].last_beat - board.frames[i - 1].last_beat;
+        if (gap < shortest) shortest = gap;
+        if (gap > longest) longest = gap;
+      end
+      window = board.frames[last].last_beat - board.frames[first].last_beat;
+      return real'(blocks) * 128.0 / (real'(window) * period_ns);
+    endfunction
+
+    // tests
+    task automatic test_workload();
+      longint unsigned window;
+      longint blocks;
+      longint unsigned shortest;
+      longint unsigned longest;
+      real gbps;
+
+      bring_up();
+      for (int p = 0; p < 4; p++) begin
+        configure_stream(4 * p, 1440);
+        install_random_sa(4 * p, 0, random32() >> 1);
+      end
+      enable_ports(4'hf);
+      rebase_counters();
+      mac_mode = MAC_ALWAYS;
+
+      for (int p = 0; p < 4; p++) send_frame(p, 0, 3, 2880, 16'(p + 1));
+      drain();
+
+      if (board.frames.size() != 24) begin
+        fail($sformatf("the workload sent %0d frames, not 24", board.frames.size()));
+        return;
+      end
+      gbps = hashed_gbps(0, board.frames.size() - 1, window, blocks, shortest, longest);
+      $display("workload: %0d blocks in %0d cycles between the first and the last frame's last beat", blocks, window);
+      $display("workload: %0d to %0d cycles from one frame's last beat to the next", shortest, longest);
+      $display("FIGURE hashed_gbps %.3f", gbps);
+      if (gbps < 32.0) fail($sformatf("%.3f Gb/s hashed, below the 32 Gb/s of the requirements", gbps));
+    endtask
+
+    task automatic test_min_payload();
+      longint unsigned window;
+      longint blocks;
+      longint unsigned shortest;
+      longint unsigned longest;
+      real gbps;
+      int switched;
+
+      bring_up();
+      for (int p = 0; p < 4; p++) begin
+        configure_stream(4 * p + 1, 88);
+        install_random_sa(4 * p + 1, 0, random32());
+      end
+      enable_ports(4'hf);
+      rebase_counters();
+
+      for (int p = 0; p < 4; p++) begin
+        send_frame_start(p, 1, 16'h00fe);
+        for (int line = 0; line < 16; line++) send_line(p, 1, 88);
+        send_frame_end(p, 1);
+      end
+
+      // an install and a switch while minimum-size frames pass at full rate
+      while (board.frames.size() < 16) wait_cycles(4);
+      install_random_sa(1, 1, 32'h0000_1000);
+      switch_an(1, 1);
+      switched = board.frames.size();
+      drain();
+
+      // a mask takes less time than a minimum frame hashes, so hashing stays at full rate
+      gbps = hashed_gbps(2, 15, window, blocks, shortest, longest);
+      $display("min_payload: %.3f Gb/s hashed from frame 2 to frame 15, %0d to %0d cycles between frames", gbps,
+               shortest, longest);
+      if (gbps < 32.0) fail($sformatf("%.3f Gb/s hashed at the minimum payload, below 32", gbps));
+      gbps = hashed_gbps(15, board.frames.size() - 1, window, blocks, shortest, longest);
+      $display("min_payload: %.3f Gb/s hashed from frame 15 on, across the install and switch (frames 16 to %0d)",
+               gbps, switched);
+    endtask
+
+    task automatic test_slow_mac();
+      bring_up();
+      for (int p = 0; p < 2; p++) begin
+        configure_stream(4 * p + 2, 1440);
+        install_random_sa(4 * p + 2, 0, random32());
+      end
+      enable_ports(4'h3);
+      rebase_counters();
+      mac_mode = MAC_ONE_IN_THREE;
+      for (int p = 0; p < 2; p++) begin
+        send_frame_start(p, 2, 16'h1234);
+        send_line(p, 2, 1440);
+        send_line(p, 2, 1445);
+        send_line(p, 2, 1441);
+        send_line(p, 2, 1000);
+        send_frame_end(p, 2);
+      end
+      drain();
+    endtask
+
+    // register traffic beside the data path
+    task automatic exercise_registers(int count);
+      logic [15:0] addresses [$];
+      addresses = '{REG_ID, REG_CONTROL, REG_IRQ_ENABLE, REG_PN_THRESHOLD, REG_SWITCHED, REG_KEY0, REG_KEY0 + 16'd4,
+                    REG_KEY0 + 16'd8, REG_KEY0 + 16'd12, REG_SCI_LO, REG_SCI_HI, REG_PN_INIT, REG_DESC_LO, REG_DESC_HI,
+                    16'h0024, 16'h003c, 16'h005c, 16'h0068, 16'h0074, 16'h00fc, 16'h0190, 16'h01fc, 16'h0240, 16'h0400,
+                    16'h1000, 16'h8000, 16'hfffc};
+      for (int i = 0; i < count; i++) begin
+        logic [15:0] address;
+        address = addresses[$urandom_range(addresses.size() - 1)];
+        if (chance(50) && address != REG_CONTROL && !(address >= REG_KEY0 && address < REG_KEY0 + 16'd16)) begin
+          write_register(address, random32(), 4'($urandom_range(15)));
+        end else if (address == REG_CONTROL) begin
+          write_register(address, 32'h0000_000f, 4'($urandom_range(15)) | 4'h1);
+        end
+        check_known_register(address);
+      end
+    endtask
+
+    task automatic test_random_ready();
+      int streams [$];
+      int sizes [$];
+      sizes = '{88, 96, 200, 480, 512, 1000, 1005, 1440, 2000, 50, 176, 184, 1432};
+
+      bring_up();
+      axil.gap_percent = 30;
+      axil.ready_percent = 60;
+      for (int p = 0; p < 4; p++) begin
+        int other;
+        other = 1 + $urandom_range(2);
+        streams.push_back(4 * p);
+        streams.push_back(4 * p + other);
+      end
+      foreach (streams[i]) begin
+        configure_stream(streams[i], sizes[$urandom_range(sizes.size() - 1)], 1'($urandom_range(1)), i < 2);
+      end
+
+      // one key written through partial strobes
+      write_register(REG_KEY0, random32());
+      write_register(REG_KEY0 + 16'd4, random32());
+      write_register(REG_KEY0 + 16'd8, random32());
+      write_register(REG_KEY0 + 16'd12, random32());
+      for (int k = 0; k < 4; k++) write_register(REG_KEY0 + 16'(4 * k), random32(), 4'($urandom_range(15)));
+      write_register(REG_SCI_LO, random32());
+      write_register(REG_SCI_HI, random32());
+      write_register(REG_SCI_LO, random32(), 4'b0101);
+      write_register(REG_SCI_HI, random32(), 4'b1010);
+      write_register(REG_PN_INIT, random32());
+      board.install(4 * streams[0], {key_register[0], key_register[1], key_register[2], key_register[3]},
+                    {register_value[REG_SCI_HI], register_value[REG_SCI_LO]}, register_value[REG_PN_INIT]);
+      run_command(OP_INSTALL, {1'b0, 4'(streams[0]), 2'd0});
+      for (int i = 1; i < streams.size(); i++) install_random_sa(streams[i], 0, random32());
+
+      write_register(REG_IRQ_ENABLE, 32'h0000_0017);
+      enable_ports(4'hf);
+      rebase_counters();
+
+      mac_mode = MAC_RANDOM;
+      mac_ready_percent = 30 + $urandom_range(60);
+      for (int p = 0; p < 4; p++) csi_gap_percent[p] = $urandom_range(40);
+
+      for (int round = 0; round < 2; round++) begin
+        foreach (streams[i]) send_frame_start(streams[i] / 4, streams[i] % 4, 16'(random32()));
+        for (int line = 0; line < 3; line++) begin
+          foreach (streams[i]) begin
+            if (chance(70)) send_line(streams[i] / 4, streams[i] % 4, 1 + $urandom_range(2999), 1'b0, 6'(16 + $urandom_range(47)));
+            if (chance(20)) send_short(streams[i] / 4, streams[i] % 4, 6'(2 + $urandom_range(13)), 16'(random32()));
+          end
+        end
+        foreach (streams[i]) send_frame_end(streams[i] / 4, streams[i] % 4);
+      end
+
+      fork
+        exercise_registers(60);
+        while (sources_busy()) begin
+          wait_cycles(50);
+          if (chance(20)) mac_ready_percent = 10 + $urandom_range(90);
+        end
+      join
+      drain();
+      check_irq_pin();
+    endtask
+
+    task automatic test_stream_order();
+      bring_up();
+      configure_stream(0, 960);
+      configure_stream(1, 960);
+      configure_stream(4, 960, 1'b1);
+      configure_stream(5, 1000);
+      install_random_sa(0, 0, random32());
+      install_random_sa(1, 0, random32());
+      install_random_sa(4, 0, random32());
+      install_random_sa(5, 0, random32());
+      enable_ports(4'h3);
+      rebase_counters();
+
+      // both buffers of each port close while the MAC waits
+      mac_mode = MAC_STOPPED;
+      for (int p = 0; p < 2; p++) begin
+        send_frame_start(p, 0, 16'h0007);
+        send_frame_start(p, 1, 16'h0107);
+        for (int line = 0; line < 3; line++) begin
+          send_line(p, 0, 2400);
+          send_line(p, 1, 2400 - 8 * line);
+        end
+        send_frame_end(p, 0);
+        send_frame_end(p, 1);
+      end
+      wait_cycles(3000);
+      mac_mode = MAC_RANDOM;
+      mac_ready_percent = 50;
+      drain();
+    endtask
+
+    task automatic test_pn_exhaustion();
+      bring_up();
+      configure_stream(0, 88);
+      configure_stream(5, 96);
+      install_random_sa(0, 0, 32'hffff_fff8);
+      install_random_sa(5, 0, 32'hffff_ffff);
+      write_register(REG_IRQ_ENABLE, 32'h0000_0005);
+      enable_ports(4'h3);
+      rebase_counters();
+
+      send_frame_start(0, 0, 16'd1);
+      for (int line = 0; line < 12; line++) send_line(0, 0, 88);
+      send_frame_end(0, 0);
+      send_frame_start(1, 1, 16'd1);
+      for (int line = 0; line < 3; line++) send_line(1, 1, 96);
+      send_frame_end(1, 1);
+      drain();
+      if (board.sent[0] != 7 || board.dropped[0] != 5 || board.sent[5] != 0 || board.dropped[5] != 3) begin
+        fail($sformatf("exhaustion: stream 0 sent %0d and dropped %0d, stream 5 sent %0d and dropped %0d",
+                       board.sent[0], board.dropped[0], board.sent[5], board.dropped[5]));
+      end
+      check_register(REG_EXHAUSTED, 32'h0000_0021);
+      check_register(REG_IRQ_STATUS, 32'h0000_0015, 32'h0000_0017);
+      check_irq_pin();
+      if (vif.irq !== 1'b1) fail("irq is low with PN_EXHAUSTED enabled and set");
+
+      // a switch to a fresh SA, and a new install on the other stream
+      install_random_sa(0, 1, 32'h0000_0100);
+      switch_an(0, 1);
+      install_random_sa(5, 0, 32'h0000_0005);
+      rebase_counters();
+      send_frame_start(0, 0, 16'd2);
+      for (int line = 0; line < 3; line++) send_line(0, 0, 88);
+      send_frame_end(0, 0);
+      send_frame_start(1, 1, 16'd2);
+      for (int line = 0; line < 2; line++) send_line(1, 1, 96);
+      send_frame_end(1, 1);
+      drain();
+      if (board.sent[0] != 3 || board.sent[5] != 2) fail("frames were not sent after the switch and the new install");
+      check_register(REG_EXHAUSTED, 32'h0000_0000);
+      check_register(REG_ACTIVE_AN, 32'h0000_0001);
+
+      write_register(REG_IRQ_STATUS, 32'h0000_001f);
+      wait_cycles(8);
+      check_register(REG_IRQ_STATUS, 32'h0000_0000, 32'h0000_0017);
+      check_irq_pin();
+      if (vif.irq !== 1'b0) fail("irq stays high after IRQ_STATUS was cleared");
+    endtask
+
+    // resets in traffic and in command handshakes
+    task automatic both_resets();
+      axil.step();
+      vif.rst_n = 1'b0;
+      vif.axi_rst_n = 1'b0;
+      repeat (8) axil.step();
+      vif.rst_n = 1'b1;
+      vif.axi_rst_n = 1'b1;
+      registers_reset();
+    endtask
+
+    // a reset, then two accesses in the first cycle after it. after a core reset the SWITCH must be ignored,
+    // and after a register-file reset the port enables are written again
+    task automatic reset_in_traffic(bit core, bit axi);
+      logic [31:0] id;
+      logic [1:0] response;
+      if (core && axi) both_resets();
+      else if (core) core_reset();
+      else axi_reset();
+      fork
+        if (axi) write_register(REG_CONTROL, 32'h0000_000f, 4'hf, 1'b1);
+        else axil.write(REG_COMMAND, {17'd0, 7'h33, 5'd0, OP_SWITCH}, 4'hf, response, 1'b1);
+        read_register(REG_ID, id, 1'b1);
+      join
+      if (id !== ID_VALUE) fail($sformatf("ID reads %h in the first cycle after a reset", id));
+    endtask
+
+    task automatic resend_traffic(int lines, int line_bytes);
+      for (int p = 0; p < 4; p++) send_frame(p, 0, lines, line_bytes, 16'(random32()));
+    endtask
+
+    task automatic reinstall_streams();
+      for (int p = 0; p < 4; p++) install_random_sa(4 * p, 0, random32() >> 1);
+    endtask
+
+    task automatic wait_for_word_accepted();
+      longint accepted;
+      accepted = axil.data_accepted;
+      while (axil.data_accepted == accepted) @(negedge vif.clk);
+    endtask
+
+    // a reset while the MAC port is inside a frame, then recovery and fresh traffic
+    task automatic reset_mid_frame(bit axi);
+      int cut;
+      cut = board.error_frames;
+      resend_traffic(4, 1024);
+      while (board.frames.size() < 2 || !mac_in_frame) wait_cycles(1);
+      board.reset_window = 1'b1;
+      fork
+        reset_in_traffic(1'b1, axi);
+        begin
+          wait_cycles(5);
+          flush_sources();
+          for (int p = 0; p < 4; p++) send_flush(p);
+        end
+      join
+      wait_core_ready();
+      board.core_reset();
+      board.reset_window = 1'b0;
+      if (mac_in_frame) fail("the MAC port is still inside a frame after the core reset");
+      if (board.error_frames == cut) fail("the frame on the MAC port at the core reset did not end with eg_error");
+      check_register(REG_ACTIVE_AN, 32'd0);
+      check_register(REG_CONTROL, 32'h0000_000f);
+      if (axi) begin
+        for (int p = 0; p < 4; p++) set_stream(4 * p, 512);
+        write_register(REG_IRQ_ENABLE, 32'h0000_0010);
+      end
+      reinstall_streams();
+      rebase_counters();
+      resend_traffic(2, 700);
+      drain();
+    endtask
+
+    task automatic test_resets();
+      logic [31:0] value;
+      logic [31:0] command;
+      logic [1:0] response;
+
+      bring_up();
+      for (int p = 0; p < 4; p++) configure_stream(4 * p, 512);
+      reinstall_streams();
+      write_register(REG_IRQ_ENABLE, 32'h0000_0010);
+      enable_ports(4'hf);
+      rebase_counters();
+      mac_mode = MAC_RANDOM;
+      mac_ready_percent = 70;
+
+      // core reset alone, then both together, with a frame half sent
+      reset_mid_frame(1'b0);
+      reset_mid_frame(1'b1);
+
+      // register-file reset alone, in each cycle of a SWITCH handshake
+      for (int offset = 0; offset < 16; offset++) begin
+        logic [31:0] previous;
+        int an;
+        an = 1 + offset % 3;
+        read_register(REG_ACTIVE_AN, previous);
+        wait_command_idle();
+        fork
+          axil.write(REG_COMMAND, {17'd0, 7'(16 * an + 3), 5'd0, OP_SWITCH}, 4'hf, response);
+          begin
+            wait_for_word_accepted();
+            repeat (offset) axil.step();
+            reset_in_traffic(1'b0, 1'b1);
+          end
+        join
+        wait_command_idle();
+        read_register(REG_ACTIVE_AN, value);
+        if (value[7:6] != previous[7:6] && value[7:6] != 2'(an)) begin
+          fail($sformatf("ACTIVE_AN %h after a register-file reset in a SWITCH handshake", value));
+        end
+        if (value[5:0] != 6'd0 || value[31:8] != 24'd0) fail($sformatf("ACTIVE_AN %h: other streams moved", value));
+        board.switch_an(3, value[7:6]);
+        switch_an(3, (value[7:6] + 1) % 4);
+        check_register(REG_ACTIVE_AN, {24'd0, 2'((value[7:6] + 1) % 4), 6'd0});
+      end
+
+      // register-file reset during an INSTALL, which is then issued again
+      for (int offset = 0; offset < 40; offset += 8) begin
+        logic [127:0] key;
+        logic [63:0] sci;
+        key = random128();
+        sci = random64();
+        wait_command_idle();
+        write_register(REG_KEY0, key[127:96]);
+        write_register(REG_KEY0 + 16'd4, key[95:64]);
+        write_register(REG_KEY0 + 16'd8, key[63:32]);
+        write_register(REG_KEY0 + 16'd12, key[31:0]);
+        write_register(REG_SCI_LO, sci[31:0]);
+        write_register(REG_SCI_HI, sci[63:32]);
+        write_register(REG_PN_INIT, 32'h10 * offset);
+        fork
+          axil.write(REG_COMMAND, {17'd0, 7'd1, 5'd0, OP_INSTALL}, 4'hf, response);
+          begin
+            wait_for_word_accepted();
+            repeat (offset) axil.step();
+            reset_in_traffic(1'b0, 1'b1);
+          end
+        join
+        wait_command_idle();
+        install_sa(0, 1, key, sci, 32'h10 * offset);
+      end
+      for (int p = 0; p < 4; p++) begin
+        set_stream(4 * p, 512);
+        send_flush(p);
+      end
+      write_register(REG_IRQ_ENABLE, 32'h0000_0010);
+      switch_an(0, 1);
+      rebase_counters();
+      resend_traffic(2, 600);
+      drain();
+
+      // core reset alone, in each cycle of a SWITCH handshake
+      for (int offset = 0; offset < 32; offset++) begin
+        wait_command_idle();
+        fork
+          axil.write(REG_COMMAND, {17'd0, 7'h2b, 5'd0, OP_SWITCH}, 4'hf, response);
+          begin
+            wait_for_word_accepted();
+            repeat (offset) @(negedge vif.clk);
+            core_reset();
+          end
+        join
+        wait_core_ready();
+        wait_command_idle();
+        check_register(REG_ACTIVE_AN, 32'd0, '1, " (after a core reset)");
+        read_register(REG_COMMAND, command);
+        if (command[16] !== 1'b0) fail($sformatf("COMMAND %h is busy after a core reset", command));
+        run_command(OP_SWITCH, 7'h17);
+        check_register(REG_ACTIVE_AN, 32'h0000_4000);
+      end
+
+      // core reset while an INSTALL computes its hash key: the command is aborted and the SA stays invalid
+      for (int offset = 10; offset <= 30; offset += 10) begin
+        logic [127:0] key;
+        logic [63:0] sci;
+        key = random128();
+        sci = random64();
+        wait_command_idle();
+        load_sa_registers(key, sci, 32'd1);
+        fork
+          write_register(REG_COMMAND, {17'd0, 7'(4 * 3 + 1), 5'd0, OP_INSTALL});
+          begin
+            wait_for_word_accepted();
+            repeat (offset) @(negedge vif.clk);
+            core_reset();
+          end
+        join
+        wait_core_ready();
+        wait_command_idle();
+        check_register(REG_COMMAND, {14'd0, 1'b1, 2'd0, 7'(4 * 3 + 1), 5'd0, OP_INSTALL}, 32'h0003_7f07,
+                       " (after a core reset in an INSTALL)");
+      end
+      board.core_reset();
+      switch_an(3, 1);
+      for (int p = 0; p < 4; p++) send_flush(p);
+      rebase_counters();
+      send_frame(0, 3, 1, 200, 16'd1);
+      drain();
+      if (board.sent[3] != 0) fail("a frame was sent under an SA whose INSTALL a core reset aborted");
+
+      // both resets together, in each cycle of a SWITCH handshake
+      for (int offset = 0; offset < 16; offset++) begin
+        wait_command_idle();
+        fork
+          axil.write(REG_COMMAND, {17'd0, 7'h2b, 5'd0, OP_SWITCH}, 4'hf, response);
+          begin
+            wait_for_word_accepted();
+            repeat (offset) axil.step();
+            reset_in_traffic(1'b1, 1'b1);
+          end
+        join
+        wait_core_ready();
+        wait_command_idle();
+        check_register(REG_ACTIVE_AN, 32'd0, '1, " (after both resets)");
+        run_command(OP_SWITCH, 7'h25);
+        check_register(REG_ACTIVE_AN, 32'h0000_0800);
+      end
+
+      // traffic again after the last of them
+      board.core_reset();
+      for (int p = 0; p < 4; p++) begin
+        set_stream(4 * p, 512);
+        send_flush(p);
+      end
+      write_register(REG_IRQ_ENABLE, 32'h0000_0010);
+      reinstall_streams();
+      rebase_counters();
+      resend_traffic(1, 900);
+      drain();
+    endtask
+
+    task automatic test_crc_error();
+      bring_up();
+      configure_stream(0, 480);
+      configure_stream(4, 1440);
+      install_random_sa(0, 0, 32'd1);
+      install_random_sa(4, 0, 32'd1);
+      write_register(REG_IRQ_ENABLE, 32'h0000_0006);
+      enable_ports(4'h3);
+      rebase_counters();
+
+      // the last fragment of a cut line, and a line of one fragment
+      send_frame_start(0, 0, 16'd9);
+      send_line(0, 0, 1200);
+      send_line(0, 0, 1200, 1'b1);
+      send_line(0, 0, 1200);
+      send_frame_end(0, 0);
+      send_frame_start(1, 0, 16'd9);
+      send_line(1, 0, 600, 1'b1);
+      send_line(1, 0, 600);
+      send_frame_end(1, 0);
+      drain();
+      if (board.dropped[0] != 1 || board.dropped[4] != 1 || board.sent[0] != 8 || board.sent[4] != 1) begin
+        fail($sformatf("CRC errors: stream 0 sent %0d and dropped %0d, stream 4 sent %0d and dropped %0d",
+                       board.sent[0], board.dropped[0], board.sent[4], board.dropped[4]));
+      end
+      check_register(REG_IRQ_STATUS, 32'h0000_0006, 32'h0000_0007);
+      check_irq_pin();
+      write_register(REG_IRQ_STATUS, 32'h0000_0006);
+      check_register(REG_IRQ_STATUS, 32'h0000_0000, 32'h0000_0007);
+      check_irq_pin();
+
+      // a core reset, then the tail of a packet that looks like a frame start and a line
+      core_reset();
+      wait_core_ready();
+      board.core_reset();
+      install_random_sa(0, 0, 32'd100);
+      install_random_sa(4, 0, 32'd100);
+      rebase_counters();
+      begin
+        byte_queue_t payload;
+        logic [15:0] crc;
+        for (int k = 0; k < 8; k++) payload.push_back(8'($urandom));
+        crc = csi2_crc16(payload);
+        push_word(0, {random32(), 8'h00, 16'h0003, 2'd0, DT_FRAME_START}, 8'hff, 1'b0);
+        push_word(0, {payload[3], payload[2], payload[1], payload[0], 8'h00, 16'd8, 8'h2a}, 8'hff, 1'b0);
+        push_word(0, {16'h0000, crc, payload[7], payload[6], payload[5], payload[4]}, 8'h3f, 1'b1);
+      end
+      send_flush(1);
+      send_line(1, 0, 400);
+      send_frame(0, 0, 2, 300, 16'd4);
+      send_frame(1, 0, 2, 300, 16'd4);
+      drain();
+      if (board.sent[0] != 2 || board.sent[4] != 2) fail("frames after the resync were lost");
+
+      // a disable forgets open frames, so after the enable each channel waits for its next FS
+      for (int s = 0; s < 16; s++) begin
+        if (s != 0 && s != 4) configure_stream(s, 256);
+        install_random_sa(s, 0, 32'd1);
+      end
+      enable_ports(4'hf);
+      rebase_counters();
+      for (int s = 0; s < 16; s++) begin
+        send_frame_start(s / 4, s % 4, 16'(s));
+        send_line(s / 4, s % 4, 100);
+      end
+      drain();
+      write_register(REG_CONTROL, 32'd0);
+      enable_ports(4'hf);
+      for (int s = 0; s < 16; s++) send_line(s / 4, s % 4, 100);
+      for (int s = 0; s < 16; s++) send_frame(s / 4, s % 4, 1, 100, 16'(s + 16));
+      drain();
+      for (int s = 0; s < 16; s++) begin
+        if (board.sent[s] != 2) fail($sformatf("stream %0d sent %0d frames around a disable, not 2", s, board.sent[s]));
+      end
+    endtask
+
+    task automatic test_presentation_time();
+      capture_record first;
+      capture_record second;
+      longint unsigned second_start;
+      longint unsigned last_first;
+
+      bring_up();
+      for (int p = 0; p < 4; p++) begin
+        configure_stream(4 * p, 1440);
+        install_random_sa(4 * p, 0, random32());
+      end
+      enable_ports(4'hf);
+      rebase_counters();
+
+      // other ports keep GHASH busy, so the fragments of port 0 wait for their turn
+      for (int p = 1; p < 4; p++) send_frame(p, 0, 3, 2880, 16'h0100);
+      wait_cycles(600);
+
+      send_frame_start(0, 0, 16'h0010);
+      first = board.ingress[0].capture[0];
+      send_line(0, 0, 1440);
+      send_line(0, 0, 1440);
+      send_frame_end(0, 0);
+      send_frame_start(0, 0, 16'h0011);
+      second = board.ingress[0].capture[0];
+      send_line(0, 0, 1440);
+      send_line(0, 0, 1440);
+      send_frame_end(0, 0);
+
+      while (!second.known) wait_cycles(1);
+      second_start = cycle;
+      drain();
+      if (first.time_ns == second.time_ns) fail("both frames started in one cycle");
+
+      // the last fragment of the first frame must have entered GHASH after the second FS was taken
+      last_first = 0;
+      foreach (board.frames[i]) begin
+        if (board.frames[i].capture == first) last_first = board.frames[i].first_beat;
+      end
+      $display("presentation_time: the last fragment of the first frame left %0d cycles after the second FS",
+               longint'(last_first) - longint'(second_start));
+      if (last_first < second_start + ghash_blocks(1440) * 4) begin
+        fail("the first frame was hashed before the second FS arrived, so the run shows nothing");
+      end
+    endtask
+
+    task automatic test_rekey();
+      logic [127:0] key;
+      logic [63:0] sci;
+      longint unsigned installed;
+      int late;
+
+      bring_up();
+      for (int p = 0; p < 4; p++) begin
+        configure_stream(4 * p, p == 0 ? 88 : 1440);
+        install_random_sa(4 * p, 0, p == 0 ? 32'h0000_0010 : random32());
+      end
+      install_random_sa(0, 1, 32'h0000_0200);
+      enable_ports(4'hf);
+      rebase_counters();
+      mac_mode = MAC_RANDOM;
+      mac_ready_percent = 80;
+
+      // long frames on the other ports keep GHASH busy, so frames of stream 0 queue for their context
+      for (int p = 1; p < 4; p++) send_frame(p, 0, 4, 2880, 16'h0200);
+      send_frame(0, 0, 60, 88, 16'h0001);
+      while (board.sent[0] < 2) wait_cycles(4);
+
+      // AN 0 gets a new key right after the switch, while its last frames are still queued
+      key = random128();
+      sci = random64();
+      load_sa_registers(key, sci, 32'h0000_0300);
+      switch_an(0, 1);
+      board.install(0, key, sci, 32'h0000_0300);
+      installed = cycle;
+      run_command(OP_INSTALL, 7'd0);
+      wait_cycles($urandom_range(200));
+      switch_an(0, 0);
+
+      // the active SA installed again, at random moments
+      for (int round = 0; round < 6; round++) begin
+        wait_cycles($urandom_range(150));
+        install_random_sa(0, board.active_an(0), 32'h0001_0000 * (round + 1));
+      end
+      drain();
+
+      late = 0;
+      foreach (board.frames[i]) begin
+        if (board.frames[i].stream == 0 && board.frames[i].an == 0 && board.frames[i].first_beat > installed
+            && board.frames[i].pn < 32'h0000_0300) late++;
+      end
+      $display("rekey: frames under the old AN 0 key that left after the new install was written: %0d", late);
+    endtask
+
+    task automatic test_sa_init();
+      bring_up();
+      for (int s = 0; s < 5; s++) configure_stream(s, 128);
+      enable_ports(4'h3);
+      rebase_counters();
+
+      // nothing installed since reset
+      for (int s = 0; s < 5; s++) send_frame(s / 4, s % 4, 2, 128, 16'd5);
+      drain();
+      for (int s = 0; s < 5; s++) if (board.sent[s] != 0) fail($sformatf("stream %0d sent a frame with no SA installed", s));
+      check_register(REG_IRQ_STATUS, 32'h0000_0004, 32'h0000_0004);
+
+      install_random_sa(0, 0, 32'd7);
+      send_frame(0, 0, 2, 128, 16'd6);
+      drain();
+
+      // a core reset clears the SA state, so the old install must not be used
+      core_reset();
+      wait_core_ready();
+      board.core_reset();
+      for (int p = 0; p < 2; p++) send_flush(p);
+      rebase_counters();
+      send_frame(0, 0, 2, 128, 16'd7);
+      drain();
+      if (board.sent[0] != 0) fail("a frame was sent under an SA installed before the core reset");
+      install_random_sa(0, 0, 32'd9);
+      rebase_counters();
+      send_frame(0, 0, 2, 128, 16'd8);
+      drain();
+      if (board.sent[0] != 2) fail("frames were not sent after the SA was installed again");
+
+      // an invalidated SA drops again
+      board.invalidate(0);
+      run_command(OP_INVALIDATE, 7'd0);
+      rebase_counters();
+      send_frame(0, 0, 2, 128, 16'd9);
+      drain();
+      if (board.sent[0] != 0) fail("a frame was sent under an invalidated SA");
+
+      // a command written while another runs is ignored
+      begin
+        logic [127:0] key;
+        logic [63:0] sci;
+        key = random128();
+        sci = random64();
+        load_sa_registers(key, sci, 32'd1);
+        board.install(4, key, sci, 32'd1);
+        wait_command_idle();
+        write_register(REG_COMMAND, {17'd0, 7'd4, 5'd0, OP_INSTALL});
+        write_register(REG_COMMAND, {17'd0, 7'h21, 5'd0, OP_SWITCH});
+        wait_command_idle();
+        check_register(REG_COMMAND, {17'd0, 7'd4, 5'd0, OP_INSTALL}, 32'h0003_7f07, " (after a command written while busy)");
+        check_register(REG_ACTIVE_AN, 32'd0);
+        rebase_counters();
+        send_frame(0, 1, 2, 128, 16'd10);
+        drain();
+        if (board.sent[1] != 2) fail("frames were not sent under an SA installed while a command was ignored");
+      end
+    endtask
+
+
+    task automatic run(string test);
+      fork
+        axil.monitor();
+      join_none
+      case (test)
+        "workload": test_workload();
+        "min_payload": test_min_payload();
+        "slow_mac": test_slow_mac();
+        "random_ready": test_random_ready();
+        "stream_order": test_stream_order();
+        "pn_exhaustion": test_pn_exhaustion();
+        "resets": test_resets();
+        "crc_error": test_crc_error();
+        "presentation_time": test_presentation_time();
+        "rekey": test_rekey();
+        "sa_init": test_sa_init();
+        default: fail($sformatf("unknown test %s", test));
+      endcase
+    endtask
+  endclass
+
+endpackage
