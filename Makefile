@@ -76,8 +76,10 @@ scan_stitch: global_place
 place: scan_stitch
 	$(call stage,place,$(BUILD_DIR)/5_scan_stitch.odb $(FLOW_SHARED) flow/place.tcl $(SDC),$(BUILD_DIR)/6_place.odb,$(LAYOUT_SETTINGS),$(call router,place))
 
+# the committed picture is the placed layout reduced to 640 pixels and 64 colours
 picture: place
 	$(picture)
+	convert $(BUILD_DIR)/reports/6_place.png -resize 640x -colors 64 doc/images/$(DESIGN)_placed.png
 
 # checks of the placed design
 PLACED_DEF = $(BUILD_DIR)/6_place.def

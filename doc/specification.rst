@@ -275,7 +275,9 @@ A line of WC payload bytes is cut into fragments by this rule, in which
 #. Otherwise the fragment is remaining / 2 rounded up to a multiple of 8.
 
 The last two fragments of a line are then nearly equal, and neither is shorter
-than 88 bytes when P is at least 176. Every fragment but the last of a line is a
+than 88 bytes when P is at least 184. Below that the split can leave a short
+tail (a 177-byte line at P = 176 gives 96 and 81 bytes), which costs only
+throughput. Every fragment but the last of a line is a
 multiple of 8 bytes. A line shorter than 88 bytes is sent as it is, which costs
 only throughput. For example, a 2,900-byte line at P = 1,440 gives fragments of
 1,440, 736 and 724 bytes.
