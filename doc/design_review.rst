@@ -2,11 +2,11 @@
 camera_bridge: design review
 =====================================
 
-The plan was reviewed before design work by engineers who had no part in it,
-working concrete cases through it. Each fault below was shown with its failing
-case and fixed in the plan, and the specification follows the fix. The first
-seven rows come from the review of the plan, and the last six from a second
-review of the fixed plan.
+Each fault below was found in the plan before design work by working a
+concrete case through it, and was fixed in the plan; the specification follows
+the fix. The first seven rows come from the review of the plan, and the last
+six from a second review, whose cases were found by reading and are settled
+here by the test or run named.
 
 .. list-table::
    :header-rows: 1
