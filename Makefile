@@ -40,7 +40,7 @@ LATER_STAGES = cts global_route detail_route final
 FLOW_SHARED = $(filter-out $(foreach name,$(STAGES) $(LATER_STAGES) picture,flow/$(name).tcl),$(wildcard flow/*.tcl))
 LAYOUT_SETTINGS = THREADS=$(THREADS)
 
-.PHONY: all tools synth $(STAGES) picture model bench fourstate fourstate_rtl fourstate_netlist \
+.PHONY: all tools synth $(STAGES) picture model bench fourstate fourstate_rtl fourstate_netlist scan_shift scan_shift_faults \
 	vt_share flow_check equivalence early floorplan_check signoff_ci ci signoff clean
 
 all: place
@@ -126,6 +126,31 @@ FOUR_STATE_BENCH = tests/four_state/four_state_tb.sv
 FOUR_STATE_MODELS = sim/ICGx1_ASAP7_75t_R.sv $(foreach macro,$(MACROS),sim/$(macro).sv)
 FOURSTATE_ARGS ?=
 
+# scan shift through every chain of the placed netlist
+SCAN_DIR = $(BUILD_DIR)/scan
+SCAN_FILES = $(SCAN_DIR)/cells.v $(FOUR_STATE_MODELS) tests/scan/scan_shift_tb.sv
+
+scan_shift: place
+	@mkdir -p $(SCAN_DIR)
+	@$(call router_script,scripts/write_netlist.tcl,$(SCAN_DIR)/netlist.log)
+	@$(call cell_models,$(SCAN_DIR)/cells.v)
+	python3 scripts/scan_chains.py $(PLACED_DEF) --out $(SCAN_DIR)/chains.txt --taps $(SCAN_DIR)/scan_taps.svh
+	@$(call scan_shift_sim,$(SCAN_FILES) $(BUILD_DIR)/6_place.v,$(SCAN_DIR),$(SCAN_DIR)/shift.log) \
+	  || { grep -v warning $(SCAN_DIR)/shift.log | tail -20; exit 1; }
+	@grep -v warning $(SCAN_DIR)/shift.log | tail -3
+
+# the same testbench must fail on a copy with an open scan link and on one with two flops exchanged
+scan_shift_faults: scan_shift
+	python3 tests/scan/break_chain.py $(BUILD_DIR)/6_place.v $(SCAN_DIR)/chains.txt $(SCAN_DIR)/open.v --chain 5 --open 400
+	python3 tests/scan/break_chain.py $(BUILD_DIR)/6_place.v $(SCAN_DIR)/chains.txt $(SCAN_DIR)/swap.v --chain 13 --swap 200 700
+	@for fault in open swap; do \
+	  if $(call scan_shift_sim,$(SCAN_FILES) $(SCAN_DIR)/$$fault.v,$(SCAN_DIR),$(SCAN_DIR)/$$fault.log); then \
+	    echo "scan shift passed on $$fault.v"; exit 1; \
+	  fi; \
+	  grep -m 1 -A 1 ERROR $(SCAN_DIR)/$$fault.log; \
+	  grep -E 'checked|failed' $(SCAN_DIR)/$$fault.log; \
+	done
+
 fourstate: fourstate_rtl fourstate_netlist
 
 fourstate_rtl:
@@ -154,10 +179,10 @@ signoff_ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_DIR)/$(DESIGN).ci
 
 ci:
-	$(MAKE) -k signoff_ci flow_check vt_share floorplan_check fourstate equivalence early
+	$(MAKE) -k signoff_ci flow_check vt_share floorplan_check fourstate scan_shift equivalence early
 
 # the whole sign-off; it needs the routed database, which the later stages build
-signoff: flow_check vt_share floorplan_check fourstate equivalence
+signoff: flow_check vt_share floorplan_check fourstate equivalence scan_shift
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
 clean:
