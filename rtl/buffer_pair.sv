@@ -2,6 +2,7 @@ module buffer_pair #(
   parameter int PORT = 0
 ) (
   input  logic clk,
+  input  logic check_enable,
   input  logic scan_en,
 
   input  logic write_enable,
@@ -96,10 +97,11 @@ module buffer_pair #(
   end
 
   always @(posedge clk) begin
-    // the write register is unknown for a cycle after power-up, which is not counted
-    for (int m = 0; m < 2; m++) begin
-      assert (((write_hit[m] && int_hit[m]) || (write_hit[m] && tx_hit[m]) || (int_hit[m] && tx_hit[m])) !== 1'b1)
-        else $error("buffer %0d accessed by two requesters in one cycle", 2 * PORT + m);
+    if (check_enable) begin
+      for (int m = 0; m < 2; m++) begin
+        assert (((write_hit[m] && int_hit[m]) || (write_hit[m] && tx_hit[m]) || (int_hit[m] && tx_hit[m])) !== 1'b1)
+          else $error("buffer %0d accessed by two requesters in one cycle", 2 * PORT + m);
+      end
     end
   end
 

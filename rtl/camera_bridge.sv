@@ -86,6 +86,11 @@ module camera_bridge
     .reset(axi_reset)
   );
 
+  // assertions wait until the reset pipeline has delivered reset, because every flop starts random
+  logic check_enable;
+
+  assign check_enable = rst_n && !core_reset;
+
   // time pin register
   logic [63:0] ptp_time_pin;
 
@@ -185,6 +190,7 @@ module camera_bridge
       .clk(ingress_clk),
       .free_clk(clk),
       .reset(core_reset),
+      .check_enable(check_enable),
       .port_enable(port_enable[p]),
       .core_ready(core_ready),
       .ptp_time(ptp_time_pin),
@@ -215,6 +221,7 @@ module camera_bridge
       .PORT(p)
     ) u_pair (
       .clk(clk),
+      .check_enable(check_enable),
       .scan_en(scan_en),
       .write_enable(write_enable),
       .write_select(write_select),
@@ -248,6 +255,7 @@ module camera_bridge
   reassembly_manager u_reasm (
     .clk(clk),
     .reset(core_reset),
+    .check_enable(check_enable),
     .stream_priority(stream_priority),
     .buffer_free(buffer_free),
     .open_valid(open_valid),
@@ -455,6 +463,7 @@ module camera_bridge
   ) u_encap (
     .clk(clk),
     .reset(core_reset),
+    .check_enable(check_enable),
     .ctx_valid(ctx_valid),
     .ctx_ready(ctx_ready),
     .ctx(ctx),
@@ -524,6 +533,7 @@ module camera_bridge
     .clk(egress_clk),
     .free_clk(clk),
     .reset(core_reset),
+    .check_enable(check_enable),
     .record_write_valid(record_write_valid),
     .record_write_ready(record_write_ready),
     .record_write_address(record_write_address),

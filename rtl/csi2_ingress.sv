@@ -4,6 +4,7 @@ module csi2_ingress
   input  logic clk,
   input  logic free_clk,
   input  logic reset,
+  input  logic check_enable,
   input  logic port_enable,
   input  logic core_ready,
   input  logic [63:0] ptp_time,
@@ -592,7 +593,7 @@ module csi2_ingress
   assign busy = activity || (settle_count != 2'd0);
 
   always @(posedge clk) begin
-    if (!reset) begin
+    if (check_enable) begin
       assert (!(check_valid && check_closes && cut_close))
         else $error("fragment cut and line end closed in one cycle");
       assert (!(error_pending == 2'd3 && check_valid && check_error && !error_emit))

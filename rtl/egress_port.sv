@@ -4,6 +4,7 @@ module egress_port
   input  logic clk,
   input  logic free_clk,
   input  logic reset,
+  input  logic check_enable,
 
   input  logic record_write_valid,
   output logic record_write_ready,
@@ -569,7 +570,7 @@ module egress_port
 
   // checks
   always @(posedge clk) begin
-    if (!reset) begin
+    if (check_enable) begin
       assert (!(!reset_seen && valid_seen && ready_seen && !last_seen && !eg_valid))
         else $error("idle beat inside a frame");
       assert (!(token_s4.valid && beat_count - 4'(consumed) == 4'(BEAT_DEPTH)))

@@ -5,6 +5,7 @@ module encapsulator
 ) (
   input  logic clk,
   input  logic reset,
+  input  logic check_enable,
 
   input  logic ctx_valid,
   output logic ctx_ready,
@@ -583,7 +584,7 @@ module encapsulator
   end
 
   always @(posedge clk) begin
-    if (!reset) begin
+    if (check_enable) begin
       assert (!(skid_push && int'(skid_count) - int'(skid_pop) >= SKID))
         else $error("block skid overflow");
     end
@@ -739,7 +740,7 @@ module encapsulator
   end
 
   always @(posedge clk) begin
-    if (!reset && icv_written && finish_has_read) begin
+    if (check_enable && icv_written && finish_has_read) begin
       assert (finish_age <= 5'(ICV_LIMIT))
         else $error("ICV of record %0d written %0d cycles after the last buffer read",
                     finish_info.record, finish_age);

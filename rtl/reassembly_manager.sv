@@ -3,6 +3,7 @@ module reassembly_manager
 (
   input  logic clk,
   input  logic reset,
+  input  logic check_enable,
   input  logic [15:0] stream_priority,
 
   output logic [1:0] buffer_free [4],
@@ -263,7 +264,7 @@ module reassembly_manager
   end
 
   always @(posedge clk) begin
-    if (!reset) begin
+    if (check_enable) begin
       for (int b = 0; b < BUFFERS; b++) begin
         assert (!open_hit[b] || state[b] == FREE)
           else $error("buffer %0d opened while not free", b);
