@@ -54,8 +54,8 @@
       "model/camera_bridge_model.sv",
       "tb/camera_bridge_tb_pkg.sv",
       "tb/axil_master.sv",
-      "tb/camera_bridge_if.sv",
       "tb/camera_bridge_tests.sv",
+      "tb/camera_bridge_if.sv",
       "tb/csi2_source.sv",
       "tb/mac_sink.sv",
       "tb/camera_bridge_tb.sv"
@@ -67,14 +67,15 @@
       "+test=workload",
       "+test=min_payload",
       "+test=slow_mac",
-      "+test=random_ready",
+      "+test=random_ready +seed=2",
       "+test=stream_order",
       "+test=pn_exhaustion",
-      "+test=resets",
+      "+test=resets +seed=3 +verilator+rand+reset+2",
       "+test=crc_error",
       "+test=presentation_time",
       "+test=rekey",
-      "+test=sa_init"
+      "+test=sa_init +verilator+rand+reset+2",
+      "+test=corner_cases"
     ]
   },
   "spec": "doc/specification.rst",

@@ -189,7 +189,9 @@ response presented while ready is low stays unchanged, and the next one can be
 presented in the cycle after it is taken. The receiving channels (csiN, AW, W,
 AR) have a registered ready and a two-entry skid buffer. A transfer happens
 when valid and ready are both high at a rising edge. No port accepts a transfer
-while the logic behind it is in reset.
+while the logic behind it is in reset. While scan_en is high the memory enables
+are held low, so a command that writes a memory in that time, such as a
+DESC_WRITE, leaves the memory unchanged.
 
 CSI-2 input
 ===========

@@ -4,6 +4,7 @@ interface camera_bridge_if (
 );
   logic rst_n;
   logic axi_rst_n;
+  logic scan_en;
 
   logic [15:0] s_axil_awaddr;
   logic s_axil_awvalid;

@@ -23,7 +23,6 @@ module camera_bridge_tb;
 
   logic [63:0] ptp_time;
 
-  logic scan_en;
   logic [15:0] scan_in;
   logic [15:0] scan_out;
 
@@ -82,7 +81,7 @@ module camera_bridge_tb;
     .s_axil_rvalid(bus.s_axil_rvalid),
     .s_axil_rready(bus.s_axil_rready),
     .irq(bus.irq),
-    .scan_en(scan_en),
+    .scan_en(bus.scan_en),
     .scan_in(scan_in),
     .scan_out(scan_out)
   );
@@ -133,6 +132,10 @@ module camera_bridge_tb;
 
   always @(negedge clk) ptp_time = ptp_at(cycle + 1);
 
+  always @(negedge clk) begin
+    for (int p = 0; p < 4; p++) csi_ready_level[p] = csi_ready[p];
+  end
+
   // csiN_ready is low from the fifth cycle of a core reset (three reset flops, then the ready register)
   // until the SA-state sweep can have finished
   int core_reset_cycles;
@@ -180,7 +183,7 @@ module camera_bridge_tb;
     end
     bus.rst_n = 1'b0;
     bus.axi_rst_n = 1'b0;
-    scan_en = 1'b0;
+    bus.scan_en = 1'b0;
     scan_in = '0;
     core_reset_cycles = 0;
     since_core_reset = 0;

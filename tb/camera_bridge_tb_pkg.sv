@@ -79,6 +79,7 @@ package camera_bridge_tb_pkg;
   int csi_gap_percent [4];
   bit csi_busy [4];
   bit csi_mid_packet [4];
+  logic csi_ready_level [4];
 
   // mac side
   localparam int MAC_ALWAYS = 0;
@@ -97,6 +98,7 @@ package camera_bridge_tb_pkg;
     int payload_bytes;
     longint unsigned first_beat;
     longint unsigned last_beat;
+    sa_record used;
   endclass
 
   class scoreboard;
@@ -163,6 +165,19 @@ package camera_bridge_tb_pkg;
 
     function int active_an(int stream);
       return an_candidates[stream][an_candidates[stream].size() - 1];
+    endfunction
+
+    // once the frames around a switch have left, only the active AN is allowed
+    function void forget_old_an(int stream);
+      while (an_candidates[stream].size() > 1) void'(an_candidates[stream].pop_front());
+    endfunction
+
+    function sa_record current_sa(int index);
+      return sa[index][sa[index].size() - 1];
+    endfunction
+
+    function void forget_old_sa(int index);
+      while (sa[index].size() > 1) void'(sa[index].pop_front());
     endfunction
 
     function int stream_of(byte_queue_t bytes);
@@ -272,6 +287,7 @@ package camera_bridge_tb_pkg;
         record.payload_bytes = item.payload.size();
         record.first_beat = first_beat;
         record.last_beat = last_beat;
+        record.used = sa[index][0];
         frames.push_back(record);
       end
     endfunction

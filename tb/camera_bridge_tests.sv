@@ -163,6 +163,10 @@ package camera_bridge_tests_pkg;
       run_command(OP_INSTALL, {1'b0, 4'(stream), 2'(an)});
     endtask
 
+    function automatic logic [127:0] key_register_value();
+      return {key_register[0], key_register[1], key_register[2], key_register[3]};
+    endfunction
+
     task automatic install_random_sa(int stream, int an, logic [31:0] first_pn);
       install_sa(stream, an, random128(), random64(), first_pn);
     endtask
@@ -252,11 +256,28 @@ package camera_bridge_tests_pkg;
       send_short(port, vc, DT_FRAME_END, board.ingress[port].frame_number[vc]);
     endfunction
 
-    function automatic void send_line(int port, int vc, int line_bytes, bit bad_crc = 1'b0, logic [5:0] data_type = 6'h2a);
+    function automatic void push_packet(int port, byte_queue_t packet);
+      for (int first = 0; first < packet.size(); first += 8) begin
+        logic [63:0] data;
+        logic [7:0] keep;
+        data = random64();
+        keep = 8'h00;
+        for (int k = 0; k < 8 && first + k < packet.size(); k++) begin
+          data[8 * k +: 8] = packet[first + k];
+          keep[k] = 1'b1;
+        end
+        push_word(port, data, keep, first + 8 >= packet.size());
+      end
+    endfunction
+
+    // length_change moves csiN_last away from WC + 2 bytes: fewer bytes when negative, extra bytes when positive
+    function automatic void send_line(int port, int vc, int line_bytes, bit bad_crc = 1'b0, logic [5:0] data_type = 6'h2a,
+                                      int length_change = 0);
       byte_queue_t payload;
       byte_queue_t packet;
       logic [15:0] crc;
       fragment_queue_t fragments;
+      bit error;
 
       for (int k = 0; k < line_bytes; k++) payload.push_back(8'($urandom));
       crc = csi2_crc16(payload);
@@ -269,22 +290,14 @@ package camera_bridge_tests_pkg;
       foreach (payload[k]) packet.push_back(payload[k]);
       packet.push_back(crc[7:0]);
       packet.push_back(crc[15:8]);
+      if (length_change < 0) repeat (-length_change) void'(packet.pop_back());
+      repeat (length_change) packet.push_back(8'($urandom));
+      push_packet(port, packet);
 
-      for (int first = 0; first < packet.size(); first += 8) begin
-        logic [63:0] data;
-        logic [7:0] keep;
-        data = random64();
-        keep = 8'h00;
-        for (int k = 0; k < 8 && first + k < packet.size(); k++) begin
-          data[8 * k +: 8] = packet[first + k];
-          keep[k] = 1'b1;
-        end
-        push_word(port, data, keep, first + 8 >= packet.size());
-      end
-
-      fragments = board.ingress[port].long_packet(vc, data_type, payload, bad_crc);
+      error = bad_crc || length_change != 0;
+      fragments = board.ingress[port].long_packet(vc, data_type, payload, error);
       foreach (fragments[i]) board.expect_fragment(fragments[i]);
-      if (bad_crc && fragments.size() > 0) board.crc_errors[port]++;
+      if (error && fragments.size() > 0) board.crc_errors[port]++;
     endfunction
 
     function automatic void send_frame(int port, int vc, int lines, int line_bytes, logic [15:0] number);
@@ -1154,6 +1167,412 @@ package camera_bridge_tests_pkg;
     endtask
 
 
+    // corner cases
+
+    // with the MAC always ready, a frame that the encapsulator has taken leaves within the hash of one
+    // 1,440-byte frame ahead of it (380 cycles), the sending of that frame (190) and its own. a frame
+    // still in the SA context unit would wait two hashes more.
+    localparam int LEAVE_CYCLES = 800;
+
+    sa_record replaced [$];
+    longint unsigned replaced_done [$];
+
+    // an INSTALL or INVALIDATE that must wait for the SA's frames in flight
+    task automatic timed_command(logic [2:0] opcode, int stream, int an, logic [31:0] first_pn = 32'd0);
+      sa_record previous;
+      previous = board.current_sa(4 * stream + an);
+      if (opcode == OP_INSTALL) begin
+        install_random_sa(stream, an, first_pn);
+      end else begin
+        board.invalidate(4 * stream + an);
+        run_command(OP_INVALIDATE, {1'b0, 4'(stream), 2'(an)});
+      end
+      replaced.push_back(previous);
+      replaced_done.push_back(cycle);
+    endtask
+
+    // frames under a replaced SA state must have been hashed before their command completed
+    function automatic void check_replaced();
+      longint latest;
+      latest = -100000;
+      foreach (board.frames[i]) begin
+        foreach (replaced[j]) begin
+          if (board.frames[i].used == replaced[j]) begin
+            longint late;
+            late = longint'(board.frames[i].last_beat) - longint'(replaced_done[j]);
+            if (late > latest) latest = late;
+            if (late > LEAVE_CYCLES) begin
+              fail($sformatf("stream %0d: a frame under SA state replaced at cycle %0d left %0d cycles after the command completed",
+                             board.frames[i].stream, replaced_done[j], late));
+            end
+          end
+        end
+      end
+      $display("corner_cases: a frame under a replaced SA state left at most %0d cycles after its command", latest);
+    endfunction
+
+    task automatic protocol_cases();
+      logic [31:0] previous_pn;
+      bit pn_seen;
+      int short_lines [$];
+      int under_old;
+      int under_new;
+
+      short_lines = '{1, 7, 8, 9, 17, 24, 40, 56};
+      for (int p = 0; p < 4; p++) begin
+        configure_stream(4 * p, 88);
+        install_random_sa(4 * p, 0, random32() >> 1);
+      end
+      enable_ports(4'hf);
+      rebase_counters();
+      for (int p = 0; p < 4; p++) send_frame_start(p, 0, 16'(8'h30 + p));
+
+      // one closed buffer and room in the frame queue give exactly one frame
+      for (int p = 0; p < 3; p++) begin
+        int frames_before;
+        frames_before = board.frames.size();
+        send_line(p, 0, 80);
+        drain();
+        if (board.frames.size() != frames_before + 1) begin
+          fail($sformatf("a port with one closed buffer sent %0d frames", board.frames.size() - frames_before));
+        end
+      end
+
+      // frames of one SA accepted back to back take consecutive PNs
+      send_line(3, 0, 880);
+      send_line(3, 0, 704);
+      drain();
+      pn_seen = 1'b0;
+      foreach (board.frames[i]) begin
+        if (board.frames[i].stream == 12) begin
+          if (pn_seen && board.frames[i].pn != previous_pn + 32'd1) begin
+            fail($sformatf("stream 12: PN %h after %h", board.frames[i].pn, previous_pn));
+          end
+          previous_pn = board.frames[i].pn;
+          pn_seen = 1'b1;
+        end
+      end
+
+      // at the minimum payload: INSTALL of active SAs whose frames wait for masks, INVALIDATE of a
+      // standby SA and of an active one, all beside other SAs' frames
+      rebase_counters();
+      for (int line = 0; line < 6; line++) begin
+        for (int p = 0; p < 4; p++) send_line(p, 0, 528);
+      end
+      wait_cycles(200);
+      install_random_sa(0, 0, 32'h0100_0000);
+      wait_cycles($urandom_range(100));
+      install_random_sa(8, 0, 32'h0200_0000);
+      board.invalidate(4 * 4 + 1);
+      run_command(OP_INVALIDATE, 7'(4 * 4 + 1));
+      wait_cycles($urandom_range(100));
+      board.invalidate(4 * 12);
+      run_command(OP_INVALIDATE, 7'(4 * 12));
+      install_random_sa(0, 0, 32'h0300_0000);
+      drain();
+      if (board.dropped[0] != 0 || board.dropped[4] != 0 || board.dropped[8] != 0) begin
+        fail($sformatf("frames of valid SAs were dropped (%0d, %0d, %0d)", board.dropped[0], board.dropped[4],
+                       board.dropped[8]));
+      end
+      if (board.sent[12] == 0 || board.dropped[12] == 0) begin
+        fail($sformatf("stream 12 sent %0d and dropped %0d around its INVALIDATE", board.sent[12], board.dropped[12]));
+      end
+
+      // the same commands with frames of 1,440 bytes around the SA's own, one at a time
+      install_random_sa(12, 0, 32'h0000_0010);
+      for (int p = 1; p < 4; p++) set_stream(4 * p, 1440);
+      rebase_counters();
+      replaced.delete();
+      replaced_done.delete();
+      for (int line = 0; line < 7; line++) begin
+        for (int p = 1; p < 4; p++) send_line(p, 0, 2880);
+      end
+      wait_cycles(800);
+      for (int trial = 0; trial < 8; trial++) begin
+        send_line(0, 0, 88);
+        wait_cycles(50 + 120 * trial + $urandom_range(100));
+        timed_command(trial == 3 ? OP_INVALIDATE : OP_INSTALL, 0, 0, 32'h0100_0000 * (trial + 4));
+      end
+      drain();
+      check_replaced();
+
+      // lines shorter than the minimum payload right behind long fragments, and headers two and three
+      // cycles apart while a line is cut
+      rebase_counters();
+      foreach (short_lines[i]) begin
+        send_line(1, 0, 1440);
+        send_line(2, 0, short_lines[i]);
+      end
+      drain();
+      send_line(2, 0, 5);
+      send_line(2, 0, 1);
+      drain();
+      send_line(2, 0, 12);
+      send_line(2, 0, 1);
+      drain();
+
+      // both buffers of a port closed at once: an INSTALL waits for a frame of its SA being hashed and
+      // holds the next one, the frame queue fills from ports 0 and 3, and port 1 then closes both
+      // buffers, which must leave oldest first
+      set_stream(4, 200);
+      rebase_counters();
+      load_sa_registers(random128(), random64(), 32'h0001_0000);
+      board.install(4 * 8, key_register_value(), {register_value[REG_SCI_HI], register_value[REG_SCI_LO]},
+                    register_value[REG_PN_INIT]);
+      send_line(2, 0, 2880);
+      wait_cycles(250);
+      fork
+        begin
+          write_register(REG_COMMAND, {17'd0, 7'(4 * 8), 5'd0, OP_INSTALL});
+          wait_command_idle();
+        end
+        begin
+          wait_cycles(130);
+          send_line(0, 0, 80);
+          send_line(3, 0, 80);
+          wait_cycles(20);
+          send_line(1, 0, 600);
+        end
+      join
+      drain();
+
+      // a SWITCH while a frame of the old AN, at its SA's last PN, is in the SA context unit: whichever
+      // AN the frame takes, EXHAUSTED stays clear once the SWITCH is done
+      configure_stream(5, 96);
+      install_random_sa(5, 1, 32'h0000_1000);
+      send_frame_start(1, 1, 16'h0055);
+      rebase_counters();
+      under_old = 0;
+      under_new = 0;
+      for (int offset = 0; offset < 64; offset++) begin
+        int frames_before;
+        logic [31:0] exhausted;
+        install_random_sa(5, 0, 32'hffff_fffe);
+        switch_an(5, 0);
+        board.forget_old_an(5);
+        frames_before = board.frames.size();
+        fork
+          begin
+            repeat (offset) @(negedge vif.clk);
+            send_line(1, 1, 96);
+          end
+          begin
+            wait_cycles(24);
+            switch_an(5, 1);
+          end
+        join
+        for (int waited = 0; board.frames.size() == frames_before && waited < 2000; waited += 10) wait_cycles(10);
+        if (board.frames.size() != frames_before + 1) begin
+          fail("the frame sent around a SWITCH did not leave");
+        end else if (board.frames[frames_before].an == 0) begin
+          under_old++;
+        end else begin
+          under_new++;
+        end
+        read_register(REG_EXHAUSTED, exhausted);
+        if (exhausted[5] !== 1'b0) fail($sformatf("EXHAUSTED %h after a SWITCH away from an SA at its last PN", exhausted));
+        board.forget_old_an(5);
+        board.forget_old_sa(4 * 5);
+      end
+      $display("corner_cases: frames around the SWITCH went out under the old AN %0d times, under the new one %0d times",
+               under_old, under_new);
+      if (under_old == 0 || under_new == 0) fail("the SWITCH never met a frame in the SA context unit");
+      drain();
+    endtask
+
+    // requests that meet on the register bus
+    task automatic register_cases();
+      logic [15:0] addresses [$];
+      int ended_set;
+      int ended_clear;
+      bit previous_set;
+
+      // a write and a read of one address accepted in one cycle: the read returns the new value
+      addresses = '{REG_SCI_LO, REG_SCI_HI, REG_PN_INIT, REG_PN_THRESHOLD, REG_DESC_HI, REG_STREAM_CFG + 16'd60,
+                    REG_IRQ_STATUS};
+      foreach (addresses[i]) begin
+        logic [31:0] value;
+        logic [31:0] expected;
+        logic [31:0] seen;
+        value = random32();
+        if (addresses[i] == REG_STREAM_CFG + 16'd60) begin
+          value = {15'd0, 1'b1, 5'd0, 11'd520};
+          expected = value;
+        end else if (addresses[i] == REG_IRQ_STATUS) begin
+          // COMMAND_DONE is set, and the write clears it
+          run_command(OP_SWITCH, 7'h0f);
+          value = 32'h0000_0010;
+          expected = 32'h0000_0000;
+        end else begin
+          expected = value;
+        end
+        fork
+          write_register(addresses[i], value, 4'hf, 1'b1);
+          read_register(addresses[i], seen, 1'b1);
+        join
+        if (axil.address_cycle != axil.read_cycle) begin
+          fail($sformatf("the write and the read of %h were not accepted in one cycle", addresses[i]));
+        end
+        if (addresses[i] == REG_IRQ_STATUS) seen &= 32'h0000_0010;
+        if (seen !== expected) begin
+          fail($sformatf("a read of %h in the cycle of its write returned %h, expected %h", addresses[i], seen, expected));
+        end
+      end
+
+      // a W1C of IRQ_STATUS and a CRC error event around the same cycle: the event is never lost,
+      // so irq rises in every trial and stays up when the event came with or after the write
+      configure_stream(11, 256);
+      install_random_sa(11, 0, 32'd1);
+      rebase_counters();
+      send_frame_start(2, 3, 16'h00b0);
+      write_register(REG_IRQ_ENABLE, 32'h0000_0002);
+      ended_set = 0;
+      ended_clear = 0;
+      previous_set = 1'b0;
+      for (int offset = 0; offset < 48; offset++) begin
+        bit seen_high;
+        logic [31:0] status;
+        drain();
+        write_register(REG_IRQ_STATUS, 32'h0000_001f);
+        check_irq_pin();
+        seen_high = 1'b0;
+        fork
+          begin
+            repeat (offset) @(negedge vif.clk);
+            send_line(2, 3, 16, 1'b1);
+          end
+          begin
+            wait_cycles(30);
+            write_register(REG_IRQ_STATUS, 32'h0000_0002, 4'hf, 1'b1);
+          end
+          begin
+            repeat (80) begin
+              axil.step();
+              if (vif.irq === 1'b1) seen_high = 1'b1;
+            end
+          end
+        join
+        read_register(REG_IRQ_STATUS, status);
+        if (!seen_high) fail($sformatf("a CRC error event met a W1C of IRQ_STATUS and never showed on irq (offset %0d)", offset));
+        if (status[1]) ended_set++;
+        else ended_clear++;
+        if (previous_set && !status[1]) fail("a later CRC error event was cleared by the W1C, an earlier one was kept");
+        previous_set = status[1];
+        check_irq_pin();
+      end
+      $display("corner_cases: CRC error events before the W1C %0d, with or after it %0d", ended_clear, ended_set);
+      if (ended_set == 0 || ended_clear == 0) fail("the CRC error events never crossed the W1C");
+      write_register(REG_IRQ_ENABLE, 32'd0);
+      drain();
+    endtask
+
+    // an INSTALL that writes its SA while a frame of another SA is in its state lookup, and a port
+    // disabled while packet headers arrive
+    task automatic port_and_lookup_cases();
+      configure_stream(14, 1440);
+      install_random_sa(14, 0, 32'h0000_0100);
+      rebase_counters();
+      send_frame_start(3, 2, 16'h00e0);
+      for (int offset = 0; offset < 64; offset++) begin
+        load_sa_registers(random128(), random64(), 32'(offset));
+        board.install(4 * 9 + 1, key_register_value(), {register_value[REG_SCI_HI], register_value[REG_SCI_LO]},
+                      register_value[REG_PN_INIT]);
+        fork
+          run_command(OP_INSTALL, 7'(4 * 9 + 1));
+          begin
+            repeat (offset) @(negedge vif.clk);
+            send_line(3, 2, 100);
+          end
+        join
+        board.forget_old_sa(4 * 9 + 1);
+      end
+      drain();
+
+      // only short packets arrive, so nothing is lost whichever header meets the disable
+      for (int offset = 0; offset < 12; offset++) begin
+        for (int k = 0; k < 40; k++) send_short(3, 0, DT_GENERIC_SHORT, 16'(random32()));
+        wait_cycles(4 + offset);
+        write_register(REG_CONTROL, 32'h0000_0007);
+        wait_cycles(60);
+        if (csi_ready_level[3] !== 1'b1) fail("csi3_ready is low while port 3 is disabled");
+        enable_ports(4'hf);
+      end
+      send_frame_start(3, 2, 16'h00e1);
+      send_line(3, 2, 300);
+      drain();
+    endtask
+
+    // csiN_last earlier or later than WC + 2 bytes is a CRC error
+    task automatic packet_length_cases();
+      configure_stream(6, 1440);
+      install_random_sa(6, 0, 32'd1);
+      rebase_counters();
+      send_frame_start(1, 2, 16'h0066);
+      send_line(1, 2, 600, 1'b0, 6'h2a, -100);
+      send_line(1, 2, 600, 1'b0, 6'h2a, -1);
+      send_line(1, 2, 600, 1'b0, 6'h2a, 1);
+      send_line(1, 2, 600, 1'b0, 6'h2a, 8);
+      send_line(1, 2, 600);
+      send_line(1, 2, 2000, 1'b0, 6'h2a, -300);
+      send_line(1, 2, 2000, 1'b0, 6'h2a, 5);
+      send_line(1, 2, 2000);
+      drain();
+      if (board.crc_errors[1] != 6 || board.sent[6] != 5 || board.dropped[6] != 6) begin
+        fail($sformatf("packet length errors: %0d CRC errors, stream 6 sent %0d and dropped %0d", board.crc_errors[1],
+                       board.sent[6], board.dropped[6]));
+      end
+    endtask
+
+    // scan_en high holds the memory enables low, so a DESC_WRITE then leaves u_desc as it was.
+    // in a netlist with scan chains the flops shift as well, so both domains are reset after it
+    // and nothing is judged until then
+    task automatic scan_shift_descriptor();
+      logic [1:0] response;
+      logic [63:0] unused_value;
+
+      configure_stream(13, 512);
+      install_random_sa(13, 0, 32'd1);
+      rebase_counters();
+      send_frame(3, 1, 1, 200, 16'h0d01);
+      drain();
+
+      unused_value = ~board.descriptor[13][0];
+      write_register(REG_DESC_LO, unused_value[31:0]);
+      write_register(REG_DESC_HI, unused_value[63:32]);
+      wait_command_idle();
+      fork
+        axil.write(REG_COMMAND, {17'd0, 7'(8 * 13), 5'd0, OP_DESC_WRITE}, 4'hf, response);
+        begin
+          wait_for_word_accepted();
+          checking = 1'b0;
+          vif.scan_en = 1'b1;
+          wait_cycles(40);
+          vif.scan_en = 1'b0;
+          both_resets();
+        end
+      join
+      checking = 1'b1;
+      wait_core_ready();
+      board.core_reset();
+      enable_ports(4'hf);
+      set_stream(13, 512);
+      install_random_sa(13, 0, 32'd1);
+      rebase_counters();
+      send_frame(3, 1, 1, 200, 16'h0d02);
+      drain();
+      if (board.sent[13] != 1) fail("the frame after the DESC_WRITE in scan shift did not leave");
+    endtask
+
+    task automatic test_corner_cases();
+      bring_up();
+      protocol_cases();
+      register_cases();
+      port_and_lookup_cases();
+      packet_length_cases();
+      scan_shift_descriptor();
+    endtask
+
+
     task automatic run(string test);
       fork
         axil.monitor();
@@ -1170,6 +1589,7 @@ package camera_bridge_tests_pkg;
         "presentation_time": test_presentation_time();
         "rekey": test_rekey();
         "sa_init": test_sa_init();
+        "corner_cases": test_corner_cases();
         default: fail($sformatf("unknown test %s", test));
       endcase
     endtask
