@@ -52,7 +52,8 @@ here by the test or run named.
      - serious
      - The scheduler arbitrates over ports, and each port offers only its
        oldest closed buffer.
-     - stream_order, buffer ownership model
+     - stream_order, corner_cases (both buffers closed at once), buffer
+       ownership model
    * - 5
      - A reset of one domain alone broke its neighbours. rst_n in mid-frame
        dropped eg_valid without eg_last, rst_n flipped an event toggle that was

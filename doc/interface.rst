@@ -520,11 +520,14 @@ Where requests meet
    * - CRC drop and SA drop of one stream in the same cycle
      - Both are counted (FRAMES_DROPPED rises by 2).
    * - INSTALL or INVALIDATE of an SA with frames in flight on it
-     - The command waits until no frame accepted by the SA context unit uses
-       the SA (waiting for or in the AES, in the context FIFO, or being hashed
-       until its ICV is computed). A frame that would use the SA is held, and the
-       frames behind it wait in order. Frames in flight finish under the old key,
-       and frames assigned after completion use the new one.
+     - The command waits until no frame that the SA context unit has accepted
+       and not yet handed to the encapsulator uses the SA (waiting for or in the
+       AES, or in the context FIFO). A frame's mask and H travel with its
+       context from then on, so the memory write cannot reach it, and the
+       command may complete before the ICVs of such frames are computed. A frame
+       that would use the SA is held, and the frames behind it wait in order.
+       Frames in flight finish under the old key, and frames assigned after
+       completion use the new one.
    * - SWITCH and a frame being assigned
      - A frame takes its AN when the SA context unit accepts it. Frames accepted
        before the SWITCH completes keep the old AN, and every frame accepted after

@@ -792,8 +792,9 @@ reference model, not from the RTL. It has these runs.
      - random ready on ``eg_``, B and R and random valid gaps on the inputs, every
        beat and response checked against the model
    * - stream_order
-     - both buffers of a port closed at once with unequal fragments, order of
-       sequence numbers and payload per stream
+     - unequal fragments on every port, order of sequence numbers and payload
+       per stream (a stopped MAC does not stop hashing, so this run never has
+       both buffers of a port closed at once; corner_cases does)
    * - pn_exhaustion
      - an SA installed near 0xFFFFFFFF, drops, counts, EXHAUSTED and irq, no PN
        repeated
@@ -809,6 +810,12 @@ reference model, not from the RTL. It has these runs.
      - SWITCH and INSTALL on a stream with frames queued, every ICV under one key
    * - sa_init
      - an SA never installed drops its frames after reset
+   * - corner_cases
+     - back-to-back PNs of one SA, a SWITCH swept around a frame at the last
+       PN, INSTALL and INVALIDATE with frames in flight, both buffers of a port
+       closed at once (oldest first), same-cycle register write and read, W1C
+       against an event, early and late csiN_last, and scan_en high during a
+       descriptor write
 
 Names
 =====
