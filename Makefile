@@ -176,7 +176,7 @@ bench:
 
 # what CI runs on every landing; -k carries on past a failure so that one run shows them all
 signoff_ci:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_DIR)/$(DESIGN).ci
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_DIR)/$(DESIGN).ci
 
 ci:
 	$(MAKE) -k signoff_ci flow_check vt_share floorplan_check fourstate scan_shift equivalence early
