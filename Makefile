@@ -35,12 +35,11 @@ define stage
 	fi
 endef
 
-STAGES = floorplan scan_swap pdn global_place scan_stitch place
-LATER_STAGES = cts global_route detail_route final
-FLOW_SHARED = $(filter-out $(foreach name,$(STAGES) $(LATER_STAGES) picture,flow/$(name).tcl),$(wildcard flow/*.tcl))
+STAGES = floorplan scan_swap pdn global_place scan_stitch place cts global_route detail_route final
+FLOW_SHARED = $(filter-out $(foreach name,$(STAGES) picture,flow/$(name).tcl),$(wildcard flow/*.tcl))
 LAYOUT_SETTINGS = THREADS=$(THREADS)
 
-.PHONY: all tools synth $(STAGES) picture model bench fourstate fourstate_rtl fourstate_netlist scan_shift scan_shift_faults \
+.PHONY: all tools synth $(STAGES) gds clock_check picture model bench fourstate fourstate_rtl fourstate_netlist scan_shift scan_shift_faults \
 	vt_share flow_check equivalence early floorplan_check signoff_ci ci signoff clean
 
 all: place
@@ -75,6 +74,40 @@ scan_stitch: global_place
 
 place: scan_stitch
 	$(call stage,place,$(BUILD_DIR)/5_scan_stitch.odb $(FLOW_SHARED) flow/place.tcl $(SDC),$(BUILD_DIR)/6_place.odb,$(LAYOUT_SETTINGS),$(call router,place))
+
+cts: place
+	$(call stage,cts,$(BUILD_DIR)/6_place.odb $(FLOW_SHARED) flow/cts.tcl $(SDC),$(BUILD_DIR)/7_cts.odb,$(LAYOUT_SETTINGS),$(call router,cts))
+
+global_route: cts
+	$(call stage,global_route,$(BUILD_DIR)/7_cts.odb $(FLOW_SHARED) flow/global_route.tcl $(SDC),$(BUILD_DIR)/8_global_route.odb,$(LAYOUT_SETTINGS),$(call router,global_route))
+
+detail_route: global_route
+	$(call stage,detail_route,$(BUILD_DIR)/8_global_route.odb $(FLOW_SHARED) flow/detail_route.tcl $(SDC),$(BUILD_DIR)/9_detail_route.odb,$(LAYOUT_SETTINGS),$(call router,detail_route))
+
+final: detail_route
+	$(call stage,final,$(BUILD_DIR)/9_detail_route.odb $(BUILD_DIR)/9_detail_route.spef $(FLOW_SHARED) flow/final.tcl $(SDC),$(BUILD_DIR)/10_final.odb,$(LAYOUT_SETTINGS),$(call router,final))
+
+# the layout stream, with the platform's cell layouts as instances
+PYTHON_EXE ?= python3
+CELL_FLAVOURS = L R SL
+gds: final
+	$(PYTHON_EXE) flow/merge_gds.py --def $(BUILD_DIR)/10_final.def --top $(DESIGN) \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  $(foreach flavour,$(CELL_FLAVOURS),--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	  $(foreach macro,$(MACROS),--lef $(PLATFORM_DIR)/lef/$(macro).lef) \
+	  $(foreach flavour,$(CELL_FLAVOURS),--gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
+	  --allow-empty 'fakeram.*' --out $(BUILD_DIR)/10_final.gds > $(BUILD_DIR)/logs/gds.log 2>&1 \
+	  || { tail -5 $(BUILD_DIR)/logs/gds.log; exit 1; }
+	@tail -1 $(BUILD_DIR)/logs/gds.log
+
+# clock tree on the final layout, both modes: slew, skew, insertion and the axi_clk match
+clock_check: final
+	@for mode in func shift; do \
+	  CLOCK_CHECK_MODE=$$mode $(call router_script,scripts/check_clock_tree.tcl,$(BUILD_DIR)/logs/clock_check_$$mode.log) \
+	    || { tail -12 $(BUILD_DIR)/logs/clock_check_$$mode.log; exit 1; }; \
+	  tail -1 $(BUILD_DIR)/logs/clock_check_$$mode.log; \
+	done
 
 # the committed picture is the placed layout reduced to 640 pixels and 64 colours
 picture: place
@@ -182,7 +215,7 @@ ci:
 	$(MAKE) -k signoff_ci flow_check vt_share floorplan_check fourstate scan_shift equivalence early
 
 # the whole sign-off; it needs the routed database, which the later stages build
-signoff: flow_check vt_share floorplan_check fourstate equivalence scan_shift
+signoff: gds clock_check flow_check vt_share floorplan_check fourstate equivalence scan_shift
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
 clean:

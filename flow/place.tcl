@@ -9,6 +9,10 @@ set block [ord::get_db_block]
 set reports $build_dir/reports
 file mkdir $reports
 
+# port buffers
+# Every port that switches gets its own buffer, so that no port pin drives logic or a long wire directly.
+buffer_ports -inputs -outputs
+
 # electrical repair, with a buffer tree on scan enable
 # The functional constraints hold scan_en at 0, and repair leaves a constant net alone, so it is freed while the
 # tree is built and held again for timing repair, where its 1 GHz paths into the clock gates would be false.

@@ -60,3 +60,26 @@ set scan_enable_fanout 24
 set signal_layers M2-M7
 set clock_layers M4-M7
 set top_signal_layer M7
+
+# clock tree
+# Clock wires run on M4 to M7 and are estimated with M5, whose resistance is well under the platform's average.
+set clock_estimate_layer M5
+set clock_buffers {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+# slew aim for the buffers that the flow adds to the tree, at the slow corner, well inside the specification's 60 ps
+set clock_slew_target 45
+# axi_clk's mean insertion delay is held within this of clk's at the slow corner (the specification allows 20 ps)
+set clock_match 10
+set setup_margin 20
+set hold_margin 10
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# global routing
+# The cell pins are reached on M2 and M3, which keep the platform's quarter of their tracks for pin access. The
+# layers above carry only wires and vias, so a tenth is held back there, which clears the crowding in the middle band.
+set routing_adjustments {M2-M3 0.25 M4-M7 0.10}
+
+# threshold voltages that the clock delay buffers may take in the final trim
+set delay_flavours {L SL R}
+
+# fill, of each threshold voltage, so that a gap takes the implant of the cells beside it
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
