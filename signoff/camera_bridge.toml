@@ -33,3 +33,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# feed points: the chip's bumps over the M9 straps, as printed by scripts/bump_sources.py from the final DEF
+[power]
+sources.VDD = [["M9", 20.340, 25.000], ["M9", 31.140, 25.000], ["M9", 74.340, 25.000], ["M9", 117.540, 25.000], ["M9", 128.340, 25.000], ["M9", 171.540, 25.000], ["M9", 182.340, 25.000], ["M9", 225.540, 25.000], ["M9", 20.340, 75.000], ["M9", 31.140, 75.000], ["M9", 74.340, 75.000], ["M9", 117.540, 75.000], ["M9", 128.340, 75.000], ["M9", 171.540, 75.000], ["M9", 182.340, 75.000], ["M9", 225.540, 75.000], ["M9", 20.340, 125.000], ["M9", 31.140, 125.000], ["M9", 74.340, 125.000], ["M9", 117.540, 125.000], ["M9", 128.340, 125.000], ["M9", 171.540, 125.000], ["M9", 182.340, 125.000], ["M9", 225.540, 125.000]]
+sources.VSS = [["M9", 49.140, 50.000], ["M9", 92.340, 50.000], ["M9", 103.140, 50.000], ["M9", 146.340, 50.000], ["M9", 157.140, 50.000], ["M9", 200.340, 50.000], ["M9", 49.140, 100.000], ["M9", 92.340, 100.000], ["M9", 103.140, 100.000], ["M9", 146.340, 100.000], ["M9", 157.140, 100.000], ["M9", 200.340, 100.000], ["M9", 49.140, 150.000], ["M9", 92.340, 150.000], ["M9", 103.140, 150.000], ["M9", 146.340, 150.000], ["M9", 157.140, 150.000], ["M9", 200.340, 150.000]]
