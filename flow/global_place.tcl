@@ -111,7 +111,7 @@ foreach entry $spares {
   set master [$db findMaster $master_name]
   set spare [odb::dbInst_create $block $master spare_$suffix]
   set tie [odb::dbInst_create $block $tie_master spare_tie_$suffix]
-  set net [odb::dbNet_create $block spare_tie_$suffix]
+  set net [odb::dbNet_create $block spare_low_$suffix]
   [$tie findITerm L] connect $net
   foreach iterm [$spare getITerms] {
     if {![$iterm isInputSignal]} continue
