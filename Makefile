@@ -39,7 +39,7 @@ STAGES = floorplan scan_swap pdn global_place scan_stitch place cts global_route
 FLOW_SHARED = $(filter-out $(foreach name,$(STAGES) picture,flow/$(name).tcl),$(wildcard flow/*.tcl))
 LAYOUT_SETTINGS = THREADS=$(THREADS)
 
-.PHONY: all tools synth $(STAGES) gds clock_check picture model bench fourstate fourstate_rtl fourstate_netlist scan_shift scan_shift_faults \
+.PHONY: all tools synth $(STAGES) gds clock_check equivalence_final picture model bench fourstate fourstate_rtl fourstate_netlist scan_shift scan_shift_faults \
 	vt_share flow_check equivalence early floorplan_check signoff_ci ci signoff clean
 
 all: place
@@ -134,20 +134,29 @@ floorplan_check: place
 # The checker refuses paths through links, and build is one, so its folder is named by its real path.
 EQUIVALENCE_DIR = $(shell mkdir -p $(BUILD_DIR) && realpath $(BUILD_DIR))/equivalence
 
-equivalence: place
+# $(call equivalence_run,STAGE): the RTL against the synthesized netlist, then that against the stage's netlist
+define equivalence_run
 	@echo "equivalence: $(EQUIVALENCE_DIR)"
 	@rm -rf $(EQUIVALENCE_DIR)
 	@mkdir -p $(EQUIVALENCE_DIR)/in
 	@cp -r $(BUILD_DIR)/synth/stages $(EQUIVALENCE_DIR)/in/stages
-	@$(call router_script,scripts/write_netlist.tcl,$(EQUIVALENCE_DIR)/netlist.log)
+	@NETLIST_STAGE=$(1) $(call router_script,scripts/write_netlist.tcl,$(EQUIVALENCE_DIR)/netlist.log)
 	@python3 scripts/drop_ports.py scan_out < $(SYNTH_NETLIST) > $(EQUIVALENCE_DIR)/in/synth.v
-	@python3 scripts/drop_ports.py scan_out < $(BUILD_DIR)/6_place.v > $(EQUIVALENCE_DIR)/in/placed.v
+	@python3 scripts/drop_ports.py scan_out < $(BUILD_DIR)/$(1).v > $(EQUIVALENCE_DIR)/in/placed.v
 	@$(call equivalence_reference,$(EQUIVALENCE_DIR)/in/reference.v)
 	@for job in rtl layout; do \
 	  $(call equivalence_job,$$job,$(EQUIVALENCE_DIR)); \
 	  ( $(call equivalence,$$job,$(EQUIVALENCE_DIR)) ) || { tail -20 $(EQUIVALENCE_DIR)/$$job.log; exit 1; }; \
 	  tail -1 $(EQUIVALENCE_DIR)/$$job.log | cut -c1-200; \
 	done
+endef
+
+equivalence: place
+	$(call equivalence_run,6_place)
+
+# the same proof on the routed netlist
+equivalence_final: final
+	$(call equivalence_run,10_final)
 
 # sign-off's constraint and tap checks on the placed layout
 early: place
@@ -215,7 +224,7 @@ ci:
 	$(MAKE) -k signoff_ci flow_check vt_share floorplan_check fourstate scan_shift equivalence early
 
 # the whole sign-off; it needs the routed database, which the later stages build
-signoff: gds clock_check flow_check vt_share floorplan_check fourstate equivalence scan_shift
+signoff: gds clock_check flow_check vt_share floorplan_check fourstate equivalence_final scan_shift
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
 clean:

@@ -1,4 +1,5 @@
-read_db $::env(BUILD_DIR)/6_place.odb
+set stage [expr {[info exists ::env(NETLIST_STAGE)] ? $::env(NETLIST_STAGE) : "6_place"}]
+read_db $::env(BUILD_DIR)/$stage.odb
 
 set physical {}
 foreach library [[ord::get_db] getLibs] {
@@ -8,4 +9,4 @@ foreach library [[ord::get_db] getLibs] {
     }
   }
 }
-write_verilog -remove_cells $physical $::env(BUILD_DIR)/6_place.v
+write_verilog -remove_cells $physical $::env(BUILD_DIR)/$stage.v
