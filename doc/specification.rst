@@ -803,7 +803,9 @@ reference model, not from the RTL. It has these runs.
        in mid-frame and in each cycle of a command handshake, with an access in
        the first cycle after each reset
    * - crc_error
-     - a CRC error on a line's last fragment and a bad packet right after reset
+     - a CRC error on a line's last fragment, a bad packet right after reset,
+       and a core reset inside a long packet while the source holds its word
+       and then sends the rest of that packet
    * - presentation_time
      - a waiting fragment keeps its own frame's presentation time
    * - rekey

@@ -936,6 +936,100 @@ package camera_bridge_tests_pkg;
       drain();
     endtask
 
+    // a core reset inside a long packet. the source is not reset, so it holds the word that it presents when csiN_ready
+    // falls and sends the rest of the packet afterwards. those words look like a frame start on VC 0 and a long
+    // packet header on header_vc, and must start nothing
+    function automatic logic [63:0] frame_start_pattern();
+      return {random32(), 32'd0};
+    endfunction
+
+    function automatic logic [63:0] header_pattern(int vc);
+      return {random32(), 8'($urandom), 16'd64, 2'(vc), 6'h2a};
+    endfunction
+
+    task automatic check_counter(logic [15:0] address, logic [31:0] expected, string name);
+      logic [31:0] value;
+      read_register(address, value);
+      if (value !== expected) begin
+        fail($sformatf("%s moved from %0d to %0d on the rest of a packet cut by a core reset", name, expected, value));
+      end
+    endtask
+
+    task automatic reset_inside_packet(int port, int packet_vc, int header_vc, int reset_cycles, bit hold_frame_start);
+      int total;
+      int held_index;
+      int waited;
+
+      // every channel of the port inside a frame
+      for (int vc = 0; vc < 4; vc++) install_random_sa(4 * port + vc, 0, random32() >> 1);
+      for (int vc = 0; vc < 4; vc++) begin
+        send_frame_start(port, vc, 16'(random32()));
+        send_line(port, vc, 120);
+      end
+      drain();
+      rebase_counters();
+
+      // cut packet
+      total = 29;
+      push_word(port, {random32(), 8'($urandom), 16'd1000, 2'(packet_vc), 6'h2a}, 8'hff, 1'b0);
+      for (int k = 1; k < total - 1; k++) begin
+        if (k < 4) push_word(port, random64(), 8'hff, 1'b0);
+        else if (hold_frame_start) push_word(port, frame_start_pattern(), 8'hff, 1'b0);
+        else push_word(port, header_pattern(header_vc), 8'hff, 1'b0);
+      end
+      push_word(port, random64(), 8'h3f, 1'b1);
+      while (total - csi_queue[port].size() < 6) wait_cycles(1);
+
+      // the word on the port when csiN_ready falls is held, and the words behind it alternate
+      held_index = -1;
+      fork
+        core_reset(reset_cycles);
+        begin
+          waited = 0;
+          while (csi_ready_level[port] !== 1'b0 && waited <= reset_cycles) begin
+            wait_cycles(1);
+            waited++;
+          end
+          wait_cycles(1);
+          held_index = total - csi_queue[port].size() - 1;
+          foreach (csi_queue[port][k]) begin
+            if (csi_queue[port][k].last) continue;
+            if ((k % 2 == 0) == hold_frame_start) csi_queue[port][k].data = header_pattern(header_vc);
+            else csi_queue[port][k].data = frame_start_pattern();
+          end
+        end
+      join
+      if (held_index < 4 || held_index >= total - 2 || !csi_mid_packet[port]) begin
+        fail($sformatf("csi%0d: word %0d of %0d was on the port when csi%0d_ready fell", port, held_index, total, port));
+      end
+      board.core_reset();
+      for (int p = 0; p < 4; p++) if (p != port) send_flush(p);
+      wait_core_ready();
+      for (int vc = 0; vc < 4; vc++) install_random_sa(4 * port + vc, 0, random32() >> 1);
+
+      // counters unchanged by the rest of the packet
+      while (csi_busy[port]) wait_cycles(1);
+      wait_cycles(100);
+      for (int vc = 0; vc < 4; vc++) begin
+        int stream;
+        stream = 4 * port + vc;
+        check_counter(REG_FRAMES_SENT + 16'(4 * stream), base_sent[stream], $sformatf("FRAMES_SENT[%0d]", stream));
+        check_counter(REG_FRAMES_DROPPED + 16'(4 * stream), base_dropped[stream], $sformatf("FRAMES_DROPPED[%0d]", stream));
+      end
+      check_counter(REG_CRC_ERRORS + 16'(4 * port), base_crc[port], $sformatf("CRC_ERRORS[%0d]", port));
+
+      // a line before each FS is discarded, and each frame after it starts at sequence number 0
+      for (int vc = 0; vc < 4; vc++) send_line(port, vc, 120);
+      for (int vc = 0; vc < 4; vc++) send_frame(port, vc, 2, 120, 16'(random32()));
+      drain();
+      for (int vc = 0; vc < 4; vc++) begin
+        if (board.sent[4 * port + vc] != 2) begin
+          fail($sformatf("stream %0d sent %0d frames after a core reset inside a packet, not 2", 4 * port + vc,
+                         board.sent[4 * port + vc]));
+        end
+      end
+    endtask
+
     task automatic test_crc_error();
       bring_up();
       configure_stream(0, 480);
@@ -1010,6 +1104,10 @@ package camera_bridge_tests_pkg;
       for (int s = 0; s < 16; s++) begin
         if (board.sent[s] != 2) fail($sformatf("stream %0d sent %0d frames around a disable, not 2", s, board.sent[s]));
       end
+
+      // core reset alone inside a long packet, held longer than its minimum and at its minimum
+      reset_inside_packet(0, 0, 1, 40, 1'b1);
+      reset_inside_packet(2, 3, 2, 16, 1'b0);
     endtask
 
     task automatic test_presentation_time();
