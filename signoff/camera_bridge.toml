@@ -38,3 +38,18 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [power]
 sources.VDD = [["M9", 20.340, 25.000], ["M9", 31.140, 25.000], ["M9", 74.340, 25.000], ["M9", 117.540, 25.000], ["M9", 128.340, 25.000], ["M9", 171.540, 25.000], ["M9", 182.340, 25.000], ["M9", 225.540, 25.000], ["M9", 20.340, 75.000], ["M9", 31.140, 75.000], ["M9", 74.340, 75.000], ["M9", 117.540, 75.000], ["M9", 128.340, 75.000], ["M9", 171.540, 75.000], ["M9", 182.340, 75.000], ["M9", 225.540, 75.000], ["M9", 20.340, 125.000], ["M9", 31.140, 125.000], ["M9", 74.340, 125.000], ["M9", 117.540, 125.000], ["M9", 128.340, 125.000], ["M9", 171.540, 125.000], ["M9", 182.340, 125.000], ["M9", 225.540, 125.000]]
 sources.VSS = [["M9", 49.140, 50.000], ["M9", 92.340, 50.000], ["M9", 103.140, 50.000], ["M9", 146.340, 50.000], ["M9", 157.140, 50.000], ["M9", 200.340, 50.000], ["M9", 49.140, 100.000], ["M9", 92.340, 100.000], ["M9", 103.140, 100.000], ["M9", 146.340, 100.000], ["M9", 157.140, 100.000], ["M9", 200.340, 100.000], ["M9", 49.140, 150.000], ["M9", 92.340, 150.000], ["M9", 103.140, 150.000], ["M9", 146.340, 150.000], ["M9", 157.140, 150.000], ["M9", 200.340, 150.000]]
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "the register file answers every access with OKAY, unmapped addresses included, as the interface specification states"
+
+[[allow]]
+what = "unread_input"
+names = ["ptp_time[32]", "ptp_time[33]", "ptp_time[34]", "ptp_time[35]", "ptp_time[36]", "ptp_time[37]", "ptp_time[38]", "ptp_time[39]", "ptp_time[40]", "ptp_time[41]", "ptp_time[42]", "ptp_time[43]", "ptp_time[44]", "ptp_time[45]", "ptp_time[46]", "ptp_time[47]", "ptp_time[48]", "ptp_time[49]", "ptp_time[50]", "ptp_time[51]", "ptp_time[52]", "ptp_time[53]", "ptp_time[54]", "ptp_time[55]", "ptp_time[56]", "ptp_time[57]", "ptp_time[58]", "ptp_time[59]", "ptp_time[60]", "ptp_time[61]", "ptp_time[62]", "ptp_time[63]"]
+reason = "the AVTP timestamp carries the low 32 bits of capture time plus offset, so the upper 32 bits of gPTP time reach no output and synthesis removes their registers"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "every register is 32 bits wide and aligned, so the byte address bits [1:0] select nothing; byte lanes are chosen by wstrb"
