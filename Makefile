@@ -39,7 +39,7 @@ STAGES = floorplan scan_swap pdn global_place scan_stitch place cts global_route
 FLOW_SHARED = $(filter-out $(foreach name,$(STAGES) picture,flow/$(name).tcl),$(wildcard flow/*.tcl))
 LAYOUT_SETTINGS = THREADS=$(THREADS)
 
-.PHONY: all tools synth $(STAGES) gds clock_check equivalence_final picture model bench fourstate fourstate_rtl fourstate_netlist scan_shift scan_shift_faults \
+.PHONY: all tools synth $(STAGES) gds clock_check equivalence_final model_vectors picture model bench fourstate fourstate_rtl fourstate_netlist scan_shift scan_shift_faults \
 	vt_share flow_check equivalence early floorplan_check signoff_ci ci signoff clean
 
 all: place
@@ -216,12 +216,23 @@ model:
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only design,bench --out $(SIGNOFF_DIR)/$(DESIGN).bench
 
+# the reference model against the published vectors in tests/cases
+MODEL_CHECK_DIR = $(BUILD_DIR)/model_check
+model_vectors:
+	@mkdir -p $(MODEL_CHECK_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -I. -Mdir $(MODEL_CHECK_DIR)/obj -o model_tb \
+	  model/camera_bridge_model.sv tb/model_tb.sv --top-module model_tb > $(MODEL_CHECK_DIR)/build.log 2>&1 \
+	  || { tail -20 $(MODEL_CHECK_DIR)/build.log; exit 1; }
+	$(MODEL_CHECK_DIR)/obj/model_tb > $(MODEL_CHECK_DIR)/run.log 2>&1 || { tail -20 $(MODEL_CHECK_DIR)/run.log; exit 1; }
+	@grep -v '^- ' $(MODEL_CHECK_DIR)/run.log | tail -1 | grep -qx 'BENCH PASS' || { tail -20 $(MODEL_CHECK_DIR)/run.log; exit 1; }
+	@grep -v '^- ' $(MODEL_CHECK_DIR)/run.log | tail -2
+
 # what CI runs on every landing; -k carries on past a failure so that one run shows them all
 signoff_ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_DIR)/$(DESIGN).ci
 
 ci:
-	$(MAKE) -k signoff_ci flow_check vt_share floorplan_check fourstate scan_shift equivalence early
+	$(MAKE) -k signoff_ci model_vectors flow_check vt_share floorplan_check fourstate scan_shift equivalence early
 
 # the whole sign-off; it needs the routed database, which the later stages build
 signoff: gds clock_check flow_check vt_share floorplan_check fourstate equivalence_final scan_shift
