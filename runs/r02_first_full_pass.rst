@@ -87,5 +87,11 @@ straps. The next attempt is a macro grid with M6 and M7 straps over every SRAM r
 M7 pitch at the south and north edges, judged on the drop map before routing. It is listed in
 signoff/pending with these figures.
 
+A second whole run on the same database, from commit 6f18c09 with the pending list and the
+[[allow]] entries corrected and ``--record``, ended ``SIGNOFF FAIL camera_bridge (not signed off):
+27 passed; failed: record; open: ir``. Record failed only because its pending row had nothing
+left to cover once the figures were written; the row is removed and ``runs/signoff.csv`` is the
+file that run wrote.
+
 Not run or not checked here: the ECO, the hand-off views (LEF and Liberty of the block), and a
 DRC of the remaining 340 windows.
