@@ -99,3 +99,8 @@ macro_mw = { fakeram_256x64 = 3.0, fakeram7_64x256 = 4.0, fakeram7_128x64 = 2.0 
 [[goal]]
 figure = "bench_hashed_gbps"
 min = 32.0
+
+# outline of the frozen RTL: 53% starting utilization, 3:2 core of 234.09 x 156.06 um, die 240.57 x 160.38 um
+[[goal]]
+figure = "die_area_um2"
+max = 38600.0
