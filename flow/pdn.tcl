@@ -10,15 +10,18 @@ connect_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # standard-cell grid
-# Rails on M1 and M2, sparse straps on M5 to M7, and an M8 and M9 mesh that carries only power and takes the bumps.
+# Rails on M1 and M2, sparse M5 straps, and M6 and M7 straps at one pitch so that the memories' current reaches M7
+# within half a pitch. M8 and M9 carry only power and take the bumps. The bump rows of each rail are 50 um apart, so
+# the mesh carries each bump's current up to 50 um: M8 is as wide as its wide-metal spacing allows at half the pitch,
+# and M9 is widened to 4 um.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.2 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.2 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.2 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width 1.7 -spacing 1.0 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid core -layer M9 -width 4.0 -spacing 1.4 -pitch 10.8 -offset 2.7
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

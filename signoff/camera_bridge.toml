@@ -36,7 +36,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 # feed points: the chip's bumps over the M9 straps, as printed by scripts/bump_sources.py from the final DEF
 [power]
-sources.VDD = [["M9", 20.340, 25.000], ["M9", 31.140, 25.000], ["M9", 74.340, 25.000], ["M9", 117.540, 25.000], ["M9", 128.340, 25.000], ["M9", 171.540, 25.000], ["M9", 182.340, 25.000], ["M9", 225.540, 25.000], ["M9", 20.340, 75.000], ["M9", 31.140, 75.000], ["M9", 74.340, 75.000], ["M9", 117.540, 75.000], ["M9", 128.340, 75.000], ["M9", 171.540, 75.000], ["M9", 182.340, 75.000], ["M9", 225.540, 75.000], ["M9", 20.340, 125.000], ["M9", 31.140, 125.000], ["M9", 74.340, 125.000], ["M9", 117.540, 125.000], ["M9", 128.340, 125.000], ["M9", 171.540, 125.000], ["M9", 182.340, 125.000], ["M9", 225.540, 125.000]]
+sources.VDD = [["M9", 22.140, 25.000], ["M9", 32.940, 25.000], ["M9", 76.140, 25.000], ["M9", 119.340, 25.000], ["M9", 130.140, 25.000], ["M9", 173.340, 25.000], ["M9", 227.340, 25.000], ["M9", 22.140, 75.000], ["M9", 32.940, 75.000], ["M9", 76.140, 75.000], ["M9", 119.340, 75.000], ["M9", 130.140, 75.000], ["M9", 173.340, 75.000], ["M9", 227.340, 75.000], ["M9", 22.140, 125.000], ["M9", 32.940, 125.000], ["M9", 76.140, 125.000], ["M9", 119.340, 125.000], ["M9", 130.140, 125.000], ["M9", 173.340, 125.000], ["M9", 227.340, 125.000]]
 sources.VSS = [["M9", 49.140, 50.000], ["M9", 92.340, 50.000], ["M9", 103.140, 50.000], ["M9", 146.340, 50.000], ["M9", 157.140, 50.000], ["M9", 200.340, 50.000], ["M9", 49.140, 100.000], ["M9", 92.340, 100.000], ["M9", 103.140, 100.000], ["M9", 146.340, 100.000], ["M9", 157.140, 100.000], ["M9", 200.340, 100.000], ["M9", 49.140, 150.000], ["M9", 92.340, 150.000], ["M9", 103.140, 150.000], ["M9", 146.340, 150.000], ["M9", 157.140, 150.000], ["M9", 200.340, 150.000]]
 
 [[allow]]
