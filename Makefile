@@ -40,7 +40,7 @@ FLOW_SHARED = $(filter-out $(foreach name,$(STAGES) picture,flow/$(name).tcl),$(
 LAYOUT_SETTINGS = THREADS=$(THREADS)
 
 .PHONY: all tools synth $(STAGES) gds clock_check equivalence_final model_vectors picture model bench fourstate fourstate_rtl fourstate_netlist scan_shift scan_shift_faults \
-	vt_share flow_check equivalence early floorplan_check signoff_ci ci signoff clean
+	vt_share flow_check equivalence early drop_maps floorplan_check signoff_ci ci signoff clean
 
 all: place
 
@@ -113,6 +113,17 @@ clock_check: final
 picture: place
 	$(picture)
 	convert $(BUILD_DIR)/reports/6_place.png -resize 640x -colors 64 doc/images/$(DESIGN)_placed.png
+
+# maps of the static drop from the last whole sign-off run, for a run record: make drop_maps RUN=r03
+SUPPLY_VOLTS = 0.7
+DROP_LIMIT_MV = 21.0
+drop_maps:
+	@test -n "$(RUN)" || { echo "give RUN, the run's name"; exit 1; }
+	@mkdir -p runs/images
+	python3 scripts/drop_map.py $(SIGNOFF_DIR)/$(DESIGN)/ir/VDD.voltage.csv --supply $(SUPPLY_VOLTS) --limit-mv $(DROP_LIMIT_MV) \
+	  --def $(BUILD_DIR)/10_final.def --out runs/images/$(RUN)_drop_VDD.png
+	python3 scripts/drop_map.py $(SIGNOFF_DIR)/$(DESIGN)/ir/VSS.voltage.csv --supply 0 --limit-mv $(DROP_LIMIT_MV) \
+	  --def $(BUILD_DIR)/10_final.def --out runs/images/$(RUN)_drop_VSS.png
 
 # checks of the placed design
 PLACED_DEF = $(BUILD_DIR)/6_place.def
