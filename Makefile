@@ -39,7 +39,7 @@ STAGES = floorplan scan_swap pdn global_place scan_stitch place cts global_route
 FLOW_SHARED = $(filter-out $(foreach name,$(STAGES) picture,flow/$(name).tcl),$(wildcard flow/*.tcl))
 LAYOUT_SETTINGS = THREADS=$(THREADS)
 
-.PHONY: all tools synth $(STAGES) gds clock_check equivalence_final model_vectors picture model bench fourstate fourstate_rtl fourstate_netlist scan_shift scan_shift_faults \
+.PHONY: all tools synth $(STAGES) gds clock_check equivalence_final model_vectors picture model bench fourstate fourstate_rtl fourstate_netlist scan_shift scan_shift_final scan_shift_faults \
 	vt_share flow_check equivalence early drop_maps floorplan_check signoff_ci ci signoff clean
 
 all: place
@@ -179,29 +179,41 @@ FOUR_STATE_BENCH = tests/four_state/four_state_tb.sv
 FOUR_STATE_MODELS = sim/ICGx1_ASAP7_75t_R.sv $(foreach macro,$(MACROS),sim/$(macro).sv)
 FOURSTATE_ARGS ?=
 
-# scan shift through every chain of the placed netlist
+# scan shift through every chain: $(call scan_shift_run,STAGE) traces the chains in the stage's DEF and shifts
+# them in its netlist
 SCAN_DIR = $(BUILD_DIR)/scan
-SCAN_FILES = $(SCAN_DIR)/cells.v $(FOUR_STATE_MODELS) tests/scan/scan_shift_tb.sv
+SCAN_MODELS = $(SCAN_DIR)/cells.v $(FOUR_STATE_MODELS) tests/scan/scan_shift_tb.sv
+
+define scan_shift_run
+	@mkdir -p $(SCAN_DIR)/$(1)
+	@$(call cell_models,$(SCAN_DIR)/cells.v)
+	python3 scripts/scan_chains.py $(BUILD_DIR)/$(1).def --out $(SCAN_DIR)/$(1)/chains.txt --taps $(SCAN_DIR)/$(1)/scan_taps.svh
+	@$(call scan_shift_sim,$(SCAN_MODELS) $(BUILD_DIR)/$(1).v,$(SCAN_DIR)/$(1),$(SCAN_DIR)/$(1)/shift.log) \
+	  || { grep -v warning $(SCAN_DIR)/$(1)/shift.log | tail -20; exit 1; }
+	@grep -v warning $(SCAN_DIR)/$(1)/shift.log | tail -3
+endef
 
 scan_shift: place
 	@mkdir -p $(SCAN_DIR)
 	@$(call router_script,scripts/write_netlist.tcl,$(SCAN_DIR)/netlist.log)
-	@$(call cell_models,$(SCAN_DIR)/cells.v)
-	python3 scripts/scan_chains.py $(PLACED_DEF) --out $(SCAN_DIR)/chains.txt --taps $(SCAN_DIR)/scan_taps.svh
-	@$(call scan_shift_sim,$(SCAN_FILES) $(BUILD_DIR)/6_place.v,$(SCAN_DIR),$(SCAN_DIR)/shift.log) \
-	  || { grep -v warning $(SCAN_DIR)/shift.log | tail -20; exit 1; }
-	@grep -v warning $(SCAN_DIR)/shift.log | tail -3
+	$(call scan_shift_run,6_place)
+
+# the routed netlist as the final stage writes it, with the hold buffers in the scan links
+scan_shift_final: final
+	$(call scan_shift_run,10_final)
 
 # the same testbench must fail on a copy with an open scan link and on one with two flops exchanged
+PLACED_SCAN_DIR = $(SCAN_DIR)/6_place
+
 scan_shift_faults: scan_shift
-	python3 tests/scan/break_chain.py $(BUILD_DIR)/6_place.v $(SCAN_DIR)/chains.txt $(SCAN_DIR)/open.v --chain 5 --open 400
-	python3 tests/scan/break_chain.py $(BUILD_DIR)/6_place.v $(SCAN_DIR)/chains.txt $(SCAN_DIR)/swap.v --chain 13 --swap 200 700
+	python3 tests/scan/break_chain.py $(BUILD_DIR)/6_place.v $(PLACED_SCAN_DIR)/chains.txt $(PLACED_SCAN_DIR)/open.v --chain 5 --open 400
+	python3 tests/scan/break_chain.py $(BUILD_DIR)/6_place.v $(PLACED_SCAN_DIR)/chains.txt $(PLACED_SCAN_DIR)/swap.v --chain 13 --swap 200 700
 	@for fault in open swap; do \
-	  if $(call scan_shift_sim,$(SCAN_FILES) $(SCAN_DIR)/$$fault.v,$(SCAN_DIR),$(SCAN_DIR)/$$fault.log); then \
+	  if $(call scan_shift_sim,$(SCAN_MODELS) $(PLACED_SCAN_DIR)/$$fault.v,$(PLACED_SCAN_DIR),$(PLACED_SCAN_DIR)/$$fault.log); then \
 	    echo "scan shift passed on $$fault.v"; exit 1; \
 	  fi; \
-	  grep -m 1 -A 1 ERROR $(SCAN_DIR)/$$fault.log; \
-	  grep -E 'checked|failed' $(SCAN_DIR)/$$fault.log; \
+	  grep -m 1 -A 1 ERROR $(PLACED_SCAN_DIR)/$$fault.log; \
+	  grep -E 'checked|failed' $(PLACED_SCAN_DIR)/$$fault.log; \
 	done
 
 fourstate: fourstate_rtl fourstate_netlist
@@ -246,7 +258,7 @@ ci:
 	$(MAKE) -k signoff_ci model_vectors flow_check vt_share floorplan_check fourstate scan_shift equivalence early
 
 # the whole sign-off; it needs the routed database, which the later stages build
-signoff: gds clock_check flow_check vt_share floorplan_check fourstate equivalence_final scan_shift
+signoff: gds clock_check flow_check vt_share floorplan_check fourstate equivalence_final scan_shift scan_shift_final
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
 clean:
