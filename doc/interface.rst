@@ -224,7 +224,7 @@ used, and other short packets are accepted and ignored. A data type of 0x10 to
 bytes, WC payload bytes follow the header, and the 2-byte CRC follows the
 payload, CRC[7:0] first.
 
-The CRC is the CSI-2 CRC-16 (MIPI CSI-2, section 9.6): polynomial
+The CRC is the CSI-2 CRC-16 (MIPI CSI-2): polynomial
 x^16 + x^12 + x^5 + 1, reflected (LSB first), seed 0xFFFF, no final XOR, over the
 WC payload bytes only. The check value for the ASCII bytes "123456789" is
 0x6F91.

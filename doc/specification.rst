@@ -402,8 +402,7 @@ Integrity computation
 =====================
 
 The integrity check is GMAC, which is GCM-AES-128 with an empty plaintext, as in
-NIST SP 800-38D (sections 6.4, 7.1) and IEEE 802.1AE (section 14, integrity
-without confidentiality).
+NIST SP 800-38D and in the integrity-only use of IEEE 802.1AE.
 
 * The additional authenticated data A is frame bytes 0 to 57 + P, and the
   ciphertext is empty.
@@ -415,16 +414,17 @@ without confidentiality).
   polynomial x^128 + x^7 + x^2 + x + 1.
 * J0 = SCI[63:0] || PN[31:0] || 32'h00000001.
 * The tag is GHASH_H(A) xor AES_K(J0), and the ICV is the whole tag.
-* Key byte 0 is K[127:120], as in FIPS-197 (section 5).
+* Key byte 0 is K[127:120], as in FIPS-197.
 
-The AES follows the round structure of FIPS-197 (section 5.1) and of the
-reference design in "Design and Implementation of Real-Time Image Acquisition
-Chip Based on Triple-Hybrid Encryption System", Electronics 2022, sections 2.1
-and 4.2: ten rounds of SubBytes, ShiftRows, MixColumns and AddRoundKey, the last
-without MixColumns. It is column serial, with one 32-bit column and one round
-step a cycle and the round keys expanded on the fly by a key schedule with its
-own four S-boxes. It computes H when an SA is installed and the tag mask
-AES_K(J0) for every frame. Masks are computed up to two frames ahead of hashing
+The AES follows the round structure of FIPS-197: ten rounds of SubBytes,
+ShiftRows, MixColumns and AddRoundKey, the last without MixColumns. The same
+four steps make up each round in section 2.1 of the reference design, "Design
+and Implementation of Real-Time Image Acquisition Chip Based on Triple-Hybrid
+Encryption System", Electronics 2022. The AES is column serial, with one 32-bit
+column and one round step a cycle and the round keys expanded on the fly by a
+key schedule with its own four S-boxes. As the AES module of section 4.2 of that
+reference serves a second use in its idle time, this one computes H when an SA
+is installed and the tag mask AES_K(J0) for every frame. Masks are computed up to two frames ahead of hashing
 (a context FIFO of two entries behind the AES), and an install takes the AES
 only between two masks.
 
@@ -831,12 +831,13 @@ References
 
 * "Design and Implementation of Real-Time Image Acquisition Chip Based on
   Triple-Hybrid Encryption System", Electronics 2022, sections 2.1, 4.1 and 4.2.
-* FIPS-197, Advanced Encryption Standard, sections 5 and 5.1.
+* FIPS-197, Advanced Encryption Standard.
 * NIST SP 800-38D, Recommendation for Block Cipher Modes of Operation:
-  Galois/Counter Mode (GCM) and GMAC, sections 6 and 7.
-* IEEE 802.1AE, MAC Security, sections 9 (SecTAG) and 14 (cipher suites).
+  Galois/Counter Mode (GCM) and GMAC.
+* IEEE 802.1AE, MAC Security.
 * IEEE 1722, Transport Protocol for Time-Sensitive Applications in Bridged
-  Local Area Networks, section 4.4 (AVTPDU common header and common stream
-  header).
-* MIPI CSI-2, Camera Serial Interface 2, sections 9.1 (low level protocol packet
-  format) and 9.6 (checksum generation).
+  Local Area Networks.
+* MIPI CSI-2, Camera Serial Interface 2.
+
+Section numbers are given only for the first reference, the one document that
+these citations were checked against.

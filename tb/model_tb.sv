@@ -39,8 +39,8 @@ module model_tb;
     errors = 0;
 
     // block cipher
-    check128("FIPS-197 B", aes128_encrypt(AES_B_KEY, AES_B_INPUT), AES_B_OUTPUT);
-    check128("FIPS-197 C.1", aes128_encrypt(AES_C1_KEY, AES_C1_INPUT), AES_C1_OUTPUT);
+    check128("FIPS-197 cipher example", aes128_encrypt(AES_CIPHER_KEY, AES_CIPHER_INPUT), AES_CIPHER_OUTPUT);
+    check128("FIPS-197 AES-128 example", aes128_encrypt(AES_128_KEY, AES_128_INPUT), AES_128_OUTPUT);
 
     // gcm
     check128("GCM 1 H", hash_key_of(GCM_1_KEY), GCM_1_H);
@@ -55,9 +55,9 @@ module model_tb;
 
     // macsec integrity-only frame
     data.delete();
-    for (int k = MACSEC_C11_BYTES - 1; k >= 0; k--) data.push_back(MACSEC_C11_FRAME[8 * k +: 8]);
-    check128("802.1AE C.1.1 ICV", gmac_tag(MACSEC_C11_KEY, hash_key_of(MACSEC_C11_KEY),
-             {MACSEC_C11_SCI, MACSEC_C11_PN}, data), MACSEC_C11_ICV);
+    for (int k = MACSEC_54_BYTES - 1; k >= 0; k--) data.push_back(MACSEC_54_FRAME[8 * k +: 8]);
+    check128("802.1AE 54-byte example ICV", gmac_tag(MACSEC_54_KEY, hash_key_of(MACSEC_54_KEY),
+             {MACSEC_54_SCI, MACSEC_54_PN}, data), MACSEC_54_ICV);
 
     // csi-2 crc
     data.delete();

@@ -1,10 +1,10 @@
-// IEEE 802.1AE-2018, Annex C.1.1, 54-byte packet authentication using GCM-AES-128
+// IEEE 802.1AE, MAC Security, the 54-byte packet authentication example using GCM-AES-128
 // (integrity only: DA, SA, SecTAG and user data are all additional data)
-localparam logic [127:0] MACSEC_C11_KEY = 128'had7a2bd03eac835a6f620fdcb506b345;
-localparam logic [63:0] MACSEC_C11_SCI = 64'h12153524c0895e81;
-localparam logic [31:0] MACSEC_C11_PN = 32'hb2c28465;
-localparam int MACSEC_C11_BYTES = 70;
-localparam logic [MACSEC_C11_BYTES * 8 - 1:0] MACSEC_C11_FRAME = {
+localparam logic [127:0] MACSEC_54_KEY = 128'had7a2bd03eac835a6f620fdcb506b345;
+localparam logic [63:0] MACSEC_54_SCI = 64'h12153524c0895e81;
+localparam logic [31:0] MACSEC_54_PN = 32'hb2c28465;
+localparam int MACSEC_54_BYTES = 70;
+localparam logic [MACSEC_54_BYTES * 8 - 1:0] MACSEC_54_FRAME = {
   48'hd609b1f05663,
   48'h7a0d46df998d,
   128'h88e5222ab2c2846512153524c0895e81,
@@ -12,4 +12,4 @@ localparam logic [MACSEC_C11_BYTES * 8 - 1:0] MACSEC_C11_FRAME = {
   128'h1d1e1f202122232425262728292a2b2c,
   80'h2d2e2f30313233340001
 };
-localparam logic [127:0] MACSEC_C11_ICV = 128'hf09478a9b09007d06f46e9b6a1da25dd;
+localparam logic [127:0] MACSEC_54_ICV = 128'hf09478a9b09007d06f46e9b6a1da25dd;
