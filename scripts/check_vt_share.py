@@ -29,7 +29,10 @@ def main(path):
     share = 100.0 * flavours.get("SL", 0) / total
     counts = ", ".join(f"{flavour} {count}" for flavour, count in sorted(flavours.items()))
     print(f"{path}: {total} cells ({counts}), SLVT {share:.1f}% against at most {LIMIT_PERCENT:.0f}%")
-    return 0 if share <= LIMIT_PERCENT else 1
+    if share > LIMIT_PERCENT:
+        print("SLVT share over the limit")
+        return 1
+    return 0
 
 
 if __name__ == "__main__":

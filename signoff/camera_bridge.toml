@@ -53,3 +53,67 @@ reason = "the AVTP timestamp carries the low 32 bits of capture time plus offset
 what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
 reason = "every register is 32 bits wide and aligned, so the byte address bits [1:0] select nothing; byte lanes are chosen by wstrb"
+
+# faults of the own checks, planted in a copy of the build
+# make -o takes the layout stages as built, so that no fault reruns them
+[[fault]]
+name = "macro_turned"
+build = "python3 tests/faults/damage_def.py build/camera_bridge/6_place.def turn_macro u_sa_key.u_macro S"
+command = "make -o place floorplan_check"
+says = "u_sa_key.u_macro is R180, planned R0"
+needs = ["build/camera_bridge/6_place.def", "build/camera_bridge/1_floorplan.def"]
+
+[[fault]]
+name = "north_pin"
+build = "python3 tests/faults/damage_def.py build/camera_bridge/6_place.def north_pin irq"
+command = "make -o place floorplan_check"
+says = "irq on the north edge, planned south"
+needs = ["build/camera_bridge/6_place.def", "build/camera_bridge/1_floorplan.def"]
+
+[[fault]]
+name = "chain_across_clocks"
+build = "python3 tests/faults/damage_def.py build/camera_bridge/6_place.def cross_chain"
+command = "make -o place floorplan_check"
+says = "spans clocks ['axi_clk', 'clk']"
+needs = ["build/camera_bridge/6_place.def", "build/camera_bridge/1_floorplan.def"]
+
+[[fault]]
+name = "slvt_share"
+build = "python3 tests/faults/damage_def.py build/camera_bridge/6_place.def slvt"
+command = "make -o place vt_share"
+says = "SLVT share over the limit"
+needs = ["build/camera_bridge/6_place.def"]
+
+[[fault]]
+patch = "tests/faults/unreset_beat_count.patch"
+command = "make fourstate"
+says = "control outputs unknown"
+needs = ["build/camera_bridge/synth/camera_bridge.v"]
+
+[[fault]]
+name = "netlist_flop_open"
+build = "python3 tests/faults/open_netlist_pin.py build/camera_bridge/synth/camera_bridge.v u_egress.beat_count[0] D"
+command = "make fourstate"
+says = "control outputs unknown"
+needs = ["build/camera_bridge/synth/camera_bridge.v"]
+
+[[fault]]
+name = "scan_link_open"
+build = "tests/faults/break_scan_chain.sh 10_final --chain 5 --open 400"
+command = "make -o final scan_shift_final THREADS=2"
+says = "scan shift failed"
+needs = ["build/camera_bridge/10_final.v", "build/camera_bridge/10_final.def"]
+
+[[fault]]
+name = "scan_flops_exchanged"
+build = "tests/faults/break_scan_chain.sh 10_final --chain 13 --swap 200 700"
+command = "make -o final scan_shift_final THREADS=2"
+says = "scan shift failed"
+needs = ["build/camera_bridge/10_final.v", "build/camera_bridge/10_final.def"]
+
+[[fault]]
+name = "axi_clk_insertion"
+build = "python3 tests/faults/damage_def.py build/camera_bridge/10_final.def tree_flavour R axi_clk"
+command = "make -o final clock_check"
+says = "axi_clk's mean insertion is"
+needs = ["build/camera_bridge/10_final.def"]
