@@ -267,6 +267,10 @@ and the frame has no idle cycle between its beats. The egress starts a frame
 only when its ICV is already computed. The ICV follows the last payload byte in
 the same beat or the next.
 
+The path from the CSI-2 ports to the egress runs on clk alone, so a frame that
+enters an idle bridge (nothing in flight and eg_ready high) leaves after the
+same number of cycles whether it enters in an even or an odd clk cycle.
+
 A core reset in the middle of a frame ends it with one beat that carries eg_last
 and eg_error, held until taken, so the MAC discards the frame. A beat already
 valid when the reset comes is first held until it is taken. eg_error is never

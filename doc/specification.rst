@@ -816,8 +816,34 @@ reference model, not from the RTL. It has these runs.
      - back-to-back PNs of one SA, a SWITCH swept around a frame at the last
        PN, INSTALL and INVALIDATE with frames in flight, both buffers of a port
        closed at once (oldest first), same-cycle register write and read, W1C
-       against an event, early and late csiN_last, and scan_en high during a
-       descriptor write
+       against an event, early and late csiN_last, the latency of frames sent
+       from idle in even and odd cycles, and scan_en high during a descriptor
+       write
+
+Mutants that no port sequence reveals
+-------------------------------------
+
+One mutant of the mutant check's draw changes nothing that the ports can show,
+so the testbench has no run for it. It stays a known survivor.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no port sequence reveals it
+   * - rtl/ghash_digit.sv, final_step taken as 0 in the operand shift, so the
+       operand shifts once more in the last step of a block
+     - The extra shift matters only in a hold cycle, in which GHASH waits in
+       the last step of a block for the next block of the same frame. The
+       encapsulator issues a frame's blocks one every 4 cycles from buffer reads
+       of fixed latency. Its only wait inside a frame is before the length
+       block, for the previous frame's ICV record and for the header writes, and
+       neither can be held up from outside, because the egress buffer takes a
+       record write in every cycle and its record queue has a place for every
+       reassembly buffer. The length block of the shortest frame (a 1-byte
+       fragment) comes 17 cycles after its issue begins, and in every run it came
+       at least 8 cycles after both waits had ended. A monitor on the hold
+       condition counted no hold cycle in the twelve runs.
 
 Names
 =====

@@ -1621,6 +1621,45 @@ package camera_bridge_tests_pkg;
       end
     endtask
 
+    // the core is synchronous to clk alone, so a frame sent into an idle bridge leaves after the same
+    // number of cycles whether it starts in an even or an odd cycle
+    task automatic latency_cases();
+      longint unsigned latency [4];
+      longint unsigned start;
+      int index;
+      int waited;
+
+      configure_stream(9, 88);
+      install_random_sa(9, 0, 32'd1);
+      rebase_counters();
+      for (int round = 0; round < 4; round++) begin
+        wait_cycles(400);
+        while (cycle % 2 != round % 2) wait_cycles(1);
+        index = board.frames.size();
+        start = cycle;
+        send_frame(2, 1, 1, 88, 16'(16'h0900 + round));
+        waited = 0;
+        while (board.frames.size() == index && waited < 2000) begin
+          wait_cycles(1);
+          waited++;
+        end
+        if (board.frames.size() == index) begin
+          fail($sformatf("latency: frame %0d did not leave within 2000 cycles", round));
+          return;
+        end
+        latency[round] = board.frames[index].first_beat - start;
+      end
+      drain();
+      $display("latency: %0d, %0d, %0d and %0d cycles from the frame start to the first beat", latency[0], latency[1],
+               latency[2], latency[3]);
+      for (int round = 1; round < 4; round++) begin
+        if (latency[round] != latency[0]) begin
+          fail($sformatf("latency: frame %0d took %0d cycles from idle, frame 0 took %0d", round, latency[round],
+                         latency[0]));
+        end
+      end
+    endtask
+
     // scan_en high holds the memory enables low, so a DESC_WRITE then leaves u_desc as it was.
     // in a netlist with scan chains the flops shift as well, so both domains are reset after it
     // and nothing is judged until then
@@ -1667,6 +1706,7 @@ package camera_bridge_tests_pkg;
       register_cases();
       port_and_lookup_cases();
       packet_length_cases();
+      latency_cases();
       scan_shift_descriptor();
     endtask
 
