@@ -40,7 +40,7 @@ FLOW_SHARED = $(filter-out $(foreach name,$(STAGES) picture,flow/$(name).tcl),$(
 LAYOUT_SETTINGS = THREADS=$(THREADS)
 
 .PHONY: all tools synth $(STAGES) gds clock_check equivalence_final model_vectors picture model bench fourstate fourstate_rtl fourstate_netlist scan_shift scan_shift_final scan_shift_faults \
-	vt_share flow_check equivalence early drop_maps floorplan_check signoff_ci ci signoff clean
+	vt_share flow_check equivalence early drop_maps floorplan_check signoff_ci ci signoff handoff clean
 
 all: place
 
@@ -108,6 +108,49 @@ clock_check: final
 	    || { tail -12 $(BUILD_DIR)/logs/clock_check_$$mode.log; exit 1; }; \
 	  tail -1 $(BUILD_DIR)/logs/clock_check_$$mode.log; \
 	done
+
+# hand-off views of one revision, built from its final database into HANDOFF_DIR and checked there
+# HANDOFF_LAYOUT names the target that builds the database, and 'make -o gds handoff' takes the one at hand.
+HANDOFF_LAYOUT ?= gds
+HANDOFF_DB ?= $(BUILD_DIR)/10_final.odb
+HANDOFF_GDS ?= $(HANDOFF_DB:.odb=.gds)
+HANDOFF_DIR ?= $(BUILD_DIR)/handoff
+HANDOFF_WORK = $(BUILD_DIR)/handoff_work
+HANDOFF_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
+HANDOFF_CORNERS = SS TT FF
+HANDOFF_MODES = func shift
+
+export HANDOFF_DB HANDOFF_DIR HANDOFF_WORK HANDOFF_TOP
+
+# $(call handoff_router,SCRIPT,LOG) and $(call handoff_timer,SCRIPT,LOG), with the log's tail on a failure
+handoff_router = $(call router_script,$(1),$(HANDOFF_WORK)/$(2).log) || { tail -20 $(HANDOFF_WORK)/$(2).log; exit 1; }
+handoff_timer = sta -no_splash -exit $(1) > $(HANDOFF_WORK)/$(2).log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(2).log; exit 1; }
+
+handoff: $(HANDOFF_LAYOUT)
+	@test -f $(HANDOFF_DB) -a -f $(HANDOFF_GDS) || { echo "handoff: no database and GDS at $(HANDOFF_DB)"; exit 1; }
+	@rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/$(HANDOFF_TOP).gds
+	@$(call handoff_router,scripts/handoff_layout.tcl,layout)
+	@for mode in $(HANDOFF_MODES); do \
+	  HANDOFF_MODE=$$mode $(call handoff_router,scripts/handoff_constraints.tcl,constraints_$$mode); \
+	done
+	@for corner in $(HANDOFF_CORNERS); do \
+	  HANDOFF_CORNER=$$corner $(call handoff_router,scripts/handoff_timing.tcl,timing_$$corner); \
+	done
+	@$(call handoff_router,scripts/check_handoff_lef.tcl,check_lef)
+	@tail -1 $(HANDOFF_WORK)/check_lef.log
+	@for corner in $(HANDOFF_CORNERS); do \
+	  for mode in $(HANDOFF_MODES); do \
+	    HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode $(call handoff_timer,scripts/check_handoff_sdc.tcl,check_sdc_$${mode}_$$corner); \
+	    tail -1 $(HANDOFF_WORK)/check_sdc_$${mode}_$$corner.log; \
+	  done; \
+	  HANDOFF_CORNER=$$corner $(call handoff_router,scripts/check_handoff_block.tcl,check_block_$$corner); \
+	  HANDOFF_CORNER=$$corner $(call handoff_timer,scripts/check_handoff_model.tcl,check_model_$$corner); \
+	  grep -A 20 "^$$corner figure" $(HANDOFF_WORK)/check_model_$$corner.log; \
+	done
+	@grep -h 'timed through an SRAM' $(HANDOFF_WORK)/check_block_SS.log
+	@ls -l $(HANDOFF_DIR)
 
 # the committed picture is the placed layout reduced to 640 pixels and 64 colours
 picture: place
