@@ -18,6 +18,11 @@ router = laypnr -exit flow/$(1).tcl > $(BUILD_DIR)/logs/$(1).log 2>&1
 # a script of the project's own in the router: $(call router_script,SCRIPT,LOG)
 router_script = laypnr -exit $(1) > $(2) 2>&1
 
+# LEF abstract of the block
+# The router keeps every shape within 2 um of the edge, so that the chip reaches the pins, and closes M1 to M7
+# beyond it. M8 and M9 keep their straps as drawn, where the chip's power can join them.
+export HANDOFF_ABSTRACT_OPTIONS = -edge_detail 2
+
 # the layout picture needs the GUI build of OpenROAD
 picture = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(BUILD_DIR)/logs/picture.log 2>&1
 
@@ -43,7 +48,7 @@ equivalence_job = sed -e 's|@DESIGN@|$(DESIGN)|g' -e 's|@THREADS@|$(THREADS)|g' 
 equivalence = cd $(2) && eqcheck --config $(1).yaml > $(1).log 2>&1
 
 # every command that the flow calls, for a check before a run
-TOOL_COMMANDS = gatesyn laypnr poppy eqcheck openroad signoff verilator python3 sha256sum
+TOOL_COMMANDS = gatesyn laypnr poppy eqcheck openroad signoff verilator python3 sha256sum sta
 
 # scan shift simulation of a netlist: $(call scan_shift_sim,FILES,CHAIN_FOLDER,LOG)
 scan_shift_sim = poppy sim --threads $(THREADS) $(1) +incdir+$(2) --top scan_shift_tb +chains=$(2)/chains.txt > $(3) 2>&1
