@@ -121,6 +121,133 @@ and the clock gates are open. The chains are built from scan flops that have
 only an inverted output, so a chain can invert its data. The hand-off netlist
 gives the order and inversion of every chain for pattern generation.
 
+Hand-off views
+==============
+
+The views of a revision are built from its final database by ``make handoff`` into
+``build/camera_bridge/handoff/`` and are not committed. HANDOFF_DB names the database and DESIGN
+the build folder, and the ECO revision's views come from its own database by the same target.
+Each view is read back and checked before the target ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+     - use
+   * - ``camera_bridge.gds``
+     - the merged final layout
+     - stream-in and checks at the chip
+   * - ``camera_bridge.lef``
+     - abstract of the block, 240.57 by 160.38 um
+     - placement and routing at the chip
+   * - ``camera_bridge_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing model of the functional mode at each corner
+     - timing at the chip
+   * - ``camera_bridge.v``
+     - netlist without fill and tap cells
+     - gate-level simulation and flat timing
+   * - ``camera_bridge_power.v``
+     - netlist of every cell with its VDD and VSS pins
+     - LVS and supply checks
+   * - ``camera_bridge.spef``
+     - parasitics of the signal nets
+     - flat timing at every corner
+   * - ``camera_bridge_func.sdc``, ``camera_bridge_shift.sdc``
+     - constraints of each mode
+     - timing the block alone, and flat timing at the chip
+
+The abstract has the signal pins on M4 (west and east) and M5 (south), and VDD and VSS on the M9
+straps. Every drawn shape within 2 um of the edge is kept for the chip's wires to reach the pins,
+and M1 to M7 are closed beyond that band. M8 and M9 carry the straps as drawn. The target holds
+each pin's shapes, use and direction and the outline to the layout.
+
+Timing models
+-------------
+
+Each model is written in a router session that has only its own corner's Liberty loaded, after
+the SPEF is read, from the functional SDC without its set_driving_cell lines. A driving cell at
+the clock ports would be counted into every arc, and with a second corner loaded the fast model
+would carry the slow corner's clock-to-output delays. The arcs contain the clock insertion delay
+from the clk and axi_clk pins to the registers. Delay arcs carry no derate, and the chip's 5%
+applies to them as to its own cells. The setup and hold arcs already include the block's derates,
+and the chip's derate leaves them unchanged. scan_en is held at 0, and the shift mode has no
+model.
+
+The table gives arcs of the models at zero pin slew and the loads of the constraints, timed with
+the 5% derate. The target times the same ports in the block at each corner on the same
+parasitics and fails if a model differs by more than 2 ps. On run r02 every figure was within
+0.5 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc (ps)
+     - SS
+     - TT
+     - FF
+   * - clk to eg_valid, late
+     - 452.2
+     - 325.8
+     - 254.2
+   * - clk to eg_valid, early
+     - 380.8
+     - 279.1
+     - 220.8
+   * - axi_clk to s_axil_rvalid, late
+     - 428.2
+     - 313.0
+     - 248.3
+   * - axi_clk to s_axil_rvalid, early
+     - 366.6
+     - 269.9
+     - 215.3
+   * - csi0_valid setup to clk
+     - 20.1
+     - -0.2
+     - -9.1
+   * - csi0_valid hold to clk
+     - 171.3
+     - 133.5
+     - 114.5
+   * - s_axil_awvalid setup to axi_clk
+     - 34.5
+     - 8.9
+     - -3.3
+   * - s_axil_awvalid hold to axi_clk
+     - 203.9
+     - 159.1
+     - 133.4
+
+Constraints and parasitics
+--------------------------
+
+The SDC of each mode is written by the timer after it has read the committed constraints on the
+final layout with all three corners loaded. Every value is resolved and nothing is sourced. Each
+port budget names by -reference_pin the register clock pin nearest the mean clock arrival over the
+three corners, which stands for the mean of the port timing table. The target reads each SDC into
+OpenSTA with the plain netlist and one corner's Liberty at each corner, and fails on any object
+that does not resolve.
+
+Timed in OpenSTA with the netlist, the SPEF and one corner's Liberty, the functional SDC of run r02
+gave a setup slack of 54.0 ps at SS and a hold slack of 5.1 ps at FF, against 55.4 ps and 2.3 ps in
+sign-off, which extracts the layout again. The hold figure is at an SRAM data input. Note that OpenSTA passes no clock edge through a
+clock gate whose test enable is held at 1, and with the shift SDC it leaves the registers behind
+the clock gates untimed. The router's timer and sign-off time them.
+
+The SPEF is extracted once, with the kit's only set of extraction rules. That set has a single
+model and no corner variants, and the one file serves SS, TT and FF.
+
+Estimates
+---------
+
+The SRAMs have a typical Liberty view only, used at all three corners with a 10% derate, and an
+abstract LEF without layout. Every figure that passes through an SRAM is therefore an estimate.
+These are the block's own slack at SS and FF, the hold figure above, and the static drop, whose
+SRAM currents are assumed. No port reaches an SRAM without a register between, which the target
+checks, and the timing models' arcs rest on the standard cells alone. The GDS holds the SRAMs as
+empty cells, and the abstract's obstructions over them come from the SRAMs' own abstracts.
+
 Receive controllers
 ===================
 
