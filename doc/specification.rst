@@ -252,8 +252,10 @@ Modes
      - 1
 
 Every flop is a scan flop. Sixteen chains are stitched by location after the
-first global placement, each inside one clock domain, so no lockup latch is
-needed, and their lengths are balanced within 10%. The SRAM enables are held low
+first global placement and reordered by clock leaf after the clock tree, so that
+neighbours on a chain mostly share a leaf buffer. Each chain stays inside one
+clock domain, so no lockup latch is needed, and their lengths are balanced
+within 10%. The SRAM enables are held low
 and the clock gates are open while scan_en is high.
 
 Streams and fragments

@@ -229,6 +229,12 @@ for {set index 0} {abs($gap) > $clock_match} {incr index} {
   }
 }
 detailed_placement
+
+# scan chains by clock leaf
+# The chains were stitched by location before the tree existed, so two neighbours often hang on leaves tens of ps
+# apart and the link between them needs hold buffers. Each domain's flops are taken again, leaf by leaf, in as many
+# chains and strips as before, and the scan ports and their buffers stay where they are.
+source $flow_dir/scan_reorder.tcl
 estimate_parasitics -placement
 
 # port budgets follow the tree
