@@ -729,7 +729,10 @@ the macros' left edges, on M4).
 
 Each macro has a 2 um halo and soft blockages over its pin channel, so that the
 placer leaves room for pin escape and hold buffers (the fakeram inputs need
-about 50 ps of hold). The SRAM clock pins hang on the register tree. If the core
+about 50 ps of hold). The SRAM clock pins hang on the register tree, each
+clocked about 60 ps (slow corner) ahead of the flops that drive its inputs, which
+gives those inputs most of their hold and costs only setup slack that the short
+write paths have. If the core
 comes out narrower than the north row needs (about 220 um), the SA RAMs move
 first.
 

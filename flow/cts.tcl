@@ -27,32 +27,8 @@ repair_clock_nets
 estimate_parasitics -placement
 
 # memories onto the register tree
-# Each SRAM clock pin (25 fF, as much as 40 flops) gets a leaf buffer of its own, fed from the same net as the
-# nearest free-running leaf and sized so that the memory is clocked with that leaf's flops at the slow corner. A leaf
-# here is a net reached from the clock port through tree buffers alone that clocks flops.
-proc free_leaves {port} {
-  set leaves {}
-  set queue [list [[$::block findBTerm $port] getNet]]
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    set flops {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match BUF* $master]} {
-        lappend queue [[$inst findITerm Y] getNet]
-      } elseif {[string match SDF* $master]} {
-        lappend flops $iterm
-      }
-    }
-    if {[llength $flops]} {
-      lappend leaves [list $net $flops]
-    }
-  }
-  return $leaves
-}
-
+# Each SRAM clock pin (25 fF, as much as 40 flops) gets a leaf buffer of its own, sized so that the memory is clocked
+# memory_clock_lead ahead of the flops that drive its inputs, on their mean at the slow corner.
 proc driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -80,14 +56,23 @@ proc memory_offset {iterm target} {
   expr {[arrival $iterm slow] - $target}
 }
 
-# How far a trial misses its aim. A slew over the target, at the buffer's input or at its load, outweighs any
-# distance.
+# How far a trial misses its aim. A slew over the target, anywhere on the net that feeds the buffer or at its load,
+# outweighs any distance, and of two such trials the one with the lower slew wins.
 proc miss {inst load measure} {
   set slew 0.0
-  foreach iterm [list [$inst findITerm A] $load] {
+  set pins [list $load]
+  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins $iterm
+    }
+  }
+  foreach iterm $pins {
     set slew [expr {max($slew, [get_property [get_pins [$iterm getName]] slew_max])}]
   }
-  expr {($slew > $::clock_slew_target ? 1e6 : 0) + abs([{*}$measure])}
+  if {$slew > $::clock_slew_target} {
+    return [expr {1e6 + $slew}]
+  }
+  expr {abs([{*}$measure])}
 }
 
 # the size of a tree buffer that misses its aim least
@@ -106,27 +91,62 @@ proc best_master {inst load measure} {
   return $best
 }
 
-set leaves [lmap leaf [free_leaves clk] { list {*}$leaf {*}[center [[driver [lindex $leaf 0]] getBBox]] }]
-set index 0
-foreach iterm $memory_clocks {
-  lassign [center [$iterm getBBox]] x y
-  set best {}
-  foreach leaf $leaves {
-    lassign $leaf net flops leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < [lindex $best 2]} {
-      set best [list $net $flops $distance]
+# free-running nets of the tree, each with its driver's place and its arrival at the slow corner
+proc free_nets {port} {
+  set nets {}
+  set queue [list [[$::block findBTerm $port] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        set output [$inst findITerm Y]
+        lappend nets [list [$output getNet] {*}[center [$inst getBBox]] [arrival $output slow]]
+        lappend queue [$output getNet]
+      }
     }
   }
-  lassign $best net flops distance
-  set target [expr {[tcl::mathop::+ {*}[lmap flop $flops { arrival $flop slow }]] / [llength $flops]}]
+  return $nets
+}
 
-  # A memory far from its leaf is fed from further up the tree, to make up for its longer wire.
+set tree [free_nets clk]
+set index 0
+foreach iterm $memory_clocks {
+  set memory [$iterm getInst]
+  lassign [center [$iterm getBBox]] x y
+  set inputs {}
+  foreach pin [$memory getITerms] {
+    if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+      lappend inputs [$pin getName]
+    }
+  }
+  set writers {}
+  foreach pin [get_fanin -to [get_pins $inputs] -startpoints_only] {
+    set writer [$block findITerm [get_full_name $pin]]
+    if {$writer ne "NULL" && [string match SDF* [[[$writer getInst] getMaster] getName]]} {
+      lappend writers $writer
+    }
+  }
+  set flop_mean [expr {[tcl::mathop::+ {*}[lmap flop $writers { arrival $flop slow }]] / [llength $writers]}]
+  set target [expr {$flop_mean - $memory_clock_lead}]
+
+  # The feeds tried are the four free-running nets nearest the memory that arrive 10 to 50 ps before the target,
+  # which is what a buffer and its wire take. A net high in the tree, chosen for its early arrival alone, could be far
+  # away, and a long branch to the memory would spoil its slew.
   set feeds {}
-  set feed $net
-  while {[llength $feeds] < 3 && [$feed getBTermCount] == 0} {
-    set feed [[[driver $feed] findITerm A] getNet]
-    lappend feeds $feed
+  set nearest [lsort -real -index 0 [lmap entry $tree {
+    lassign $entry feed feed_x feed_y feed_arrival
+    list [expr {abs($feed_x - $x) + abs($feed_y - $y)}] $feed $feed_arrival
+  }]]
+  foreach entry $nearest {
+    lassign $entry feed_distance feed feed_arrival
+    if {$feed_arrival >= $target - 50 && $feed_arrival <= $target - 10} {
+      lappend feeds $feed
+    }
+    if {[llength $feeds] == 4} break
+  }
+  if {![llength $feeds]} {
+    lappend feeds [lindex $nearest 0 1]
   }
   $iterm connect [lindex $feeds 0]
   set buffer [insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins [get_pins [$iterm getName]] \
@@ -147,9 +167,8 @@ foreach iterm $memory_clocks {
   $input connect $feed
   $buffer swapMaster [[ord::get_db] findMaster $master]
   estimate_parasitics -placement
-  puts [format "%s: %s on %s for %s, %.1f um away, clocked %.1f ps from its flops" [[$iterm getInst] getName] \
-    $master [$feed getName] [$net getName] [expr {double($distance) / [$block getDbUnitsPerMicron]}] \
-    [expr {[arrival $iterm slow] - $target}]]
+  puts [format "%s: %s on %s, clocked %.1f ps from the %d flops that drive it" [$memory getName] $master \
+    [$feed getName] [expr {[arrival $iterm slow] - $flop_mean}] [llength $writers]]
   incr index
 }
 
@@ -249,6 +268,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 unset_case_analysis [get_ports scan_en]
 unset_dont_use $hold_cells
+
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
 set_case_analysis 0 [get_ports scan_en]

@@ -69,6 +69,9 @@ set clock_buffers {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_
 set clock_slew_target 45
 # axi_clk's mean insertion delay is held within this of clk's at the slow corner (the specification allows 20 ps)
 set clock_match 10
+# The memories are clocked this far ahead of the flops that drive their inputs, at the slow corner (about 35 ps at the
+# fast one). Their inputs need 50 ps of hold and have over 250 ps of setup slack, and their read paths gain the lead.
+set memory_clock_lead 60
 set setup_margin 20
 set hold_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
