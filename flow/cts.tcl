@@ -269,6 +269,45 @@ repair_timing -setup -setup_margin $setup_margin
 unset_case_analysis [get_ports scan_en]
 unset_dont_use $hold_cells
 
+# input port buffers as delay cells
+# An input with a minimum delay of zero meets its first flops well inside their hold window, because the delay counts
+# from the mean clock arrival and those flops are clocked later. Each such input already has a port buffer of its own,
+# which takes the smallest delay cell that clears the hold margin, or the slowest that leaves port_delay_setup_slack.
+set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports || [$net getITermCount] != 1} continue
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  if {[string match BUF* [[$buffer getMaster] getName]] && \
+      [get_property [get_pins [$buffer getName]/Y] slack_min] < $hold_margin} {
+    dict set port_buffers $buffer [$buffer getMaster]
+  }
+}
+set pending [dict keys $port_buffers]
+foreach name $hold_cells {
+  foreach buffer $pending {
+    $buffer swapMaster [[ord::get_db] findMaster $name]
+  }
+  estimate_parasitics -placement
+  set failing {}
+  foreach buffer $pending {
+    set output [get_pins [$buffer getName]/Y]
+    if {[get_property $output slack_max] < $port_delay_setup_slack} {
+      $buffer swapMaster [dict get $port_buffers $buffer]
+      continue
+    }
+    dict set port_buffers $buffer [$buffer getMaster]
+    if {[get_property $output slack_min] < $hold_margin} {
+      lappend failing $buffer
+    }
+  }
+  set pending $failing
+}
+estimate_parasitics -placement
+set delayed [llength [lsearch -all -not -glob [lmap buffer [dict keys $port_buffers] { [$buffer getMaster] getName }] BUF*]]
+puts "$delayed of [dict size $port_buffers] input port buffers short of hold made delay cells, [llength $pending] still short"
+
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
 set_case_analysis 0 [get_ports scan_en]

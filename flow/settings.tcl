@@ -75,6 +75,9 @@ set memory_clock_lead 60
 set setup_margin 20
 set hold_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# An input port buffer becomes a delay cell only where this much setup slack remains. eg_ready, whose own hold repair
+# already costs setup, stays below it and is left to the repair.
+set port_delay_setup_slack 100
 
 # global routing
 # The cell pins are reached on M2 and M3, which keep the platform's quarter of their tracks for pin access. The
