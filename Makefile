@@ -36,7 +36,7 @@ define stage
 endef
 
 STAGES = floorplan scan_swap pdn global_place scan_stitch place cts global_route detail_route final
-FLOW_SHARED = $(filter-out $(foreach name,$(STAGES) picture,flow/$(name).tcl),$(wildcard flow/*.tcl))
+FLOW_SHARED = $(filter-out $(foreach name,$(STAGES) picture scan_reorder,flow/$(name).tcl),$(wildcard flow/*.tcl))
 LAYOUT_SETTINGS = THREADS=$(THREADS)
 
 .PHONY: all tools synth $(STAGES) gds clock_check equivalence_final model_vectors picture model bench fourstate fourstate_rtl fourstate_netlist scan_shift scan_shift_final scan_shift_faults \
@@ -76,7 +76,7 @@ place: scan_stitch
 	$(call stage,place,$(BUILD_DIR)/5_scan_stitch.odb $(FLOW_SHARED) flow/place.tcl $(SDC),$(BUILD_DIR)/6_place.odb,$(LAYOUT_SETTINGS),$(call router,place))
 
 cts: place
-	$(call stage,cts,$(BUILD_DIR)/6_place.odb $(FLOW_SHARED) flow/cts.tcl $(SDC),$(BUILD_DIR)/7_cts.odb,$(LAYOUT_SETTINGS),$(call router,cts))
+	$(call stage,cts,$(BUILD_DIR)/6_place.odb $(FLOW_SHARED) flow/cts.tcl flow/scan_reorder.tcl $(SDC),$(BUILD_DIR)/7_cts.odb,$(LAYOUT_SETTINGS),$(call router,cts))
 
 global_route: cts
 	$(call stage,global_route,$(BUILD_DIR)/7_cts.odb $(FLOW_SHARED) flow/global_route.tcl $(SDC),$(BUILD_DIR)/8_global_route.odb,$(LAYOUT_SETTINGS),$(call router,global_route))
