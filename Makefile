@@ -40,7 +40,7 @@ FLOW_SHARED = $(filter-out $(foreach name,$(STAGES) picture scan_reorder,flow/$(
 LAYOUT_SETTINGS = THREADS=$(THREADS)
 
 .PHONY: all tools synth $(STAGES) gds clock_check equivalence_final model_vectors picture model bench fourstate fourstate_rtl fourstate_netlist scan_shift scan_shift_final scan_shift_faults \
-	vt_share flow_check equivalence early drop_maps floorplan_check signoff_ci ci signoff handoff clean
+	vt_share flow_check equivalence early drop_maps cell_counts floorplan_check signoff_ci ci signoff handoff clean
 
 all: place
 
@@ -156,6 +156,10 @@ handoff: $(HANDOFF_LAYOUT)
 picture: place
 	$(picture)
 	convert $(BUILD_DIR)/reports/6_place.png -resize 640x -colors 64 doc/images/$(DESIGN)_placed.png
+
+# cells of the final layout by what placed them
+cell_counts: final
+	python3 scripts/cell_counts.py $(BUILD_DIR)/10_final.def
 
 # maps of the static drop from the last whole sign-off run, for a run record: make drop_maps RUN=r03
 SUPPLY_VOLTS = 0.7
