@@ -150,8 +150,8 @@ Each view is read back and checked before the target ends.
    * - ``camera_bridge_power.v``
      - netlist of every cell with its VDD and VSS pins
      - LVS and supply checks
-   * - ``camera_bridge.spef``
-     - parasitics of the signal nets
+   * - ``camera_bridge_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - parasitics of the signal nets at each corner
      - flat timing at every corner
    * - ``camera_bridge_func.sdc``, ``camera_bridge_shift.sdc``
      - constraints of each mode
@@ -235,8 +235,9 @@ sign-off, which extracts the layout again. The hold figure is at an SRAM data in
 clock gate whose test enable is held at 1, and with the shift SDC it leaves the registers behind
 the clock gates untimed. The router's timer and sign-off time them.
 
-The SPEF is extracted once, with the kit's only set of extraction rules. That set has a single
-model and no corner variants, and the one file serves SS, TT and FF.
+The SPEF files are written from one extraction with the kit's only set of extraction rules. That
+set has a single model and no corner variants, so the files of SS, TT and FF hold the same
+parasitics, as the sign-off command's do.
 
 Estimates
 ---------

@@ -8,7 +8,7 @@ set work $::env(HANDOFF_WORK)
 read_corner_libraries $process
 read_db $::env(HANDOFF_DB)
 set top [[ord::get_db_block] getName]
-read_spef $views/$top.spef
+read_spef $views/${top}_$process.spef
 write_lines $work/probes_block.sdc [sdc_lines $views/${top}_func.sdc {set_driving_cell set_input_delay set_output_delay}]
 read_sdc $work/probes_block.sdc
 constrain_probes

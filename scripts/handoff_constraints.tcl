@@ -9,7 +9,9 @@ foreach corner {slow typical fast} process {SS TT FF} {
 }
 read_db $::env(HANDOFF_DB)
 set top [[ord::get_db_block] getName]
-read_spef $::env(HANDOFF_DIR)/$top.spef
+foreach corner {slow typical fast} process {SS TT FF} {
+  read_spef -corner $corner $::env(HANDOFF_DIR)/${top}_$process.spef
+}
 
 # The committed constraints count the port budgets from the registers' mean clock arrival with procedures of the
 # sign-off command, which the chip does not have. Written back out of the timer, each budget names the register

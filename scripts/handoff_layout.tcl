@@ -25,6 +25,8 @@ write_verilog -remove_cells $physical $views/$top.v
 write_verilog -include_pwr_gnd $views/${top}_power.v
 
 # parasitics, last, since extraction drops the router's patches from the database in memory
-# The kit has one set of extraction rules with a single model, so one SPEF serves every corner.
+# The kit has one set of extraction rules with a single model, so the SPEF of every corner comes from one extraction.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $views/$top.spef
+foreach process {SS TT FF} {
+  write_spef $views/${top}_$process.spef
+}

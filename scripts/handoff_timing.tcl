@@ -6,7 +6,7 @@ set views $::env(HANDOFF_DIR)
 read_corner_libraries $process
 read_db $::env(HANDOFF_DB)
 set top [[ord::get_db_block] getName]
-read_spef $views/$top.spef
+read_spef $views/${top}_$process.spef
 
 # functional constraints without the input drivers
 # The model would count the clock ports' driving cell into every arc, and the chip drives them from its own tree.
