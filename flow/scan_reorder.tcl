@@ -5,6 +5,19 @@ proc is_buffer {inst} {
   regexp {^(BUF|HB)} [[$inst getMaster] getName]
 }
 
+# where a chain's last flop joins its scan output
+# That is the input of the port buffer when the buffer drives the port alone, else the port. A buffer further up may
+# also drive functional loads that repair hung on the last flop's output, and must keep its input.
+proc port_lead {bterm} {
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [is_buffer [$iterm getInst]] && [$net getITermCount] == 1} {
+      return [[$iterm getInst] findITerm A]
+    }
+  }
+  return $bterm
+}
+
 # scan inputs and scan outputs reached from a net through buffers, each with the pin or port that leads to it
 proc scan_stages {net} {
   set found {}
@@ -24,7 +37,7 @@ proc scan_stages {net} {
     }
     foreach bterm [$net getBTerms] {
       if {[string match scan_out* [$bterm getName]]} {
-        lappend found [list $bterm [expr {$first eq "" ? $bterm : $first}]]
+        lappend found [list $bterm [port_lead $bterm]]
       }
     }
   }
