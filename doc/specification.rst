@@ -825,17 +825,20 @@ reference model, not from the RTL. It has these runs.
        from idle in even and odd cycles, and scan_en high during a descriptor
        write
 
-Mutants that no port sequence reveals
--------------------------------------
+Known mutant survivors
+----------------------
 
-One mutant of the mutant check's draw changes nothing that the ports can show,
-so the testbench has no run for it. It stays a known survivor.
+Three mutants of the mutant check's draw survive the testbench and stay known
+survivors. The first two change nothing that the ports can show. The third
+breaks only the ICV latency bound, which the RTL assertion checks and the mutant
+check leaves out, and otherwise moves port timing within what this
+specification leaves open. The testbench has no run for any of them.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
-     - why no port sequence reveals it
+     - why the testbench cannot catch it
    * - rtl/ghash_digit.sv, final_step taken as 0 in the operand shift, so the
        operand shifts once more in the last step of a block
      - The extra shift matters only in a hold cycle, in which GHASH waits in
@@ -849,6 +852,34 @@ so the testbench has no run for it. It stays a known survivor.
        fragment) comes 17 cycles after its issue begins, and in every run it came
        at least 8 cycles after both waits had ended. A monitor on the hold
        condition counted no hold cycle in the twelve runs.
+   * - rtl/csi2_ingress.sv, settle_count loaded with 1 instead of 3, so the
+       ingress clock stops one cycle after the unit goes idle instead of three
+     - In a cycle with no activity term, only the registers that load in every
+       cycle can change. The first edge after the last active cycle brings the
+       stages that load from held registers (write, CRC and line-end words) to
+       their final values. The two edges that the mutant removes only copy the
+       line-end words into the check stage (check_closes, check_select,
+       check_tail_address, check_tail_count, check_length_ok) and write_select
+       into close_select. The check stage is read only while check_valid is
+       high and close_select only while close_valid is high. Neither can rise
+       while the clock is stopped, and the first edge after the clock restarts
+       loads both stages again. With the mutant in all four ingress units, every
+       port signal of the twelve runs was the same in every cycle.
+   * - rtl/encapsulator.sv, pace_wait never loaded with the gap, so blocks are
+       issued as fast as the two credits allow instead of one every 4 cycles
+     - GHASH still takes one block every 4 cycles, and for the same contexts it
+       takes each block in the same cycle, because an early block waits in the
+       block register. Only the buffer reads and token stages move, one or two
+       cycles earlier, which stretches the time from the integrity pass's last
+       buffer read to the ICV to 17 cycles. With the RTL assertions in, nine of
+       the twelve runs stop on the 16-cycle bound, but the mutant check reads
+       the RTL without assertions. At the ports, the earlier header realign can
+       let the encapsulator take the next context a cycle sooner. In five of the
+       twelve runs this moves egress starts, the release of dropped buffers
+       (csiN_ready), command completion and the interleaving of streams by a
+       few cycles, while every frame and the order within each stream stay as
+       specified. This specification leaves those cycles open, so a check on
+       them would test the RTL rather than the specification.
 
 Names
 =====
