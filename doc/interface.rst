@@ -294,7 +294,7 @@ for command and key registers too.
    * - 0x0000
      - ID
      - RO
-     - 32'hCB1D_0100
+     - 32'hCB1D_0100, and 32'hCB1D_0101 in the ECO revision
    * - 0x0004
      - CONTROL
      - RW
@@ -307,7 +307,8 @@ for command and key registers too.
      - IRQ_STATUS
      - RW1C
      - [0] PN_EXHAUSTED, [1] CRC_ERROR, [2] FRAME_DROPPED, [3] SA_SWITCHED
-       (reserved for the ECO revision, never set in the base), [4] COMMAND_DONE
+       (an automatic SA switch in the ECO revision, never set in the base),
+       [4] COMMAND_DONE
    * - 0x0010
      - IRQ_ENABLE
      - RW
@@ -323,9 +324,8 @@ for command and key registers too.
      - [15:0] per stream, active SA exhausted
    * - 0x001C
      - SWITCHED
-     - RW1C
-     - [15:0] per stream, sticky automatic switch (ECO revision), reads 0 in
-       the base
+     - RO
+     - reserved, reads 0 in both revisions
    * - 0x0020
      - ACTIVE_AN
      - RO
@@ -440,7 +440,9 @@ A write to COMMAND starts nothing, with bresp OKAY, while a command is busy,
 while the core is in reset or not yet core_ready, or when the opcode is not 1 to
 4. Writes to the payload registers are ignored while a command is busy, so the
 payload stays stable until the core has taken it. The rules of each command, and
-the PN rules, are in the specification (section PN rules and SA commands).
+the PN rules, are in the specification (section PN rules and SA commands), and
+the ECO revision's automatic switch in its section Revision with automatic SA
+switchover.
 
 Command handshake
 -----------------
@@ -494,11 +496,17 @@ most one event every two clk cycles.
      - exhausted[15:0] (level)
      -
      - PN_EXHAUSTED
+   * - automatic SA switch (ECO revision)
+     - switch_event (level held for two clk cycles)
+     -
+     - SA_SWITCHED
 
 EXHAUSTED, ACTIVE_AN, STATUS.core_in_reset and STATUS.core_ready are sampled
 levels. The register file ignores the toggles while the core is in reset and
 for one axi_clk cycle after, then reloads its reference copies, so a core reset
-never counts as an event.
+never counts as an event. It ignores switch_event in the same way. Exactly one
+axi_clk edge falls inside the two clk cycles of switch_event, so each switch is
+seen once.
 
 Where requests meet
 ===================
@@ -539,6 +547,39 @@ Where requests meet
    * - SWITCH and a frame of the old AN exhausting its SA
      - EXHAUSTED is set only while the frame's AN is still the stream's active
        AN, and a SWITCH in the same cycle wins.
+   * - ECO revision: SWITCH of a stream while one of its frames is between
+       the first state read and the standby read of a switch, or in the cycle
+       in which that standby read is evaluated
+     - The SWITCH wins. No automatic switch is made and SA_SWITCHED is not set.
+       The frame reads its first SA again and is treated as in the base
+       revision, and the stream keeps the AN that the SWITCH wrote.
+   * - ECO revision: SWITCH of another stream taken by the core in the cycle in
+       which a standby read is evaluated
+     - The automatic switch waits. The frame reads its first SA again and is
+       treated as in the base revision, so it is normally sent with a PN at or
+       above PN_THRESHOLD. The stream's next frame makes the switch if the
+       standby is still ready.
+   * - ECO revision: SWITCH of a stream before a frame's first state read, or
+       after the frame's switch
+     - As in the base revision. The frame reads the AN that the SWITCH wrote,
+       or the SWITCH replaces the AN that the switch wrote.
+   * - ECO revision: INSTALL or INVALIDATE of either AN of a stream while a
+       frame of the stream is in its lookup
+     - Each read of an SA sees it wholly before or wholly after the command. A
+       read of the SA waits while the command waits for frames or writes, and
+       a command taken while the read is in progress waits for that frame as
+       for any frame in flight. Between its reads the frame is not in flight.
+       The choice to read the standby rests on the first read, so a switch can
+       follow although an INSTALL has since renewed the first SA. A frame that
+       reads its first SA again is sent on, or dropped by, what the command
+       left there. After a switch the frame is in flight on the standby, and a
+       command on the standby waits for it.
+   * - ECO revision: PN_THRESHOLD written while a frame is in its lookup
+     - Each compare uses the value of its own cycle. A frame whose reads fall on
+       both sides of the write can be judged by the old value on its first read
+       and by the new value on its standby read, and each combination gives one
+       of the outcomes of the specification (section Revision with automatic
+       SA switchover).
    * - DESC_WRITE and the encapsulator's descriptor reads
      - The write has priority and is taken within a few cycles.
    * - CSI ports and the reassembly buffers

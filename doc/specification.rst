@@ -759,12 +759,9 @@ reading (about 2.2 W/mm2) gives a drop of about 2%, which is not a run.
 ECO readiness
 =============
 
-The ECO changes the SA context unit's read address and adds a compare on
-u_sa_state read data, beside the 64x256 macros. When the active SA's next_pn
-reaches PN_THRESHOLD, the stream's next frame switches to its valid standby SA
-(AN xor 1), the old SA's valid flag is cleared so that a stream never switches
-back past its threshold, and the stream's SWITCHED bit and the SA_SWITCHED
-cause are set.
+The ECO revision (section Revision with automatic SA switchover) changes the
+SA context unit's read address and adds a compare on u_sa_state read data,
+beside the 64x256 macros.
 
 The base revision already holds PN_THRESHOLD, the per-stream active AN
 registers, the SA valid flags and the reserved status bits. After global
@@ -774,6 +771,191 @@ below the core average. The ECO may add at most 150 instances and move at most
 500. New flops join the nearest existing clock leaf net and scan chain, and the
 macros, pins and clock tree stay frozen. The ECO database is proved equivalent
 to the changed RTL and signed off to the same targets.
+
+Revision with automatic SA switchover
+=====================================
+
+The ECO revision moves a stream from its active SA to its standby SA when the
+active SA's next_pn reaches PN_THRESHOLD, without a SWITCH command. It differs
+from the base revision only in the SA context unit and the register file, and
+only as stated in this section. Its ID register reads 32'hCB1D_0101, so that
+software can tell the revisions apart. The registers and events are listed in
+the camera_bridge interface specification, together with the outcome of every
+command that meets a switch.
+
+Lookup with the threshold
+-------------------------
+
+The standby of AN a is AN (a xor 1), so ANs 0 and 1 form a pair, as do ANs 2
+and 3. In this section an SA is at the threshold when it is valid, not
+exhausted, and its next_pn is at least PN_THRESHOLD. A standby is ready when it
+is valid and its next_pn is below PN_THRESHOLD, which also means that it is not
+exhausted. The compare is made on each u_sa_state word as it is read, against
+the value that PN_THRESHOLD holds in that cycle.
+
+A frame's lookup reads the state and key of the stream's active SA, with AN a,
+as in the base revision, and then goes on as follows.
+
+#. If that SA is at the threshold, the frame takes no PN from it and nothing is
+   written back. The lookup reads the standby, AN (a xor 1), from both SA
+   memories.
+#. If the standby is ready, the stream's active AN is still a, and the core
+   takes no SWITCH command in the cycle in which the standby's word is
+   evaluated, the stream switches. Its active AN becomes a xor 1, the frame is
+   sent on the standby with the standby's next_pn, next_pn + 1 is written back
+   to the standby, and the switch event sets IRQ_STATUS.SA_SWITCHED.
+#. Otherwise the lookup reads AN a again, and the frame is treated exactly as
+   in the base revision with the contents of that read, which include any
+   command that completed between the reads.
+
+A frame therefore uses either the SA of its first read or, with a switch, that
+SA's standby. Each extra read adds 4 cycles to the lookup. A frame takes one
+read if the active SA is not at the threshold, two with a switch, and three
+while the active SA is at the threshold and its standby is not ready. Three
+reads take about 14 cycles from the frame's acceptance, well within the 41
+cycles of a mask, so the hashing rate is unchanged.
+
+The compare is at least, not equal to, the threshold. An SA whose next_pn is
+already past PN_THRESHOLD, because it was installed with a higher PN_INIT or
+because software lowered the threshold, then switches at its next frame, where
+an equality compare would let it run to exhaustion. The same compare applied
+to the standby stops a stream from switching back to the SA that it has left,
+since that SA stays at or above the threshold.
+
+The first frame on the new SA is the first frame of the stream whose lookup
+finds the active SA at the threshold while the standby is ready. When the PN
+counts up from below PN_THRESHOLD, the old SA's last PN is PN_THRESHOLD - 1,
+and the stream's next frame is the first on the new SA. The lookup takes one
+frame at a time in the order of the frame queue, so every earlier frame of the
+stream keeps the old AN and every later one uses the new AN.
+
+Standby not ready
+-----------------
+
+While the active SA is at the threshold and its standby is not ready (never
+installed, invalidated, or itself at or past the threshold), each frame of the
+stream is sent on the active SA as in the base revision, after the two extra
+reads. Every frame checks again, so the stream switches at the first frame
+after software makes the standby ready, normally by an INSTALL with a PN_INIT
+below the threshold. If that does not happen, the active SA runs to exhaustion
+as in the base revision. The frame that uses 0xFFFFFFFE sets EXHAUSTED and
+PN_EXHAUSTED, later frames are dropped and counted in FRAMES_DROPPED, and
+software recovers with SWITCH or INSTALL. An exhausted SA is not at the
+threshold, so a stream never leaves it automatically, even when its standby
+becomes ready.
+
+The old SA and EXHAUSTED
+------------------------
+
+The switch does not write the old SA. It keeps its key, its valid flag and the
+next_pn that its last frame wrote back, which was at least PN_THRESHOLD when
+the switch was made. As the stream's new standby it is not ready while the
+threshold stays at or below that next_pn, so the stream does not switch back to
+it. Software normally installs a new key in it, which makes it a ready standby
+for the next switch, and may also invalidate it. A SWITCH back to it is
+allowed. The next frame then finds it at the threshold and switches again if
+the other SA is ready.
+
+EXHAUSTED is clear when a switch takes place and stays clear. A switch never
+leaves an exhausted SA, so PN_THRESHOLD is at most 0xFFFFFFFE when one takes
+place, and the ready standby's next_pn is at most 0xFFFFFFFD. The switching
+frame therefore never takes a standby's last PN.
+
+Threshold values
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - PN_THRESHOLD
+     - behaviour
+   * - 0
+     - Every valid active SA that is not exhausted is at the threshold, and no
+       standby can be ready. Streams never switch, and every such frame takes
+       three reads. Apart from the longer lookup, the behaviour is that of the
+       base revision.
+   * - 1 to 0xFFFFFFFE
+     - As described above.
+   * - 0xFFFFFFFF
+     - Only an exhausted SA has a next_pn this high, and it is never at the
+       threshold. Streams never switch, every frame takes one read, and the
+       behaviour is that of the base revision.
+   * - 0xC000_0000
+     - Reset value, after every register-file reset.
+
+Switch event
+------------
+
+A switch sets IRQ_STATUS.SA_SWITCHED. There is no per-stream status. Software
+finds the streams that switched by comparing ACTIVE_AN with the value that it
+last read. It clears SA_SWITCHED before it reads ACTIVE_AN, so that a switch
+after the clear sets the bit again. The SA context unit holds switch_event high
+for two clk cycles, so exactly one axi_clk edge samples it. The register file
+ignores it, as it ignores the event toggles, while the core is in reset and for
+one axi_clk cycle after. A per-stream sticky register was left out because its
+16 bits, their crossing and their read path in the register file come to about
+70 cells, which the ECO's limit of 150 added instances cannot hold beside the
+rest of the change.
+
+Resets
+------
+
+A core reset alone does what it does in the base revision. A lookup in
+progress is abandoned with its frame, whether or not its switch has been made,
+every SA becomes invalid, and every active AN becomes 0, so no stream switches
+until software installs SAs again. PN_THRESHOLD, SA_SWITCHED and IRQ_ENABLE
+keep their values. SA_SWITCHED is set for every switch made before the reset
+reaches the SA context unit, except that a switch in the last clk cycle before
+it may leave the bit clear. Either outcome is correct, since the reset undoes
+the switch.
+
+A register-file reset alone does not stop the switching. PN_THRESHOLD returns
+to 0xC000_0000 in the first cycle of the reset, and every compare from the next
+clk cycle on uses that value, so software that runs another threshold writes it
+again. SA_SWITCHED and IRQ_ENABLE clear. A switch whose event reaches the
+register file during its reset or in the first axi_clk cycle after it leaves
+SA_SWITCHED clear, and ACTIVE_AN still shows it. No SWITCH command meets a
+switch in that time, since the register file holds cmd_req low.
+
+The minimum reset lengths are those of the base revision. The lookup and the
+switch event clear in the first cycle of core_reset.
+
+Verification of the revision
+----------------------------
+
+The testbench and the reference model take the revision as an option. The base
+runs must pass on the revision, apart from corner_cases, whose SWITCH sweep
+around an SA at its last PN is run with PN_THRESHOLD at 0xFFFFFFFF, and the ID
+value that every run checks. The revision adds the run auto_switch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of auto_switch
+     - what it checks
+   * - ready standby
+     - the last PN on the old SA, the first frame and PN on the new one,
+       ACTIVE_AN, SA_SWITCHED and irq, no PN repeated, the old SA left
+       unchanged (a SWITCH back makes the next frame switch again)
+   * - standby not ready
+     - a standby never installed, invalidated, or at the threshold: frames stay
+       on the active SA to exhaustion, EXHAUSTED and PN_EXHAUSTED as in the
+       base, a switch at the first frame after the standby is installed, and
+       none once the active SA is exhausted
+   * - threshold 0 and 0xFFFFFFFF
+     - no switch with both SAs installed, frames and PNs as in the base, and
+       32 Gb/s at the minimum payload with three reads a frame
+   * - commands meeting a switch
+     - SWITCH of the same and of another stream, INSTALL and INVALIDATE of
+       either AN, a PN_THRESHOLD write, and a write of 1 to SA_SWITCHED, each
+       swept cycle by cycle across a switching frame's lookup
+   * - resets in mid-switch
+     - rst_n, axi_rst_n and both at minimum length in each cycle of a
+       three-read lookup and of the switch event, with an access in the first
+       cycle after each
+   * - switch at full rate
+     - back-to-back frames of four streams switching within a few frames of
+       each other, at least 32 Gb/s across the switches
 
 Verification
 ============
