@@ -4,9 +4,11 @@ camera_bridge: design review
 
 Each fault below was found in the plan before design work by working a
 concrete case through it, and was fixed in the plan; the specification follows
-the fix. The first seven rows come from the review of the plan, and the last
+the fix. The first seven rows come from the review of the plan, and the next
 six from a second review, whose cases were found by reading and are settled
-here by the test or run named.
+here by the test or run named. Rows 14 to 19 come from a review of the ECO
+revision, given the requirements, the specification and the planned patch, and
+each fix was made in all three.
 
 .. list-table::
    :header-rows: 1
@@ -72,8 +74,10 @@ here by the test or run named.
      - serious
      - An SA whose next PN is 0xFFFFFFFF drops the stream's frames, counts them
        and sets EXHAUSTED and the interrupt until software switches. The ECO
-       clears the old SA's valid flag when it switches.
-     - pn_exhaustion
+       revision switches to a ready standby at PN_THRESHOLD and leaves the old
+       SA as it is, since its next_pn at or above the threshold keeps the
+       stream from switching back.
+     - pn_exhaustion, auto_switch (ready standby)
    * - 7
      - The register-to-register budget of 850 ps was about 50 ps too high.
      - minor
@@ -121,3 +125,61 @@ here by the test or run named.
      - The last fragment is queued only after the CRC check. On an error it is
        dropped and counted, and it still consumes its sequence number.
      - crc_error
+   * - 14
+     - ECO revision: a PN_THRESHOLD write of 0xFFFFFFFF between a frame's first
+       read and the evaluation of its standby, whose next_pn is 0xFFFFFFFE,
+       made the standby look ready. The frame was sent on the standby's last
+       PN without setting EXHAUSTED, since the active AN still named the old
+       SA, and every later frame of the stream was dropped.
+     - serious
+     - A standby is ready only when it is valid and its next_pn is below both
+       PN_THRESHOLD and 0xFFFFFFFE.
+     - auto_switch (PN_THRESHOLD written to 0xFFFFFFFF across the reads, and
+       threshold 0xFFFFFFFF with the standby at its last PN)
+   * - 15
+     - ECO revision: a SWITCH that writes the active AN again between a
+       frame's first read and the standby's evaluation leaves the automatic
+       switch to go ahead, while the interface specification said that any
+       SWITCH wins.
+     - moderate
+     - The interface specification states that a SWITCH to another AN, or any
+       SWITCH taken in the evaluation cycle, wins, and that one writing the
+       same AN lets the switch go ahead.
+     - auto_switch (SWITCH to the active AN across the lookup)
+   * - 16
+     - ECO revision: an exhausted active SA was never left, even once its
+       standby was ready, so its frames were dropped where the requirements ask
+       for a switch to the valid standby.
+     - moderate
+     - The standby is read whenever the first read finds a valid SA at the
+       threshold, exhausted or not. A threshold of 0xFFFFFFFF then asks for a
+       switch at exhaustion. The SWITCH sweep of corner_cases goes to AN 2 with
+       the old SA's standby never installed, so it stays a test of the base
+       race.
+     - auto_switch (standby installed after exhaustion, threshold 0xFFFFFFFF),
+       corner_cases
+   * - 17
+     - ECO revision: read_at_threshold, loaded with the enable of state_read,
+       needed a sink on a gated clock net, but the spare flops beside the SA
+       memories are ungated and the clock tree is frozen.
+     - moderate
+     - read_at_threshold is loaded in every cycle, since EVALUATE always
+       follows CAPTURE.
+     - auto_switch, ECO layout (clock tree check)
+   * - 18
+     - ECO revision: the plan estimated neither the moved instances, against
+       the limit of 500, nor the clock tree sink of the new axi_clk flop.
+     - moderate
+     - The plan estimates the moves and states what the frozen table must
+       allow (one new axi_clk sink and the spares whose pins are rewired). The
+       ECO stage stops when more than 150 instances are added or more than 500
+       moved.
+     - ECO layout run
+   * - 19
+     - ECO revision: a tree form of the 32-bit compare could take the added
+       instances over 150. A ripple form needs about 46 cells and 408 ps at SS,
+       against 668 ps of slack.
+     - minor
+     - The compare is written as a ripple from the low bit, and the ECO stage
+       checks the count of added instances.
+     - synthesis of the patched RTL, ECO layout run

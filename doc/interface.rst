@@ -547,12 +547,18 @@ Where requests meet
    * - SWITCH and a frame of the old AN exhausting its SA
      - EXHAUSTED is set only while the frame's AN is still the stream's active
        AN, and a SWITCH in the same cycle wins.
-   * - ECO revision: SWITCH of a stream while one of its frames is between
-       the first state read and the standby read of a switch, or in the cycle
-       in which that standby read is evaluated
+   * - ECO revision: SWITCH of a stream to another AN than a (the AN of the
+       first read) while one of its frames is between the first state read and
+       the evaluation of the standby read, or any SWITCH of the stream taken in
+       the cycle of that evaluation
      - The SWITCH wins. No automatic switch is made and SA_SWITCHED is not set.
        The frame reads its first SA again and is treated as in the base
        revision, and the stream keeps the AN that the SWITCH wrote.
+   * - ECO revision: SWITCH of a stream that writes a again, taken between the
+       frame's first state read and the cycle in which the standby read is
+       evaluated
+     - The active AN is still a, so the automatic switch goes ahead. The frame
+       is sent on the standby, and the stream's active AN becomes a xor 1.
    * - ECO revision: SWITCH of another stream taken by the core in the cycle in
        which a standby read is evaluated
      - The automatic switch waits. The frame reads its first SA again and is
@@ -579,7 +585,8 @@ Where requests meet
        both sides of the write can be judged by the old value on its first read
        and by the new value on its standby read, and each combination gives one
        of the outcomes of the specification (section Revision with automatic
-       SA switchover).
+       SA switchover). A standby at its last PN is never taken, so a write of
+       0xFFFFFFFF between the reads cannot send the frame on that PN.
    * - DESC_WRITE and the encapsulator's descriptor reads
      - The write has priority and is taken within a few cycles.
    * - CSI ports and the reassembly buffers

@@ -787,11 +787,14 @@ Lookup with the threshold
 -------------------------
 
 The standby of AN a is AN (a xor 1), so ANs 0 and 1 form a pair, as do ANs 2
-and 3. In this section an SA is at the threshold when it is valid, not
-exhausted, and its next_pn is at least PN_THRESHOLD. A standby is ready when it
-is valid and its next_pn is below PN_THRESHOLD, which also means that it is not
-exhausted. The compare is made on each u_sa_state word as it is read, against
-the value that PN_THRESHOLD holds in that cycle.
+and 3. In this section an SA is at the threshold when it is valid and its
+next_pn is at least PN_THRESHOLD, so an exhausted SA is always at the
+threshold. A standby is ready when it is valid and its next_pn is below both
+PN_THRESHOLD and 0xFFFFFFFE, the SA's last PN. A standby at its last PN is never
+ready, whatever the threshold, because the switching frame would take that PN
+while the stream's active AN still names the old SA, and EXHAUSTED would not be
+set. The compare is made on each u_sa_state word as it is read, against the
+value that PN_THRESHOLD holds in that cycle.
 
 A frame's lookup reads the state and key of the stream's active SA, with AN a,
 as in the base revision, and then goes on as follows.
@@ -801,9 +804,10 @@ as in the base revision, and then goes on as follows.
    memories.
 #. If the standby is ready, the stream's active AN is still a, and the core
    takes no SWITCH command in the cycle in which the standby's word is
-   evaluated, the stream switches. Its active AN becomes a xor 1, the frame is
-   sent on the standby with the standby's next_pn, next_pn + 1 is written back
-   to the standby, and the switch event sets IRQ_STATUS.SA_SWITCHED.
+   evaluated, the stream switches. Its active AN becomes a xor 1 and its
+   EXHAUSTED bit clears, as with a SWITCH. The frame is sent on the standby
+   with the standby's next_pn, next_pn + 1 is written back to the standby, and
+   the switch event sets IRQ_STATUS.SA_SWITCHED.
 #. Otherwise the lookup reads AN a again, and the frame is treated exactly as
    in the base revision with the contents of that read, which include any
    command that completed between the reads.
@@ -839,27 +843,28 @@ reads. Every frame checks again, so the stream switches at the first frame
 after software makes the standby ready, normally by an INSTALL with a PN_INIT
 below the threshold. If that does not happen, the active SA runs to exhaustion
 as in the base revision. The frame that uses 0xFFFFFFFE sets EXHAUSTED and
-PN_EXHAUSTED, later frames are dropped and counted in FRAMES_DROPPED, and
-software recovers with SWITCH or INSTALL. An exhausted SA is not at the
-threshold, so a stream never leaves it automatically, even when its standby
-becomes ready.
+PN_EXHAUSTED, and later frames are dropped and counted in FRAMES_DROPPED. Each
+of these frames still reads the standby, so the stream leaves the exhausted SA
+at the first frame after its standby becomes ready. Software can also recover
+with SWITCH or INSTALL, as in the base revision.
 
 The old SA and EXHAUSTED
 ------------------------
 
 The switch does not write the old SA. It keeps its key, its valid flag and the
 next_pn that its last frame wrote back, which was at least PN_THRESHOLD when
-the switch was made. As the stream's new standby it is not ready while the
-threshold stays at or below that next_pn, so the stream does not switch back to
-it. Software normally installs a new key in it, which makes it a ready standby
+the switch was made (0xFFFFFFFF if the SA was exhausted). As the stream's new
+standby it is not ready while the threshold stays at or below that next_pn, so
+the stream does not switch back to it. Software normally installs a new key in it, which makes it a ready standby
 for the next switch, and may also invalidate it. A SWITCH back to it is
 allowed. The next frame then finds it at the threshold and switches again if
 the other SA is ready.
 
-EXHAUSTED is clear when a switch takes place and stays clear. A switch never
-leaves an exhausted SA, so PN_THRESHOLD is at most 0xFFFFFFFE when one takes
-place, and the ready standby's next_pn is at most 0xFFFFFFFD. The switching
-frame therefore never takes a standby's last PN.
+A switch clears the stream's EXHAUSTED bit, which is set at that point only if
+the stream is leaving an exhausted SA. PN_EXHAUSTED stays set until software
+clears it. The switching frame never takes the standby's last PN, because a
+ready standby's next_pn is at most 0xFFFFFFFD, so a switch never sets EXHAUSTED
+and the next frame on the new SA finds it clear.
 
 Threshold values
 ----------------
@@ -870,16 +875,18 @@ Threshold values
    * - PN_THRESHOLD
      - behaviour
    * - 0
-     - Every valid active SA that is not exhausted is at the threshold, and no
-       standby can be ready. Streams never switch, and every such frame takes
-       three reads. Apart from the longer lookup, the behaviour is that of the
-       base revision.
+     - Every valid active SA is at the threshold, and no standby can be ready.
+       Streams never switch, and every frame of a valid SA takes three reads.
+       Apart from the longer lookup, the behaviour is that of the base
+       revision.
    * - 1 to 0xFFFFFFFE
      - As described above.
    * - 0xFFFFFFFF
-     - Only an exhausted SA has a next_pn this high, and it is never at the
-       threshold. Streams never switch, every frame takes one read, and the
-       behaviour is that of the base revision.
+     - Only an exhausted SA is at the threshold, so this value asks for a
+       switch at exhaustion. The active SA runs to its last PN as in the base
+       revision, which sets EXHAUSTED and PN_EXHAUSTED, and the next frame
+       switches to the standby if it is ready. Without a ready standby the
+       frames are dropped as in the base revision, after three reads each.
    * - 0xC000_0000
      - Reset value, after every register-file reset.
 
@@ -923,10 +930,14 @@ switch event clear in the first cycle of core_reset.
 Verification of the revision
 ----------------------------
 
-The testbench and the reference model take the revision as an option. The base
-runs must pass on the revision, apart from corner_cases, whose SWITCH sweep
-around an SA at its last PN is run with PN_THRESHOLD at 0xFFFFFFFF, and the ID
-value that every run checks. The revision adds the run auto_switch.
+The testbench and the reference model take the revision as an option
+(``+revision=eco``), which every run of the revision passes. The base runs must
+pass on the revision, apart from the ID value that every run checks and
+corner_cases, whose SWITCH sweep around an SA at its last PN switches to AN 2
+instead of AN 1. The old SA's standby is then never installed, so the sweep
+still tests the base revision's race, after three reads. The revision adds the
+run auto_switch. The sign-off command allows twelve runs, so the revision runs
+slow_mac and pn_exhaustion one after the other in one simulation.
 
 .. list-table::
    :header-rows: 1
@@ -939,16 +950,21 @@ value that every run checks. The revision adds the run auto_switch.
        unchanged (a SWITCH back makes the next frame switch again)
    * - standby not ready
      - a standby never installed, invalidated, or at the threshold: frames stay
-       on the active SA to exhaustion, EXHAUSTED and PN_EXHAUSTED as in the
-       base, a switch at the first frame after the standby is installed, and
-       none once the active SA is exhausted
+       on the active SA past the threshold, a switch at the first frame after
+       the standby is installed, and an SA run to exhaustion (EXHAUSTED and
+       PN_EXHAUSTED as in the base) left at the first frame after its standby
+       is installed, with EXHAUSTED cleared
    * - threshold 0 and 0xFFFFFFFF
-     - no switch with both SAs installed, frames and PNs as in the base, and
-       32 Gb/s at the minimum payload with three reads a frame
+     - At 0, no switch with both SAs installed, frames and PNs as in the base,
+       and 32 Gb/s at the minimum payload with three reads a frame. At
+       0xFFFFFFFF, drops after the last PN while the standby is at its own last
+       PN, and the switch once a ready standby is installed.
    * - commands meeting a switch
-     - SWITCH of the same and of another stream, INSTALL and INVALIDATE of
-       either AN, a PN_THRESHOLD write, and a write of 1 to SA_SWITCHED, each
-       swept cycle by cycle across a switching frame's lookup
+     - SWITCH of the stream to the standby, to the active AN and to AN 2, SWITCH
+       of another stream, INSTALL and INVALIDATE of either AN, PN_THRESHOLD
+       raised and written to 0xFFFFFFFF (with the standby at its last PN), and a
+       write of 1 to SA_SWITCHED, each swept cycle by cycle across a switching
+       frame's lookup, and each seen on both sides of the switch
    * - resets in mid-switch
      - rst_n, axi_rst_n and both at minimum length in each cycle of a
        three-read lookup and of the switch event, with an access in the first
