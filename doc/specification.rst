@@ -973,6 +973,39 @@ slow_mac and pn_exhaustion one after the other in one simulation.
      - back-to-back frames of four streams switching within a few frames of
        each other, at least 32 Gb/s across the switches
 
+The protocol model of the revision, sa_switchover, is added to ``make model``
+by the patch. It follows the SA context unit's lookup cycle by cycle for one
+stream and one pair of ANs: each read with its WAIT, ACCESS, CAPTURE and
+EVALUATE cycles, the compare in the capture cycle, the switch decision, the
+command unit with its drain, read-modify-write and port grants, one frame in
+flight past the lookup, and the switch event. PNs take the values 0 to 3, of
+which 2 stands for 0xFFFFFFFE and 3 for 0xFFFFFFFF. PN_THRESHOLD takes any of
+these values and can be written in any cycle, and INSTALL (with any PN_INIT),
+INVALIDATE and SWITCH can arrive in any cycle in which the command unit is idle.
+It checks the following.
+
+* A frame uses exactly the latest next_pn of its SA and the key installed with
+  that state word, so no PN is used twice under one key.
+* The SA memories see at most one access a cycle, and neither an INVALIDATE's
+  read-modify-write nor the lookup's registers are changed before they are
+  used.
+* A frame that takes the active SA's last PN leaves EXHAUSTED set, unless a
+  SWITCH in the same cycle clears it, and EXHAUSTED is set only while the
+  active SA is exhausted.
+* A switch never lands the stream on an exhausted SA.
+* From every state, with no new frame, command or threshold write, the lookup
+  and the commands drain.
+
+It explores 5,098,304 states and fires 34,526,784 rules in 193 s on four
+threads, with no error. With the standby's last-PN term taken out of the ready
+rule it fails within 187,346 states: PN_THRESHOLD is written to 0xFFFFFFFF
+between the reads, a standby at its last PN is taken, and its frame uses that PN
+without setting EXHAUSTED. That case is a sweep of auto_switch. The model leaves
+out the AES and its sharing with INSTALL, the frames of other streams, the
+second pair of ANs (a SWITCH to AN 2 is tested in auto_switch), DESC_WRITE, core
+reset and the register file. It loads read_at_threshold only in the capture
+cycle, which gives the same value in EVALUATE as the RTL's load in every cycle.
+
 Verification
 ============
 
