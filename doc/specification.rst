@@ -837,16 +837,16 @@ Standby not ready
 -----------------
 
 While the active SA is at the threshold and its standby is not ready (never
-installed, invalidated, or itself at or past the threshold), each frame of the
-stream is sent on the active SA as in the base revision, after the two extra
-reads. Every frame checks again, so the stream switches at the first frame
-after software makes the standby ready, normally by an INSTALL with a PN_INIT
-below the threshold. If that does not happen, the active SA runs to exhaustion
-as in the base revision. The frame that uses 0xFFFFFFFE sets EXHAUSTED and
-PN_EXHAUSTED, and later frames are dropped and counted in FRAMES_DROPPED. Each
-of these frames still reads the standby, so the stream leaves the exhausted SA
-at the first frame after its standby becomes ready. Software can also recover
-with SWITCH or INSTALL, as in the base revision.
+installed, invalidated, at its last PN, or itself at or past the threshold),
+each frame of the stream is sent on the active SA as in the base revision,
+after the two extra reads. Every frame checks again, so the stream switches at
+the first frame after software makes the standby ready, normally by an INSTALL
+with a PN_INIT below the threshold. If that does not happen, the active SA runs
+to exhaustion as in the base revision. The frame that uses 0xFFFFFFFE sets
+EXHAUSTED and PN_EXHAUSTED, and later frames are dropped and counted in
+FRAMES_DROPPED. Each of these frames still reads the standby, so the stream
+leaves the exhausted SA at the first frame after its standby becomes ready.
+Software can also recover with SWITCH or INSTALL, as in the base revision.
 
 The old SA and EXHAUSTED
 ------------------------
@@ -855,16 +855,16 @@ The switch does not write the old SA. It keeps its key, its valid flag and the
 next_pn that its last frame wrote back, which was at least PN_THRESHOLD when
 the switch was made (0xFFFFFFFF if the SA was exhausted). As the stream's new
 standby it is not ready while the threshold stays at or below that next_pn, so
-the stream does not switch back to it. Software normally installs a new key in it, which makes it a ready standby
-for the next switch, and may also invalidate it. A SWITCH back to it is
-allowed. The next frame then finds it at the threshold and switches again if
-the other SA is ready.
+the stream does not switch back to it. Software normally installs a new key in
+it, which makes it a ready standby for the next switch, and may also invalidate
+it. A SWITCH back to it is allowed. The next frame then finds it at the
+threshold and switches again if the other SA is ready.
 
 A switch clears the stream's EXHAUSTED bit, which is set at that point only if
 the stream is leaving an exhausted SA. PN_EXHAUSTED stays set until software
 clears it. The switching frame never takes the standby's last PN, because a
-ready standby's next_pn is at most 0xFFFFFFFD, so a switch never sets EXHAUSTED
-and the next frame on the new SA finds it clear.
+ready standby's next_pn is at most 0xFFFFFFFD, so a switch never sets
+EXHAUSTED.
 
 Threshold values
 ----------------
