@@ -996,7 +996,7 @@ It checks the following.
 * From every state, with no new frame, command or threshold write, the lookup
   and the commands drain.
 
-It explores 5,098,304 states and fires 34,526,784 rules in 193 s on four
+It explores 5,098,304 states and fires 34,526,784 rules in 180 s on four
 threads, with no error. With the standby's last-PN term taken out of the ready
 rule it fails within 187,346 states: PN_THRESHOLD is written to 0xFFFFFFFF
 between the reads, a standby at its last PN is taken, and its frame uses that PN
