@@ -152,10 +152,10 @@ handoff: $(HANDOFF_LAYOUT)
 	@grep -h 'timed through an SRAM' $(HANDOFF_WORK)/check_block_SS.log
 	@ls -l $(HANDOFF_DIR)
 
-# the committed picture is the placed layout reduced to 640 pixels and 64 colours
-picture: place
-	$(picture)
-	convert $(BUILD_DIR)/reports/6_place.png -resize 640x -colors 64 doc/images/$(DESIGN)_placed.png
+# the committed picture is the routed layout reduced to 640 pixels and 64 colours
+picture: final
+	PICTURE_STAGE=10_final $(picture)
+	convert $(BUILD_DIR)/reports/10_final.png -resize 640x -colors 64 doc/images/$(DESIGN)_routed.png
 
 # cells of the final layout by what placed them
 cell_counts: final

@@ -4,7 +4,7 @@ Runs
 One row for each run that reached a stage worth recording. Setup and hold figures are the
 worst slack at the slow (SS) and fast (FF) corners: for r01 as the flow reports them at
 placement, with ideal clocks and estimated wires, for r02 as the sign-off command reports
-them on extracted parasitics, for r03 as the flow reports them after routing, and for r04 from the sign-off command's slack check. Overflow is the global router's remaining overflow and DRC the
+them on extracted parasitics, for r03 as the flow reports them after routing, and for r04 and r05 as the sign-off command reports them. Overflow is the global router's remaining overflow and DRC the
 detailed router's violation count. Area is standard-cell area
 without taps and fill. Each run has its record beside this table.
 
@@ -15,4 +15,5 @@ r01     8013b75   placement       +124.7 ps    0         -29.7 ps   n/a       n/
 r02     ac06da0   sign-off        +55.4 ps     0         +2.3 ps    2 tracks  0      10,775 um2  `r02_first_full_pass.rst`
 r03     892b440   power and drop  +55.3 ps     0         +7.8 ps    4 tracks  0      n/a         `r03_supply_grid.rst`
 r04     4684ea9   sign-off slack  +80.9 ps     0         +2.1 ps    1 track   0      n/a         `r04_scan_reorder.rst`
+r05     087b28e   sign-off, pass  +38.8 ps     0         +2.7 ps    3 tracks  0      10,409 um2  `r05_closure.rst`
 ======  ========  ==============  ===========  ========  =========  ========  =====  ==========  =====================================

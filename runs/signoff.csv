@@ -1,15 +1,15 @@
 name,figure,value
 camera_bridge,bench_cycles,11672
 camera_bridge,bench_hashed_gbps,32
-camera_bridge,cell_area_um2,10774.6
+camera_bridge,cell_area_um2,10409.3
 camera_bridge,core_area_um2,36532.1
 camera_bridge,die_area_um2,38582.6
 camera_bridge,excepted_endpoints,0
 camera_bridge,exceptions,2
-camera_bridge,hold_slack_ns,0.002275
+camera_bridge,hold_slack_ns,0.002663
 camera_bridge,period_ns,1
-camera_bridge,power_mw,85.057
-camera_bridge,setup_slack_ns,0.055403
+camera_bridge,power_mw,85.0693
+camera_bridge,setup_slack_ns,0.03883
 camera_bridge,synth_cells,55040
 camera_bridge,timed_endpoints,63930
-camera_bridge,wire_length_um,516286
+camera_bridge,wire_length_um,525945
