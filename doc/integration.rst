@@ -109,7 +109,10 @@ on a 50 um pitch for each rail, with the VDD and VSS bumps offset by 25 um. The
 block's M8 and M9 mesh connects to them. The static drop is analysed with those
 bumps as the sources and must stay within 3% on each rail. The block is flat,
 so the whole 3% is the block's, and a chip that adds its own drop in front of
-the bumps must leave that much.
+the bumps must leave that much. Each bump is modelled as one feed point on each
+M9 strap of its rail whose centre lies under it. On run r05's layout, at the
+workload's 85.1 mW, the drop was 1.83% on VDD and 2.41% on VSS, both at SRAM
+supply pins. The SRAM power is an estimate, since their models are abstract.
 
 Scan
 ====
@@ -174,50 +177,42 @@ applies to them as to its own cells. The setup and hold arcs already include the
 and the chip's derate leaves them unchanged. scan_en is held at 0, and the shift mode has no
 model.
 
-The table gives arcs of the models at zero pin slew and the loads of the constraints, timed with
-the 5% derate. The target times the same ports in the block at each corner on the same
-parasitics and fails if a model differs by more than 2 ps. On run r02 every figure was within
-0.5 ps.
+The target times four ports in the block at each corner on the same parasitics and in a wrapper
+around the model, and fails if a figure differs by more than 2 ps. The table gives the model's
+figures on run r05's layout (ps, with the 5% derate and the constraints' port budgets and loads);
+every one was within 0.5 ps of the block's.
 
 .. list-table::
    :header-rows: 1
 
-   * - arc (ps)
+   * - figure (ps)
      - SS
      - TT
      - FF
-   * - clk to eg_valid, late
-     - 452.2
-     - 325.8
-     - 254.2
-   * - clk to eg_valid, early
-     - 380.8
-     - 279.1
-     - 220.8
-   * - axi_clk to s_axil_rvalid, late
-     - 428.2
-     - 313.0
-     - 248.3
-   * - axi_clk to s_axil_rvalid, early
+   * - clk to eg_valid, late arrival
+     - 432.1
+     - 312.4
+     - 244.9
+   * - clk to eg_valid, early arrival
      - 366.6
-     - 269.9
-     - 215.3
-   * - csi0_valid setup to clk
-     - 20.1
-     - -0.2
-     - -9.1
-   * - csi0_valid hold to clk
-     - 171.3
-     - 133.5
-     - 114.5
-   * - s_axil_awvalid setup to axi_clk
-     - 34.5
-     - 8.9
-     - -3.3
-   * - s_axil_awvalid hold to axi_clk
-     - 203.9
-     - 159.1
-     - 133.4
+     - 269.3
+     - 212.8
+   * - axi_clk to s_axil_rvalid, late arrival
+     - 433.2
+     - 316.4
+     - 250.6
+   * - axi_clk to s_axil_rvalid, early arrival
+     - 371.3
+     - 273.1
+     - 217.3
+   * - csi0_valid setup slack
+     - 920.0
+     - 948.8
+     - 963.1
+   * - s_axil_awvalid setup slack
+     - 1938.0
+     - 1963.6
+     - 1974.9
 
 Constraints and parasitics
 --------------------------
@@ -231,7 +226,7 @@ that does not resolve.
 
 Timed in OpenSTA with the netlist, the SPEF and one corner's Liberty, the functional SDC of run r02
 gave a setup slack of 54.0 ps at SS and a hold slack of 5.1 ps at FF, against 55.4 ps and 2.3 ps in
-sign-off, which extracts the layout again. The hold figure is at an SRAM data input. Note that OpenSTA passes no clock edge through a
+sign-off, which extracts the layout again. That comparison was not repeated on r05. The hold figure is at an SRAM data input. Note that OpenSTA passes no clock edge through a
 clock gate whose test enable is held at 1, and with the shift SDC it leaves the registers behind
 the clock gates untimed. The router's timer and sign-off time them.
 
