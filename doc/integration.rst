@@ -124,6 +124,21 @@ and the clock gates are open. The chains are built from scan flops that have
 only an inverted output, so a chain can invert its data. The hand-off netlist
 gives the order and inversion of every chain for pattern generation.
 
+Revisions
+=========
+
+Two revisions of the block are handed over. The base revision switches a stream
+to its standby SA only on a SWITCH command. The ECO revision also switches
+automatically when the active SA's next_pn reaches PN_THRESHOLD and the standby
+is ready, sets IRQ_STATUS.SA_SWITCHED (bit 3, interrupting when IRQ_ENABLE[3] is
+set) and reads 32'hCB1D_0101 from its ID register. Software that never lets an
+SA reach PN_THRESHOLD sees no difference. Both revisions have the same ports,
+outline, pins, memories, clock tree, supply grid and scan ports. The ECO
+revision is built by a scripted change on the base's routed database, so only
+the cells and wires beside the SA context memories differ, and its chains keep
+their ports and stay within 10% of each other. Each revision has its own
+hand-off views, built by ``make handoff`` from its own final database.
+
 Hand-off views
 ==============
 
