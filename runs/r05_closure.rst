@@ -18,6 +18,14 @@ signoff/camera_bridge.toml -j 8 --record`` then wrote ``runs/signoff.csv`` and e
    N/A   record       14 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS camera_bridge: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
+The same layout, with ``runs/signoff.csv`` committed, was then run again with ``signoff run
+signoff/camera_bridge.toml -j 6 --release``, which compares the figures with the record and
+allows nothing open::
+
+   PASS  faults       9 of 9 items passed, 125 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS camera_bridge: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
 Every own check passed on the same layout: the routed netlist was proved equal to the RTL in two
 steps, the scan shift simulation flushed all 16 chains of the placed and of the routed netlist
 (17,298 scan-out bits and 23,636,590 flop values, none wrong), and the clock tree check passed in
