@@ -3,13 +3,38 @@ THREADS ?= 8
 GHASH_DIGIT ?= 32
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-BUILD_DIR ?= build/$(DESIGN)
-SDC ?= constraints/$(DESIGN)_func.sdc
-SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+
+# revisions: the base, built from this tree, and the ECO, a patched copy of it laid out from the base's routed database
+REVISION ?= base
+BASE_BUILD_DIR = build/$(DESIGN)
+ECO_BUILD_DIR = build/$(DESIGN)_eco
+ECO_TREE = $(ECO_BUILD_DIR)/tree
+ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
+ifeq ($(REVISION),eco)
+BUILD_DIR = $(ECO_BUILD_DIR)
+SOURCE_DIR = $(ECO_TREE)/
+SIGNOFF_NAME = $(DESIGN)_eco
+SOURCES_TARGET = eco_tree
+ROUTED_TARGET = eco_layout
+else ifeq ($(REVISION),base)
+BUILD_DIR = $(BASE_BUILD_DIR)
+SOURCE_DIR =
+SIGNOFF_NAME = $(DESIGN)
+SOURCES_TARGET =
+ROUTED_TARGET = final
+else
+$(error REVISION is base or eco)
+endif
+
+SDC = $(SOURCE_DIR)constraints/$(DESIGN)_func.sdc
+SIGNOFF_CONFIG = signoff/$(SIGNOFF_NAME).toml
 SIGNOFF_DIR = build/signoff
 
 MACROS = fakeram_256x64 fakeram7_64x256 fakeram7_128x64
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# read when used, since the ECO's tree may not exist yet when make starts
+RTL_FILES = $(shell python3 -c 'import json, os; root = "$(SOURCE_DIR)"; \
+  design = root + "design.json" if os.path.exists(root + "design.json") else "design.json"; \
+  print(" ".join(root + name for name in json.load(open(design))["files"]))')
 
 export DESIGN THREADS GHASH_DIGIT FLOW_HOME PLATFORM_DIR BUILD_DIR SDC RTL_FILES
 
@@ -36,11 +61,11 @@ define stage
 endef
 
 STAGES = floorplan scan_swap pdn global_place scan_stitch place cts global_route detail_route final
-FLOW_SHARED = $(filter-out $(foreach name,$(STAGES) picture scan_reorder,flow/$(name).tcl),$(wildcard flow/*.tcl))
+FLOW_SHARED = $(filter-out $(foreach name,$(STAGES) picture scan_reorder,flow/$(name).tcl) flow/eco%,$(wildcard flow/*.tcl))
 LAYOUT_SETTINGS = THREADS=$(THREADS)
 
 .PHONY: all tools synth $(STAGES) gds clock_check equivalence_final model_vectors picture model bench fourstate fourstate_rtl fourstate_netlist scan_shift scan_shift_final scan_shift_faults \
-	vt_share flow_check equivalence early drop_maps cell_counts floorplan_check signoff_ci ci signoff handoff clean
+	vt_share flow_check equivalence early drop_maps cell_counts floorplan_check signoff_ci ci signoff handoff clean eco_tree eco_layout eco
 
 all: place
 
@@ -52,9 +77,9 @@ tools:
 # synthesis
 SYNTH_NETLIST = $(BUILD_DIR)/synth/$(DESIGN).v
 
-synth:
+synth: $(SOURCES_TARGET)
 	@mkdir -p $(BUILD_DIR)/synth
-	$(call stage,synth,design.json $(RTL_FILES) tools/synth.tcl $(SDC),$(SYNTH_NETLIST),GHASH_DIGIT=$(GHASH_DIGIT),$(synthesis))
+	$(call stage,synth,$(SOURCE_DIR)design.json $(RTL_FILES) tools/synth.tcl $(SDC),$(SYNTH_NETLIST),GHASH_DIGIT=$(GHASH_DIGIT),$(synthesis))
 
 # layout, one database per stage
 floorplan: synth
@@ -87,10 +112,37 @@ detail_route: global_route
 final: detail_route
 	$(call stage,final,$(BUILD_DIR)/9_detail_route.odb $(BUILD_DIR)/9_detail_route.spef $(FLOW_SHARED) flow/final.tcl $(SDC),$(BUILD_DIR)/10_final.odb,$(LAYOUT_SETTINGS),$(call router,final))
 
+# ECO revision
+# The tree is a copy of the committed files with the patches of eco/ applied, and the ECO's RTL, constraints and
+# testbench are read from it. The ECO stage takes the base's routed database and writes the ECO's final one.
+ECO_SOURCES = $(shell git ls-files | grep -v '^eco/')
+apply_eco = ( test -n "$(ECO_PATCHES)" && rm -rf $(ECO_TREE) && mkdir -p $(ECO_TREE) && \
+  git ls-files -z | grep -z -v '^eco/' | xargs -0 cp -P --parents -t $(ECO_TREE) && \
+  for patch in $(abspath $(ECO_PATCHES)); do patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $(ECO_TREE) -i $$patch; done && \
+  python3 scripts/tree_design.py $(ECO_TREE) --out $(ECO_BUILD_DIR)/design.json ) > $(BUILD_DIR)/logs/eco_tree.log 2>&1
+ECO_FLOW = $(wildcard flow/eco*)
+export BASE_BUILD_DIR
+
+eco_tree:
+	$(call stage,eco_tree,$(ECO_PATCHES) $(ECO_SOURCES),$(ECO_BUILD_DIR)/design.json,,$(apply_eco))
+
+# the changes, from the base's routed netlist and the ECO's synthesized one
+eco_compare = mkdir -p $(BUILD_DIR)/eco && python3 flow/eco_compare.py $(BASE_BUILD_DIR)/10_final.v $(SYNTH_NETLIST) \
+  --liberty $(SLOW_LIBS) $(MACRO_LIBS) --ignore-ports scan_out \
+  --work $(BUILD_DIR)/eco --out $(BUILD_DIR)/eco/changes.tcl > $(BUILD_DIR)/logs/eco_compare.log 2>&1
+
+eco_layout: synth
+	$(call stage,eco_layout,$(BASE_BUILD_DIR)/10_final.odb $(BASE_BUILD_DIR)/10_final.v $(SYNTH_NETLIST) $(FLOW_SHARED) \
+	  $(ECO_FLOW) $(SDC),$(BUILD_DIR)/10_final.odb,$(LAYOUT_SETTINGS),$(eco_compare) && $(call router,eco))
+
+# the ECO revision from the base's routed database, and its own checks and sign-off
+eco: final
+	$(MAKE) REVISION=eco gds
+
 # the layout stream, with the platform's cell layouts as instances
 PYTHON_EXE ?= python3
 CELL_FLAVOURS = L R SL
-gds: final
+gds: $(ROUTED_TARGET)
 	$(PYTHON_EXE) flow/merge_gds.py --def $(BUILD_DIR)/10_final.def --top $(DESIGN) \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -167,9 +219,9 @@ DROP_LIMIT_MV = 21.0
 drop_maps:
 	@test -n "$(RUN)" || { echo "give RUN, the run's name"; exit 1; }
 	@mkdir -p runs/images
-	python3 scripts/drop_map.py $(SIGNOFF_DIR)/$(DESIGN)/ir/VDD.voltage.csv --supply $(SUPPLY_VOLTS) --limit-mv $(DROP_LIMIT_MV) \
+	python3 scripts/drop_map.py $(SIGNOFF_DIR)/$(SIGNOFF_NAME)/ir/VDD.voltage.csv --supply $(SUPPLY_VOLTS) --limit-mv $(DROP_LIMIT_MV) \
 	  --def $(BUILD_DIR)/10_final.def --out runs/images/$(RUN)_drop_VDD.png
-	python3 scripts/drop_map.py $(SIGNOFF_DIR)/$(DESIGN)/ir/VSS.voltage.csv --supply 0 --limit-mv $(DROP_LIMIT_MV) \
+	python3 scripts/drop_map.py $(SIGNOFF_DIR)/$(SIGNOFF_NAME)/ir/VSS.voltage.csv --supply 0 --limit-mv $(DROP_LIMIT_MV) \
 	  --def $(BUILD_DIR)/10_final.def --out runs/images/$(RUN)_drop_VSS.png
 
 # checks of the placed design
@@ -218,7 +270,7 @@ equivalence_final: final
 
 # sign-off's constraint and tap checks on the placed layout
 early: place
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out $(SIGNOFF_DIR)/$(DESIGN).early
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out $(SIGNOFF_DIR)/$(SIGNOFF_NAME).early
 
 # four-state simulation: no control output is unknown after reset
 FOUR_STATE_DIR = $(BUILD_DIR)/four_state
@@ -284,7 +336,7 @@ model:
 
 # the testbench through the sign-off command
 bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only design,bench --out $(SIGNOFF_DIR)/$(DESIGN).bench
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only design,bench --out $(SIGNOFF_DIR)/$(SIGNOFF_NAME).bench
 
 # the reference model against the published vectors in tests/cases
 MODEL_CHECK_DIR = $(BUILD_DIR)/model_check
@@ -299,7 +351,7 @@ model_vectors:
 
 # what CI runs on every landing; -k carries on past a failure so that one run shows them all
 signoff_ci:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_DIR)/$(DESIGN).ci
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_DIR)/$(SIGNOFF_NAME).ci
 
 ci:
 	$(MAKE) -k signoff_ci model_vectors flow_check vt_share floorplan_check fourstate scan_shift equivalence early
