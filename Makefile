@@ -16,15 +16,22 @@ SOURCE_DIR = $(ECO_TREE)/
 SIGNOFF_NAME = $(DESIGN)_eco
 SOURCES_TARGET = eco_tree
 ROUTED_TARGET = eco_layout
+CHECK_STAGE = 10_final
+FOUR_STATE_NETLIST = $(BUILD_DIR)/10_final.v
+FOUR_STATE_TARGET = eco_layout
 else ifeq ($(REVISION),base)
 BUILD_DIR = $(BASE_BUILD_DIR)
 SOURCE_DIR =
 SIGNOFF_NAME = $(DESIGN)
 SOURCES_TARGET =
 ROUTED_TARGET = final
+CHECK_STAGE = 6_place
+FOUR_STATE_NETLIST = $(SYNTH_NETLIST)
+FOUR_STATE_TARGET = synth
 else
 $(error REVISION is base or eco)
 endif
+CHECK_TARGET = $(if $(filter 6_place,$(CHECK_STAGE)),place,$(ROUTED_TARGET))
 
 SDC = $(SOURCE_DIR)constraints/$(DESIGN)_func.sdc
 SIGNOFF_CONFIG = signoff/$(SIGNOFF_NAME).toml
@@ -36,7 +43,7 @@ RTL_FILES = $(shell python3 -c 'import json, os; root = "$(SOURCE_DIR)"; \
   design = root + "design.json" if os.path.exists(root + "design.json") else "design.json"; \
   print(" ".join(root + name for name in json.load(open(design))["files"]))')
 
-export DESIGN THREADS GHASH_DIGIT FLOW_HOME PLATFORM_DIR BUILD_DIR SDC RTL_FILES
+export DESIGN THREADS GHASH_DIGIT FLOW_HOME PLATFORM_DIR BUILD_DIR SDC RTL_FILES CHECK_STAGE
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -65,7 +72,7 @@ FLOW_SHARED = $(filter-out $(foreach name,$(STAGES) picture scan_reorder,flow/$(
 LAYOUT_SETTINGS = THREADS=$(THREADS)
 
 .PHONY: all tools synth $(STAGES) gds clock_check equivalence_final model_vectors picture model bench fourstate fourstate_rtl fourstate_netlist scan_shift scan_shift_final scan_shift_faults \
-	vt_share flow_check equivalence early drop_maps cell_counts floorplan_check signoff_ci ci signoff handoff clean eco_tree eco_layout eco
+	vt_share flow_check equivalence early drop_maps cell_counts floorplan_check signoff_ci ci signoff handoff clean eco_tree eco_layout eco signoff_eco
 
 all: place
 
@@ -139,6 +146,9 @@ eco_layout: synth
 eco: final
 	$(MAKE) REVISION=eco gds
 
+signoff_eco: final
+	$(MAKE) REVISION=eco signoff
+
 # the layout stream, with the platform's cell layouts as instances
 PYTHON_EXE ?= python3
 CELL_FLAVOURS = L R SL
@@ -154,7 +164,7 @@ gds: $(ROUTED_TARGET)
 	@tail -1 $(BUILD_DIR)/logs/gds.log
 
 # clock tree on the final layout, both modes: slew, skew, insertion and the axi_clk match
-clock_check: final
+clock_check: $(ROUTED_TARGET)
 	@for mode in func shift; do \
 	  CLOCK_CHECK_MODE=$$mode $(call router_script,scripts/check_clock_tree.tcl,$(BUILD_DIR)/logs/clock_check_$$mode.log) \
 	    || { tail -12 $(BUILD_DIR)/logs/clock_check_$$mode.log; exit 1; }; \
@@ -224,19 +234,19 @@ drop_maps:
 	python3 scripts/drop_map.py $(SIGNOFF_DIR)/$(SIGNOFF_NAME)/ir/VSS.voltage.csv --supply 0 --limit-mv $(DROP_LIMIT_MV) \
 	  --def $(BUILD_DIR)/10_final.def --out runs/images/$(RUN)_drop_VSS.png
 
-# checks of the placed design
-PLACED_DEF = $(BUILD_DIR)/6_place.def
+# checks of the placed design, or of the ECO's final one
+PLACED_DEF = $(BUILD_DIR)/$(CHECK_STAGE).def
 
-flow_check: place
+flow_check: $(CHECK_TARGET)
 	@$(call router_script,scripts/check_flow.tcl,$(BUILD_DIR)/logs/flow_check.log) \
 	  || { tail -20 $(BUILD_DIR)/logs/flow_check.log; exit 1; }
 	@tail -8 $(BUILD_DIR)/logs/flow_check.log
 
-vt_share: place
+vt_share: $(CHECK_TARGET)
 	python3 scripts/check_vt_share.py $(PLACED_DEF)
 
-floorplan_check: place
-	python3 scripts/check_floorplan.py $(PLACED_DEF)
+floorplan_check: $(CHECK_TARGET)
+	python3 scripts/check_floorplan.py $(PLACED_DEF) --floorplan $(BASE_BUILD_DIR)/1_floorplan.def
 
 # equivalence of the placed netlist with the RTL, scan outputs taken off and scan_en held at 0
 # The proof goes through the synthesized netlist: the RTL against it with the hints of synthesis, then it
@@ -261,27 +271,27 @@ define equivalence_run
 	done
 endef
 
-equivalence: place
-	$(call equivalence_run,6_place)
+equivalence: $(CHECK_TARGET)
+	$(call equivalence_run,$(CHECK_STAGE))
 
 # the same proof on the routed netlist
-equivalence_final: final
+equivalence_final: $(ROUTED_TARGET)
 	$(call equivalence_run,10_final)
 
 # sign-off's constraint and tap checks on the placed layout
-early: place
+early: $(CHECK_TARGET)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out $(SIGNOFF_DIR)/$(SIGNOFF_NAME).early
 
 # four-state simulation: no control output is unknown after reset
 FOUR_STATE_DIR = $(BUILD_DIR)/four_state
-FOUR_STATE_BENCH = tests/four_state/four_state_tb.sv
-FOUR_STATE_MODELS = sim/ICGx1_ASAP7_75t_R.sv $(foreach macro,$(MACROS),sim/$(macro).sv)
+FOUR_STATE_BENCH = $(SOURCE_DIR)tests/four_state/four_state_tb.sv
+FOUR_STATE_MODELS = $(SOURCE_DIR)sim/ICGx1_ASAP7_75t_R.sv $(foreach macro,$(MACROS),$(SOURCE_DIR)sim/$(macro).sv)
 FOURSTATE_ARGS ?=
 
 # scan shift through every chain: $(call scan_shift_run,STAGE) traces the chains in the stage's DEF and shifts
 # them in its netlist
 SCAN_DIR = $(BUILD_DIR)/scan
-SCAN_MODELS = $(SCAN_DIR)/cells.v $(FOUR_STATE_MODELS) tests/scan/scan_shift_tb.sv
+SCAN_MODELS = $(SCAN_DIR)/cells.v $(FOUR_STATE_MODELS) $(SOURCE_DIR)tests/scan/scan_shift_tb.sv
 
 define scan_shift_run
 	@mkdir -p $(SCAN_DIR)/$(1)
@@ -292,21 +302,21 @@ define scan_shift_run
 	@grep -v warning $(SCAN_DIR)/$(1)/shift.log | tail -3
 endef
 
-scan_shift: place
+scan_shift: $(CHECK_TARGET)
 	@mkdir -p $(SCAN_DIR)
-	@$(call router_script,scripts/write_netlist.tcl,$(SCAN_DIR)/netlist.log)
-	$(call scan_shift_run,6_place)
+	@NETLIST_STAGE=$(CHECK_STAGE) $(call router_script,scripts/write_netlist.tcl,$(SCAN_DIR)/netlist.log)
+	$(call scan_shift_run,$(CHECK_STAGE))
 
 # the routed netlist as the final stage writes it, with the hold buffers in the scan links
-scan_shift_final: final
+scan_shift_final: $(ROUTED_TARGET)
 	$(call scan_shift_run,10_final)
 
 # the same testbench must fail on a copy with an open scan link and on one with two flops exchanged
-PLACED_SCAN_DIR = $(SCAN_DIR)/6_place
+PLACED_SCAN_DIR = $(SCAN_DIR)/$(CHECK_STAGE)
 
 scan_shift_faults: scan_shift
-	python3 tests/scan/break_chain.py $(BUILD_DIR)/6_place.v $(PLACED_SCAN_DIR)/chains.txt $(PLACED_SCAN_DIR)/open.v --chain 5 --open 400
-	python3 tests/scan/break_chain.py $(BUILD_DIR)/6_place.v $(PLACED_SCAN_DIR)/chains.txt $(PLACED_SCAN_DIR)/swap.v --chain 13 --swap 200 700
+	python3 tests/scan/break_chain.py $(BUILD_DIR)/$(CHECK_STAGE).v $(PLACED_SCAN_DIR)/chains.txt $(PLACED_SCAN_DIR)/open.v --chain 5 --open 400
+	python3 tests/scan/break_chain.py $(BUILD_DIR)/$(CHECK_STAGE).v $(PLACED_SCAN_DIR)/chains.txt $(PLACED_SCAN_DIR)/swap.v --chain 13 --swap 200 700
 	@for fault in open swap; do \
 	  if $(call scan_shift_sim,$(SCAN_MODELS) $(PLACED_SCAN_DIR)/$$fault.v,$(PLACED_SCAN_DIR),$(PLACED_SCAN_DIR)/$$fault.log); then \
 	    echo "scan shift passed on $$fault.v"; exit 1; \
@@ -323,10 +333,10 @@ fourstate_rtl:
 	  || { tail -20 $(FOUR_STATE_DIR)/rtl.log; exit 1; }
 	@tail -1 $(FOUR_STATE_DIR)/rtl.log
 
-fourstate_netlist: synth
+fourstate_netlist: $(FOUR_STATE_TARGET)
 	@mkdir -p $(FOUR_STATE_DIR)
 	@$(call cell_models,$(FOUR_STATE_DIR)/cells.v)
-	@$(call four_state,$(FOUR_STATE_DIR)/cells.v $(SYNTH_NETLIST) $(FOUR_STATE_MODELS) $(FOUR_STATE_BENCH),$(FOUR_STATE_DIR)/netlist.log,$(FOURSTATE_ARGS)) \
+	@$(call four_state,$(FOUR_STATE_DIR)/cells.v $(FOUR_STATE_NETLIST) $(FOUR_STATE_MODELS) $(FOUR_STATE_BENCH),$(FOUR_STATE_DIR)/netlist.log,$(FOURSTATE_ARGS)) \
 	  || { tail -20 $(FOUR_STATE_DIR)/netlist.log; exit 1; }
 	@tail -1 $(FOUR_STATE_DIR)/netlist.log
 

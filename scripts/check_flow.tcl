@@ -1,7 +1,7 @@
 foreach file $::env(LIBERTY_FILES) {
   read_liberty $file
 }
-read_db $::env(BUILD_DIR)/6_place.odb
+read_db $::env(BUILD_DIR)/[expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "6_place"}].odb
 set block [ord::get_db_block]
 set faults 0
 
