@@ -72,7 +72,7 @@ FLOW_SHARED = $(filter-out $(foreach name,$(STAGES) picture scan_reorder,flow/$(
 LAYOUT_SETTINGS = THREADS=$(THREADS)
 
 .PHONY: all tools synth $(STAGES) gds clock_check equivalence_final model_vectors picture model bench fourstate fourstate_rtl fourstate_netlist scan_shift scan_shift_final scan_shift_faults \
-	vt_share flow_check equivalence early drop_maps cell_counts floorplan_check signoff_ci ci signoff handoff clean eco_tree eco_layout eco signoff_eco
+	vt_share flow_check equivalence early drop_maps cell_counts floorplan_check signoff_ci ci signoff signoff_revision handoff clean eco_tree eco_layout eco signoff_eco
 
 all: place
 
@@ -147,7 +147,7 @@ eco: final
 	$(MAKE) REVISION=eco gds
 
 signoff_eco: final
-	$(MAKE) REVISION=eco signoff
+	$(MAKE) REVISION=eco signoff_revision
 
 # the layout stream, with the platform's cell layouts as instances
 PYTHON_EXE ?= python3
@@ -366,9 +366,17 @@ signoff_ci:
 ci:
 	$(MAKE) -k signoff_ci model_vectors flow_check vt_share floorplan_check fourstate scan_shift equivalence early
 
-# the whole sign-off; it needs the routed database, which the later stages build
-signoff: gds clock_check flow_check vt_share floorplan_check fourstate equivalence_final scan_shift scan_shift_final
+# the whole sign-off of one revision; it needs the routed database, which the later stages build
+signoff_revision: gds clock_check flow_check vt_share floorplan_check fourstate equivalence_final scan_shift scan_shift_final
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+
+# both revisions, the ECO from the base's routed database
+ifeq ($(REVISION),base)
+signoff: signoff_revision
+	$(MAKE) REVISION=eco signoff_revision
+else
+signoff: signoff_revision
+endif
 
 clean:
 	rm -rf $(BUILD_DIR) $(SIGNOFF_DIR)
