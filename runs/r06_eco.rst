@@ -69,7 +69,9 @@ the base's SWITCH decode, with the automatic switch entering as one more command
 estimated 150 or fewer; that is the next attempt. Second, the command's equivalence check could
 not decide six CRC state registers of the ingress, which the patch does not touch: the ECO's
 synthesis built their XOR trees differently from the base's, and the routed netlist keeps the
-base's. The project's own proof of the same routed netlist against the patched RTL passed.
+base's. The project's own proof of the same routed netlist against the patched RTL passed. A rerun of
+the command's check alone with four times its patience decided none of the six, so both items
+stand in ``signoff/pending`` with their causes.
 
 The revision's testbench run (auto_switch) and the base runs passed on the patched RTL in the
 command's bench and gate-level checks, coverage passed, and mutants were caught as in the base.
