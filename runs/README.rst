@@ -17,4 +17,5 @@ r03     892b440   power and drop  +55.3 ps     0         +7.8 ps    4 tracks  0 
 r04     4684ea9   sign-off slack  +80.9 ps     0         +2.1 ps    1 track   0      n/a         `r04_scan_reorder.rst`
 r05     087b28e   sign-off, pass  +38.8 ps     0         +2.7 ps    3 tracks  0      10,409 um2  `r05_closure.rst`
 r06     3cae24a   ECO sign-off    +21.6 ps     0         +3.6 ps    n/a       0      10,428 um2  `r06_eco.rst`
+r07     d30e9fa   sign-off, pass  +38.8 ps     0         +2.7 ps    3 tracks  0      10,409 um2  `r07_clean_base.rst`
 ======  ========  ==============  ===========  ========  =========  ========  =====  ==========  =====================================
