@@ -571,7 +571,9 @@ route_touched
 # The repairs leave the clock tree and every unchanged cell's place alone. Hold is repaired with scan_en free, as
 # in the flow, so that the shift paths into a new flop's SI pin are covered too.
 for {set round 1} {1} {incr round} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/eco_round.spef
+  read_spef $build_dir/eco_round.spef
   set timing [timing_summary]
   puts "round $round: [join $timing {, }]"
   set setup [lindex $timing 0 2]
@@ -588,7 +590,7 @@ for {set round 1} {1} {incr round} {
   if {$hold < 0} {
     unset_case_analysis [get_ports scan_en]
     unset_dont_use $hold_cells
-    repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves -skip_last_gasp
+    repair_timing -hold -hold_margin $eco_hold_margin -skip_last_gasp
     set_dont_use $hold_cells
     set_case_analysis 0 [get_ports scan_en]
   }
