@@ -12,6 +12,15 @@ MACRO_LIBS = $(foreach macro,$(MACROS),$(LIBERTY_DIR)/$(macro).lib)
 # synthesis
 synthesis = gatesyn tools/synth.tcl > $(BUILD_DIR)/synth/synth.log 2>&1
 
+# the ECO's module, synthesized apart for the netlist script: $(call eco_logic_synthesis,NETLIST,SOURCE,SDC)
+ECO_LOGIC_LIBS = $(foreach vt,LVT SLVT,\
+  $(LIBERTY_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIBERTY_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIBERTY_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIBERTY_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+eco_logic_synthesis = gatesyn --top $(notdir $(basename $(2))) $(addprefix --lib ,$(ECO_LOGIC_LIBS)) --sdc $(3) \
+  --dont-use '*x1p*_ASAP7*' --dont-use '*xp*_ASAP7*' --threads $(THREADS) -o $(1) $(2) > $(1).log 2>&1
+
 # one stage of the router: $(call router,STAGE)
 router = laypnr -exit flow/$(1).tcl > $(BUILD_DIR)/logs/$(1).log 2>&1
 
@@ -41,7 +50,7 @@ equivalence_reference = gatesyn ref --top $(DESIGN) -G GHASH_DIGIT=$(GHASH_DIGIT
 comma := ,
 space := $(subst x, ,x)
 equivalence_libs = $(subst $(space),$(comma)$(space),$(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),'$(lib)'))
-equivalence_job = sed -e 's|@DESIGN@|$(DESIGN)|g' -e 's|@THREADS@|$(THREADS)|g' \
+equivalence_job = sed -e 's|@DESIGN@|$(DESIGN)|g' -e 's|@THREADS@|$(THREADS)|g' $(if $(EQUIVALENCE_NO_HINTS),-e '/^hints:/d') \
   -e "s|@LIBS@|$(equivalence_libs)|" tools/equivalence_$(1).yaml > $(2)/$(1).yaml
 
 # one equivalence job, run inside its folder: $(call equivalence,NAME,FOLDER)
