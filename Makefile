@@ -12,6 +12,8 @@ ECO_TREE = $(ECO_BUILD_DIR)/tree
 ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
 ifeq ($(REVISION),eco)
 BUILD_DIR = $(ECO_BUILD_DIR)
+# the ECO's netlist is an edit of the base's, so the RTL is proved against it without the hints of synthesis
+EQUIVALENCE_NO_HINTS = 1
 SOURCE_DIR = $(ECO_TREE)/
 SIGNOFF_NAME = $(DESIGN)_eco
 SOURCES_TARGET = eco_tree
@@ -84,9 +86,27 @@ tools:
 # synthesis
 SYNTH_NETLIST = $(BUILD_DIR)/synth/$(DESIGN).v
 
+# The ECO's netlist is the base's synthesized netlist with the ECO's module, synthesized apart, joined to it by a
+# recipe (flow/eco_netlist.py); the equivalence check proves it against the patched RTL.
+ECO_LOGIC = eco/auto_switchover_logic
+ECO_RECIPE = eco/auto_switchover_netlist.py
+ECO_LOGIC_NETLIST = $(ECO_BUILD_DIR)/synth/$(notdir $(ECO_LOGIC)).v
+BASE_SYNTH_NETLIST = $(BASE_BUILD_DIR)/synth/$(DESIGN).v
+ECO_NETLIST_INPUTS = $(BASE_SYNTH_NETLIST) $(ECO_LOGIC).sv $(ECO_LOGIC).sdc $(ECO_RECIPE) flow/eco_netlist.py flow/eco_compare.py
+eco_netlist = $(call eco_logic_synthesis,$(ECO_LOGIC_NETLIST),$(ECO_LOGIC).sv,$(ECO_LOGIC).sdc) && \
+  python3 flow/eco_netlist.py netlist $(BASE_SYNTH_NETLIST) --logic $(ECO_LOGIC_NETLIST) --recipe $(ECO_RECIPE) \
+  --liberty $(SLOW_LIBS) $(MACRO_LIBS) --work $(BUILD_DIR)/synth/work --out $(SYNTH_NETLIST) > $(BUILD_DIR)/synth/eco_netlist.log 2>&1
+
+ifeq ($(REVISION),eco)
+synth: $(SOURCES_TARGET)
+	@mkdir -p $(BUILD_DIR)/synth
+	$(MAKE) REVISION=base synth
+	$(call stage,synth,$(ECO_NETLIST_INPUTS),$(SYNTH_NETLIST),THREADS=$(THREADS),$(eco_netlist))
+else
 synth: $(SOURCES_TARGET)
 	@mkdir -p $(BUILD_DIR)/synth
 	$(call stage,synth,$(SOURCE_DIR)design.json $(RTL_FILES) tools/synth.tcl $(SDC),$(SYNTH_NETLIST),GHASH_DIGIT=$(GHASH_DIGIT),$(synthesis))
+endif
 
 # layout, one database per stage
 floorplan: synth
@@ -133,14 +153,14 @@ export BASE_BUILD_DIR
 eco_tree:
 	$(call stage,eco_tree,$(ECO_PATCHES) $(ECO_SOURCES),$(ECO_BUILD_DIR)/design.json,,$(apply_eco))
 
-# the changes, from the base's routed netlist and the ECO's synthesized one
-eco_compare = mkdir -p $(BUILD_DIR)/eco && python3 flow/eco_compare.py $(BASE_BUILD_DIR)/10_final.v $(SYNTH_NETLIST) \
-  --liberty $(SLOW_LIBS) $(MACRO_LIBS) --ignore-ports scan_out \
-  --work $(BUILD_DIR)/eco --out $(BUILD_DIR)/eco/changes.tcl > $(BUILD_DIR)/logs/eco_compare.log 2>&1
+# the changes: the recipe's edit found in the base's routed netlist, and proved there against the ECO's netlist
+eco_changes = mkdir -p $(BUILD_DIR)/eco && python3 flow/eco_netlist.py layout $(BASE_SYNTH_NETLIST) $(BASE_BUILD_DIR)/10_final.v \
+  --logic $(ECO_LOGIC_NETLIST) --recipe $(ECO_RECIPE) --liberty $(SLOW_LIBS) $(MACRO_LIBS) \
+  --work $(BUILD_DIR)/eco --out $(BUILD_DIR)/eco/changes.tcl > $(BUILD_DIR)/logs/eco_changes.log 2>&1
 
 eco_layout: synth
-	$(call stage,eco_layout,$(BASE_BUILD_DIR)/10_final.odb $(BASE_BUILD_DIR)/10_final.v $(SYNTH_NETLIST) $(FLOW_SHARED) \
-	  $(ECO_FLOW) $(SDC),$(BUILD_DIR)/10_final.odb,$(LAYOUT_SETTINGS),$(eco_compare) && $(call router,eco))
+	$(call stage,eco_layout,$(BASE_BUILD_DIR)/10_final.odb $(BASE_BUILD_DIR)/10_final.v $(SYNTH_NETLIST) $(ECO_NETLIST_INPUTS) \
+	  $(ECO_LOGIC_NETLIST) $(FLOW_SHARED) $(ECO_FLOW) $(SDC),$(BUILD_DIR)/10_final.odb,$(LAYOUT_SETTINGS),$(eco_changes) && $(call router,eco))
 
 # the ECO revision from the base's routed database, and its own checks and sign-off
 eco: final
@@ -259,7 +279,7 @@ define equivalence_run
 	@echo "equivalence: $(EQUIVALENCE_DIR)"
 	@rm -rf $(EQUIVALENCE_DIR)
 	@mkdir -p $(EQUIVALENCE_DIR)/in
-	@cp -r $(BUILD_DIR)/synth/stages $(EQUIVALENCE_DIR)/in/stages
+	@$(if $(EQUIVALENCE_NO_HINTS),true,cp -r $(BUILD_DIR)/synth/stages $(EQUIVALENCE_DIR)/in/stages)
 	@NETLIST_STAGE=$(1) $(call router_script,scripts/write_netlist.tcl,$(EQUIVALENCE_DIR)/netlist.log)
 	@python3 scripts/drop_ports.py scan_out < $(SYNTH_NETLIST) > $(EQUIVALENCE_DIR)/in/synth.v
 	@python3 scripts/drop_ports.py scan_out < $(BUILD_DIR)/$(1).v > $(EQUIVALENCE_DIR)/in/placed.v
@@ -368,9 +388,10 @@ ci:
 
 # the whole sign-off of one revision; it needs the routed database, which the later stages build
 signoff_revision: gds clock_check flow_check vt_share floorplan_check fourstate equivalence_final scan_shift scan_shift_final
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(if $(SIGNOFF_RELEASE),--release)
 
-# both revisions, the ECO from the base's routed database
+# both revisions, the ECO from the base's routed database; SIGNOFF_RELEASE=1 gives each run the command's release
+# bars, as for a release
 ifeq ($(REVISION),base)
 signoff: signoff_revision
 	$(MAKE) REVISION=eco signoff_revision

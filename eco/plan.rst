@@ -168,6 +168,42 @@ added), and no change to macros, pins or clock buffers. The ECO stage stops,
 and writes no database, when it has added more than 150 instances or moved more
 than 500.
 
+Netlist edit
+============
+
+The first ECO layout (run r06) took its patch from a fresh synthesis of the patched RTL. That
+synthesis rebuilt the stream AN and EXHAUSTED logic of all 16 streams, so each changed register
+input took its whole new cone: 341 new cells. The ECO netlist is now the base's synthesized
+netlist with an edit, in three parts:
+
+``auto_switchover_logic.sv``
+   The new logic as a module of its own, whose ports are signals of the base: the threshold
+   compare, the lookup sequence, the switch decision, the candidate AN, the AN write muxes, the
+   data of the six new registers and the register file's flag, interrupt and read bits. It is
+   synthesized apart, with ``auto_switchover_logic.sdc`` (90 cells).
+
+``auto_switchover_netlist.py``
+   The recipe. It names each base net that the module reads and each base pin that takes a new
+   signal, by their names in the base's synthesized netlist, and states as a function of the
+   base's registers what each named net must compute; the script proves these before it edits.
+   The SWITCH decode of stream_an and EXHAUSTED is rewired, not rebuilt: in the logic of those
+   registers alone, every pin on the command term or on cmd_argument takes an_write,
+   an_write_stream or an_write_value. A gate that the change reaches is rewired where it stands
+   when all its loads change with it, and copied where a load keeps the old signal (6 copies).
+
+``flow/eco_netlist.py``
+   The script. ``netlist`` writes the ECO's netlist (the revision's synthesized netlist, which the
+   equivalence check proves against the patched RTL without hints); ``layout`` finds every named
+   net and rewired pin in the routed base netlist by name, checks by proof that each carries the
+   function that it had in the synthesized netlist, applies the edit to the routed netlist and
+   proves it equal to the ECO's netlist at every register, memory and output before it writes the
+   lines for the ECO stage.
+
+The edit adds 102 instances to the synthesized netlist: 90 cells of the module, 6 copied gates
+and 6 registers, and rewires 114 pins of 79 base instances. A fresh synthesis of the patched RTL
+and the ECO's netlist were compared at all 11,258 register, memory and output pins with
+``flow/eco_compare.py``, and were proved equal at each.
+
 Reference model and protocol model
 ==================================
 

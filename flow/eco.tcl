@@ -117,8 +117,9 @@ set signatures [net_signatures]
 global_route -start_incremental
 
 # functional patch
-# The changes come from the comparison of the ECO's synthesized netlist with the base's routed one: new registers,
-# the nets of the new logic in the order they are built, and the pins whose signal changes.
+# The changes are the recipe's edit of the base's synthesized netlist, found and proved in the base's routed one
+# (flow/eco_netlist.py): the nets of the new logic in the order they are built, new registers, and the pins of
+# registers and gates whose signal changes.
 set changes {}
 set channel [open $build_dir/eco/changes.tcl]
 foreach line [split [read $channel] \n] {
@@ -569,7 +570,8 @@ route_touched
 
 # repair on extracted wires, a round at a time
 # The repairs leave the clock tree and every unchanged cell's place alone. Hold is repaired with scan_en free, as
-# in the flow, so that the shift paths into a new flop's SI pin are covered too.
+# in the flow, so that the shift paths into a new flop's SI pin are covered too. Setup is repaired until it keeps
+# the margin, since sign-off's timing read 5.3 ps less setup slack than this extraction on the base (run r05).
 for {set round 1} {1} {incr round} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $build_dir/eco_round.spef
@@ -578,11 +580,11 @@ for {set round 1} {1} {incr round} {
   puts "round $round: [join $timing {, }]"
   set setup [lindex $timing 0 2]
   set hold [expr {min([lindex $timing 1 2], [lindex $timing 2 2])}]
-  if {($setup >= 0 && $hold >= 0) || $round > $eco_rounds} break
+  if {($setup >= $eco_setup_margin && $hold >= 0) || $round > $eco_rounds} break
   global_route -start_incremental
   set before [dict keys [placement]]
   repair_design
-  if {$setup < 0} {
+  if {$setup < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
   }
   # Hold is repaired only where it fails: the margin just under 0 keeps the repair from padding the thousands of

@@ -1,5 +1,12 @@
 #!/usr/bin/env python3
-"""Compare the ECO netlist with the base netlist and list the logic that the base layout must take on."""
+"""Netlists as functions, and their comparison.
+
+The classes here read a flat netlist with its Liberty functions into an and-inverter graph whose inputs are the
+registers, ports and memory outputs, simulate it and prove pairs of its nodes equal with ABC's SAT sweeper; the
+ECO's netlist script (eco_netlist.py) is built on them. As a command, this compares two netlists at every register,
+memory and output, and lists the logic that the first would need to compute what the second does, built from the
+second's cones, for instance to see how far a fresh synthesis of the patched RTL lies from the ECO's netlist.
+"""
 
 import argparse
 import gzip
