@@ -4,7 +4,7 @@ Runs
 One row for each run that reached a stage worth recording. Setup and hold figures are the
 worst slack at the slow (SS) and fast (FF) corners: for r01 as the flow reports them at
 placement, with ideal clocks and estimated wires, for r02 as the sign-off command reports
-them on extracted parasitics, for r03 as the flow reports them after routing, and for r04 and r05 as the sign-off command reports them. Overflow is the global router's remaining overflow and DRC the
+them on extracted parasitics, for r03 as the flow reports them after routing, and from r04 on as the sign-off command reports them. Overflow is the global router's remaining overflow and DRC the
 detailed router's violation count. Area is standard-cell area
 without taps and fill. Each run has its record beside this table.
 
@@ -18,4 +18,5 @@ r04     4684ea9   sign-off slack  +80.9 ps     0         +2.1 ps    1 track   0 
 r05     087b28e   sign-off, pass  +38.8 ps     0         +2.7 ps    3 tracks  0      10,409 um2  `r05_closure.rst`
 r06     3cae24a   ECO sign-off    +21.6 ps     0         +3.6 ps    n/a       0      10,428 um2  `r06_eco.rst`
 r07     d30e9fa   sign-off, pass  +38.8 ps     0         +2.7 ps    3 tracks  0      10,409 um2  `r07_clean_base.rst`
+r08     af86c33   ECO sign-off    +36.0 ps     0         +3.8 ps    n/a       0      10,418 um2  `r08_eco_edit.rst`
 ======  ========  ==============  ===========  ========  =========  ========  =====  ==========  =====================================
