@@ -164,9 +164,10 @@ rewired keep their places.
 The frozen table of the ECO configuration must allow exactly this: one new sink
 on the axi_clk tree (switched_flag on an existing leaf net, with no new clock
 buffer), the spare instances whose pins are rewired (counted as changed, not as
-added), and no change to macros, pins or clock buffers. The ECO stage stops,
-and writes no database, when it has added more than 150 instances or moved more
-than 500.
+added), and no change to macros, pins or clock buffers. The ECO stage reports
+the instances that it added, removed, moved and resized, and the sign-off
+command's goals judge the added and moved counts against 150 and 500; the stage
+itself does not stop on them.
 
 Netlist edit
 ============
