@@ -19,4 +19,6 @@ r05     087b28e   sign-off, pass  +38.8 ps     0         +2.7 ps    3 tracks  0 
 r06     3cae24a   ECO sign-off    +21.6 ps     0         +3.6 ps    n/a       0      10,428 um2  `r06_eco.rst`
 r07     d30e9fa   sign-off, pass  +38.8 ps     0         +2.7 ps    3 tracks  0      10,409 um2  `r07_clean_base.rst`
 r08     af86c33   ECO sign-off    +36.0 ps     0         +3.8 ps    n/a       0      10,418 um2  `r08_eco_edit.rst`
+r09     f0b3cc5   release, base   +38.8 ps     0         +2.7 ps    3 tracks  0      10,409 um2  `r09_release.rst`
+r09     f0b3cc5   release, ECO    +36.0 ps     0         +3.8 ps    n/a       0      10,418 um2  `r09_release.rst`
 ======  ========  ==============  ===========  ========  =========  ========  =====  ==========  =====================================
