@@ -124,6 +124,33 @@ and the clock gates are open. The chains are built from scan flops that have
 only an inverted output, so a chain can invert its data. The hand-off netlist
 gives the order and inversion of every chain for pattern generation.
 
+.. list-table:: Scan chains, as traced in the final DEF (run r09)
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops, base
+     - flops, ECO
+   * - 0, 2, 4, 7, 9, 11
+     - clk
+     - 940
+     - 940
+   * - 1, 3, 5, 6, 8, 10, 12, 14
+     - clk
+     - 941
+     - 941
+   * - 13
+     - axi_clk
+     - 1015
+     - 1015
+   * - 15
+     - axi_clk
+     - 1015
+     - 1016
+
+The longest chain is 6.9% (base) and 7.0% (ECO) above the mean of 949.9 flops;
+the ECO's new axi_clk register joined chain 15.
+
 Revisions
 =========
 
