@@ -69,3 +69,12 @@ on the faults of the base configuration; the ECO configuration lists none, and t
 is checked by the same scripts. DRC ran on the sign-off command's sample of 85 of the die's 425
 windows on each revision. The ECO's goals hold its 90 added and 0 moved instances against 150
 and 500.
+
+Record
+------
+
+The release runs compared their figures with ``runs/signoff.csv``: the base's rows were written
+by r05, the ECO's by r06, and all lay within the record check's 2%. After the release, the
+sign-off command ran once more on r09's ECO layout with ``--record`` (its own output folder,
+SIGNOFF PASS, 29 passed, the record check not applicable in a recording run) and wrote the ECO's
+rows anew from that layout, which the next commit holds.

@@ -15,15 +15,15 @@ camera_bridge,timed_endpoints,63930
 camera_bridge,wire_length_um,525945
 camera_bridge_eco,bench_cycles,11672
 camera_bridge_eco,bench_hashed_gbps,32
-camera_bridge_eco,cell_area_um2,10428.4
+camera_bridge_eco,cell_area_um2,10417.7
 camera_bridge_eco,core_area_um2,36532.1
 camera_bridge_eco,die_area_um2,38582.6
 camera_bridge_eco,excepted_endpoints,0
 camera_bridge_eco,exceptions,2
-camera_bridge_eco,hold_slack_ns,0.003624
+camera_bridge_eco,hold_slack_ns,0.003802
 camera_bridge_eco,period_ns,1
-camera_bridge_eco,power_mw,85.0795
-camera_bridge_eco,setup_slack_ns,0.021595
-camera_bridge_eco,synth_cells,54997
+camera_bridge_eco,power_mw,85.0734
+camera_bridge_eco,setup_slack_ns,0.036011
+camera_bridge_eco,synth_cells,55143
 camera_bridge_eco,timed_endpoints,63944
-camera_bridge_eco,wire_length_um,539809
+camera_bridge_eco,wire_length_um,530866
