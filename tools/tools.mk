@@ -24,6 +24,10 @@ eco_logic_synthesis = gatesyn --top $(notdir $(basename $(2))) $(addprefix --lib
 # one stage of the router: $(call router,STAGE)
 router = laypnr -exit flow/$(1).tcl > $(BUILD_DIR)/logs/$(1).log 2>&1
 
+# The router's hold repair also pads endpoints that meet the margin narrowly: 16 endpoints under the margin after
+# routing took 1,147 buffers without this option (run r10).
+export HOLD_REPAIR_OPTIONS = -hold_missed_only
+
 # a script of the project's own in the router: $(call router_script,SCRIPT,LOG)
 router_script = laypnr -exit $(1) > $(2) 2>&1
 
