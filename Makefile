@@ -69,12 +69,12 @@ define stage
 	fi
 endef
 
-STAGES = floorplan scan_swap pdn global_place scan_stitch place cts global_route detail_route final
-FLOW_SHARED = $(filter-out $(foreach name,$(STAGES) picture scan_reorder,flow/$(name).tcl) flow/eco%,$(wildcard flow/*.tcl))
-LAYOUT_SETTINGS = THREADS=$(THREADS)
+STAGES = floorplan scan_swap pdn global_place scan_stitch place cts global_route detail_route route_hold final
+FLOW_SHARED = $(filter-out $(foreach name,$(STAGES) picture scan_reorder extract,flow/$(name).tcl) flow/eco%,$(wildcard flow/*.tcl))
+LAYOUT_SETTINGS = THREADS=$(THREADS) HOLD_REPAIR_OPTIONS=$(HOLD_REPAIR_OPTIONS)
 
 .PHONY: all tools synth $(STAGES) gds clock_check equivalence_final model_vectors picture model bench fourstate fourstate_rtl fourstate_netlist scan_shift scan_shift_final scan_shift_faults \
-	vt_share flow_check equivalence early drop_maps cell_counts floorplan_check signoff_ci ci signoff signoff_revision handoff clean eco_tree eco_layout eco signoff_eco
+	vt_share flow_check equivalence early drop_maps cell_counts hold_buffers correlation floorplan_check signoff_ci ci signoff signoff_revision handoff clean eco_tree eco_layout eco signoff_eco
 
 all: place
 
@@ -136,8 +136,11 @@ global_route: cts
 detail_route: global_route
 	$(call stage,detail_route,$(BUILD_DIR)/8_global_route.odb $(FLOW_SHARED) flow/detail_route.tcl $(SDC),$(BUILD_DIR)/9_detail_route.odb,$(LAYOUT_SETTINGS),$(call router,detail_route))
 
-final: detail_route
-	$(call stage,final,$(BUILD_DIR)/9_detail_route.odb $(BUILD_DIR)/9_detail_route.spef $(FLOW_SHARED) flow/final.tcl $(SDC),$(BUILD_DIR)/10_final.odb,$(LAYOUT_SETTINGS),$(call router,final))
+route_hold: detail_route
+	$(call stage,route_hold,$(BUILD_DIR)/9_detail_route.odb $(FLOW_SHARED) flow/route_hold.tcl flow/extract.tcl $(SDC),$(BUILD_DIR)/9_route_hold.odb,$(LAYOUT_SETTINGS),$(call router,route_hold))
+
+final: route_hold
+	$(call stage,final,$(BUILD_DIR)/9_route_hold.odb $(FLOW_SHARED) flow/final.tcl flow/extract.tcl $(SDC),$(BUILD_DIR)/10_final.odb,$(LAYOUT_SETTINGS),$(call router,final))
 
 # ECO revision
 # The tree is a copy of the committed files with the patches of eco/ applied, and the ECO's RTL, constraints and
@@ -160,7 +163,7 @@ eco_changes = mkdir -p $(BUILD_DIR)/eco && python3 flow/eco_netlist.py layout $(
 
 eco_layout: synth
 	$(call stage,eco_layout,$(BASE_BUILD_DIR)/10_final.odb $(BASE_BUILD_DIR)/10_final.v $(SYNTH_NETLIST) $(ECO_NETLIST_INPUTS) \
-	  $(ECO_LOGIC_NETLIST) $(FLOW_SHARED) $(ECO_FLOW) $(SDC),$(BUILD_DIR)/10_final.odb,$(LAYOUT_SETTINGS),$(eco_changes) && $(call router,eco))
+	  $(ECO_LOGIC_NETLIST) $(FLOW_SHARED) $(ECO_FLOW) flow/extract.tcl $(SDC),$(BUILD_DIR)/10_final.odb,$(LAYOUT_SETTINGS),$(eco_changes) && $(call router,eco))
 
 # the ECO revision from the base's routed database, and its own checks and sign-off
 eco: final
@@ -246,6 +249,30 @@ cell_counts: final
 # maps of the static drop from the last whole sign-off run, for a run record: make drop_maps RUN=r03
 SUPPLY_VOLTS = 0.7
 DROP_LIMIT_MV = 21.0
+# hold buffers of the final layout by class and by the stage that placed them
+hold_buffers: $(ROUTED_TARGET)
+	python3 scripts/hold_buffers.py $(BUILD_DIR)/10_final.def --stages place=$(BUILD_DIR)/6_place.def cts=$(BUILD_DIR)/7_cts.def \
+	  global_route=$(BUILD_DIR)/8_global_route.def route_hold=$(BUILD_DIR)/9_route_hold.def | tee $(BUILD_DIR)/reports/hold_buffers.rpt
+
+# the flow's slack after routing against the last sign-off run's, by endpoint class
+# The flow's side is the router on the final extraction with both corners loaded, as in the stages; the sign-off
+# side is OpenROAD's timer on the sign-off command's parasitics, one corner at a time.
+CORRELATION_DIR = $(BUILD_DIR)/correlation
+CORRELATION_SIGNOFF ?= $(SIGNOFF_DIR)/$(SIGNOFF_NAME)
+correlation: $(ROUTED_TARGET)
+	@test -f $(CORRELATION_SIGNOFF)/parasitics/SS.spef || { echo "correlation: no sign-off run in $(CORRELATION_SIGNOFF)"; exit 1; }
+	@mkdir -p $(CORRELATION_DIR)
+	@for corner in SS FF; do \
+	  SLACKS_DEF=$(BUILD_DIR)/10_final.def SLACKS_SPEF=$(BUILD_DIR)/10_final.spef SLACKS_CORNERS="SS FF" SLACKS_CORNER=$$corner \
+	    SLACKS_MODE=func SLACKS_OUT=$(CORRELATION_DIR)/flow_$$corner.tsv \
+	    $(call router_script,scripts/endpoint_slacks.tcl,$(CORRELATION_DIR)/flow_$$corner.log) || { tail -3 $(CORRELATION_DIR)/flow_$$corner.log; exit 1; }; \
+	  SLACKS_DEF=$(BUILD_DIR)/10_final.def SLACKS_SPEF=$(CORRELATION_SIGNOFF)/parasitics/$$corner.spef SLACKS_CORNER=$$corner \
+	    SLACKS_MODE=func SLACKS_OUT=$(CORRELATION_DIR)/signoff_$$corner.tsv \
+	    openroad -exit -no_splash scripts/endpoint_slacks.tcl > $(CORRELATION_DIR)/signoff_$$corner.log 2>&1 || { tail -3 $(CORRELATION_DIR)/signoff_$$corner.log; exit 1; }; \
+	done
+	python3 scripts/slack_correlation.py --def $(BUILD_DIR)/10_final.def --flow $(CORRELATION_DIR)/flow_SS.tsv $(CORRELATION_DIR)/flow_FF.tsv \
+	  --signoff $(CORRELATION_DIR)/signoff_SS.tsv $(CORRELATION_DIR)/signoff_FF.tsv | tee $(BUILD_DIR)/reports/slack_correlation.rpt
+
 drop_maps:
 	@test -n "$(RUN)" || { echo "give RUN, the run's name"; exit 1; }
 	@mkdir -p runs/images
@@ -388,7 +415,7 @@ ci:
 
 # the whole sign-off of one revision; it needs the routed database, which the later stages build
 signoff_revision: gds clock_check flow_check vt_share floorplan_check fourstate equivalence_final scan_shift scan_shift_final
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(if $(SIGNOFF_RELEASE),--release)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(if $(SIGNOFF_RELEASE),--release) $(if $(SIGNOFF_RECORD),--record)
 
 # both revisions, the ECO from the base's routed database; SIGNOFF_RELEASE=1 gives each run the command's release
 # bars, as for a release

@@ -84,3 +84,25 @@ proc write_stage {name} {
   write_db $::build_dir/$name.odb
   write_def $::build_dir/$name.def
 }
+
+# hold repair with the delay cells, which the rest of the flow leaves alone
+# scan_en stays at 0: the SI pins are timed in that case too, and its own tree reaches only SE pins, which neither
+# mode times.
+proc repair_hold {margin args} {
+  unset_dont_use $::hold_cells
+  repair_timing -hold -hold_margin $margin {*}$args \
+    {*}[expr {[info exists ::env(HOLD_REPAIR_OPTIONS)] ? $::env(HOLD_REPAIR_OPTIONS) : ""}]
+  set_dont_use $::hold_cells
+}
+
+# parasitics of the layout as it stands, from the sign-off extractor
+# The router's own extraction reads hold at FF up to 7 ps apart from sign-off's, and OpenROAD's, given the same
+# rules and cut resistances, writes sign-off's SPEF exactly. The SPEF goes in ahead of the constraints, whose port
+# budgets follow the clock tree.
+proc extract_layout {name} {
+  write_def $::build_dir/$name.def
+  set ::env(EXTRACT_DEF) $::build_dir/$name.def
+  set ::env(EXTRACT_SPEF) $::build_dir/$name.spef
+  exec openroad -exit -no_splash $::flow_dir/extract.tcl > $::build_dir/logs/extract_$name.log 2>@1
+  read_spef $::build_dir/$name.spef
+}

@@ -262,11 +262,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # setup at the slow corner, then hold at both corners
-# Hold repair runs with scan_en free, so that the shift paths into SI pins are repaired too. It may use the
-# platform's delay cells, which the rest of the flow leaves alone, because they give the SRAM inputs and the input
-# ports their hold with half the cells that plain buffers need.
+# Hold repair may use the platform's delay cells, because they give the SRAM inputs and the input ports their hold
+# with half the cells that plain buffers need.
 repair_timing -setup -setup_margin $setup_margin
-unset_case_analysis [get_ports scan_en]
 unset_dont_use $hold_cells
 
 # input port buffers as delay cells
@@ -308,9 +306,8 @@ estimate_parasitics -placement
 set delayed [llength [lsearch -all -not -glob [lmap buffer [dict keys $port_buffers] { [$buffer getMaster] getName }] BUF*]]
 puts "$delayed of [dict size $port_buffers] input port buffers short of hold made delay cells, [llength $pending] still short"
 
-repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
-set_case_analysis 0 [get_ports scan_en]
+repair_hold $hold_margin
 detailed_placement
 connect_supplies
 check_supplies

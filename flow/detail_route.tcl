@@ -25,7 +25,3 @@ write_stage 9_detail_route
 if {$violations} {
   error "the router left $violations violations, listed in $reports/9_route_drc.rpt"
 }
-
-# parasitics for the clock trim of the final stage, extracted once the layout is saved
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/9_detail_route.spef

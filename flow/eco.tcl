@@ -3,6 +3,8 @@ set previous_stage ../[file tail $::env(BASE_BUILD_DIR)]/10_final
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/eco_settings.tcl
 
+# the base's own parasitics first, since the port budgets follow the tree
+read_spef $build_dir/$previous_stage.spef
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
@@ -22,8 +24,7 @@ proc timing_summary {} {
   return $summary
 }
 
-# timing of the base, on its own parasitics
-read_spef $build_dir/$previous_stage.spef
+# timing of the base
 set base_timing [timing_summary]
 puts "base: [join $base_timing {, }]"
 
@@ -569,32 +570,28 @@ set rerouted {}
 route_touched
 
 # repair on extracted wires, a round at a time
-# The repairs leave the clock tree and every unchanged cell's place alone. Hold is repaired with scan_en free, as
-# in the flow, so that the shift paths into a new flop's SI pin are covered too. Setup is repaired until it keeps
-# the margin, since sign-off's timing read 5.3 ps less setup slack than this extraction on the base (run r05).
+# The repairs leave the clock tree and every unchanged cell's place alone.
 for {set round 1} {1} {incr round} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/eco_round.spef
-  read_spef $build_dir/eco_round.spef
+  extract_layout eco_round_$round
   set timing [timing_summary]
   puts "round $round: [join $timing {, }]"
   set setup [lindex $timing 0 2]
   set hold [expr {min([lindex $timing 1 2], [lindex $timing 2 2])}]
-  if {($setup >= $eco_setup_margin && $hold >= 0) || $round > $eco_rounds} break
+  if {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin} break
+  if {$round > $eco_rounds} {
+    if {$setup < 0 || $hold < 0} {
+      error "after $eco_rounds rounds: [join $timing {, }]"
+    }
+    break
+  }
   global_route -start_incremental
   set before [dict keys [placement]]
   repair_design
   if {$setup < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
   }
-  # Hold is repaired only where it fails: the margin just under 0 keeps the repair from padding the thousands of
-  # base endpoints that meet hold by a few ps.
-  if {$hold < 0} {
-    unset_case_analysis [get_ports scan_en]
-    unset_dont_use $hold_cells
-    repair_timing -hold -hold_margin $eco_hold_margin -skip_last_gasp
-    set_dont_use $hold_cells
-    set_case_analysis 0 [get_ports scan_en]
+  if {$hold < $eco_hold_margin} {
+    repair_hold $eco_hold_margin
   }
   foreach name [dict keys [placement]] {
     if {$name ni $before && ![dict exists $base_cells $name]} {
@@ -661,9 +658,7 @@ close $channel
 write_stage 10_final
 write_verilog -remove_cells [concat $fill_cells $tap_master] $build_dir/10_final.v
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/10_final.spef
-read_spef $build_dir/10_final.spef
+extract_layout 10_final
 report_checks -path_delay max -corner slow -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 \
   > $reports/10_final_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 10 -sort_by_slack -digits 1 > $reports/10_final_hold.rpt

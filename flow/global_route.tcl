@@ -17,16 +17,11 @@ foreach {layers adjustment} $routing_adjustments {
 global_route -congestion_report_file $reports/8_congestion.rpt -verbose
 
 # repair on the global routes
-# Hold repair runs with scan_en free and may use the delay cells, as after the clock tree.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-unset_case_analysis [get_ports scan_en]
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_cells
-set_case_analysis 0 [get_ports scan_en]
+repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/8_congestion_repaired.rpt
 connect_supplies

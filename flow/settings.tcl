@@ -73,7 +73,9 @@ set clock_match 10
 # fast one). Their inputs need 50 ps of hold and have over 250 ps of setup slack, and their read paths gain the lead.
 set memory_clock_lead 60
 set setup_margin 20
-set hold_margin 10
+# Hold on estimated wires is repaired only where it misses, as the estimates read the hold need 5 to 10 ps apart
+# from extraction either way. The margin that sign-off needs is kept after routing, on extracted wires.
+set hold_margin 0
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 # An input port buffer becomes a delay cell only where this much setup slack remains. eg_ready, whose own hold repair
 # already costs setup, stays below it and is left to the repair.
@@ -84,7 +86,18 @@ set port_delay_setup_slack 100
 # layers above carry only wires and vias, so a tenth is held back there, which clears the crowding in the middle band.
 set routing_adjustments {M2-M3 0.25 M4-M7 0.10}
 
-# threshold voltages that the clock delay buffers may take in the final trim
+# hold on extracted wires
+# The router's timer on the sign-off extraction reads hold at FF within 1 ps of sign-off at 95% of the endpoints
+# that come within 30 ps of a miss, so 4 ps in the flow keeps sign-off above 3 ps. A chain of hold buffers goes
+# only where its endpoints keep the margin and the guard without it, since the rerouted net reads a little apart.
+set route_hold_margin 4
+set route_hold_guard 3
+set route_hold_rounds 4
+# setup at SS that the hold work after routing must leave, and that its repair keeps where it can
+set route_setup_floor 45
+set route_setup_aim 60
+
+# threshold voltages that the clock delay buffers may take in the trim after routing
 set delay_flavours {L SL R}
 
 # fill, of each threshold voltage, so that a gap takes the implant of the cells beside it
