@@ -207,6 +207,29 @@ proc remove_chains {margin setup_aim} {
   list $removed_chains $removed_buffers $setup_bound
 }
 
+# registers with setup to spare take the regular threshold voltage
+# Its flops leak a tenth of the low threshold's, take less internal power and 3% less clock pin capacitance, and
+# their slower clock-to-output adds hold slack. The flavours share one layout, so no wire moves.
+proc recover_registers {setup_slack} {
+  set swapped 0
+  foreach inst [$::block getInsts] {
+    if {![regexp {^(SDF\w+)_ASAP7_75t_L$} [[$inst getMaster] getName] -> cell]} continue
+    set worst {}
+    foreach name {D SI QN} {
+      set iterm [$inst findITerm $name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      set slack [get_property [get_pins [$iterm getName]] slack_max]
+      if {[string is double -strict $slack]} {
+        lappend worst $slack
+      }
+    }
+    if {![llength $worst] || [tcl::mathfunc::min {*}$worst] < $setup_slack} continue
+    $inst swapMaster [[ord::get_db] findMaster ${cell}_ASAP7_75t_R]
+    incr swapped
+  }
+  return $swapped
+}
+
 # connections of every net, to find those that an edit or a repair touches
 proc net_signatures {} {
   set signatures {}
@@ -298,6 +321,8 @@ for {set round 1} {1} {incr round} {
   set before [placement]
   global_route -start_incremental
   if {$round == 1} {
+    set recovered [recover_registers $register_setup_slack]
+    puts "round 1: $recovered registers set to the regular threshold voltage"
     set removed [remove_chains [expr {$route_hold_margin + $route_hold_guard}] $route_setup_aim]
     puts "round 1: [lindex $removed 1] hold buffers in [lindex $removed 0] chains taken out, [lindex $removed 2] of \
       them for setup"
@@ -326,6 +351,7 @@ check_placement -verbose
 set summary [list \
   [format "clock trim: clk leads axi_clk by %.1f ps" $clock_trim] \
   "routed: $hold_buffers_routed hold buffers, [summary_text $start_timing]" \
+  "registers set to the regular threshold voltage: $recovered" \
   "taken out: [lindex $removed 1] hold buffers in [lindex $removed 0] chains, [lindex $removed 2] of them for setup" \
   {*}$rounds]
 puts [join $summary \n]

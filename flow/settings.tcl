@@ -96,6 +96,8 @@ set route_hold_rounds 4
 # setup at SS that the hold work after routing must leave, and that its repair keeps where it can
 set route_setup_floor 45
 set route_setup_aim 60
+# setup slack at SS that a register must keep on every pin to take the regular threshold voltage
+set register_setup_slack 100
 
 # threshold voltages that the clock delay buffers may take in the trim after routing
 set delay_flavours {L SL R}
