@@ -41,13 +41,14 @@ set_propagated_clock [all_clocks]
 # so scan_en is left free while the tree is measured.
 unset_case_analysis [get_ports scan_en]
 
-# parasitics: extracted when the clock nets are routed, else estimated as in the flow
+# parasitics: the final stage's extraction when the clock nets are routed, else estimated as in the flow
 set block [ord::get_db_block]
 source $platform_dir/setRC.tcl
 if {[[[$block findBTerm clk] getNet] getWire] ne "NULL"} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  set spef [file join [file dirname $layout] clock_check_$mode.spef]
-  write_spef $spef
+  set spef [file rootname $layout].spef
+  if {![file exists $spef]} {
+    fail "no extraction at $spef"
+  }
   read_spef $spef
   set parasitics extracted
 } else {

@@ -24,9 +24,12 @@ foreach library [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical $views/$top.v
 write_verilog -include_pwr_gnd $views/${top}_power.v
 
-# parasitics, last, since extraction drops the router's patches from the database in memory
+# parasitics: the final stage's extraction, made by the sign-off extractor
 # The kit has one set of extraction rules with a single model, so the SPEF of every corner comes from one extraction.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set spef [file rootname $::env(HANDOFF_DB)].spef
+if {![file exists $spef]} {
+  error "no extraction at $spef"
+}
 foreach process {SS TT FF} {
-  write_spef $views/${top}_$process.spef
+  file copy -force $spef $views/${top}_$process.spef
 }
