@@ -8,7 +8,10 @@ the fix. The first seven rows come from the review of the plan, and the next
 six from a second review, whose cases were found by reading and are settled
 here by the test or run named. Rows 14 to 19 come from a review of the ECO
 revision, given the requirements, the specification and the planned patch, and
-each fix was made in all three.
+each fix was made in all three. Rows 20 to 30 come from a review of the plan of
+release 1.1 (the hold-buffer and clock-tree recovery in
+``doc/hold_recovery.rst``), given the requirements, the plan and the flow
+scripts, before the first run; the runs named are in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -183,3 +186,108 @@ each fix was made in all three.
      - The compare is written as a ripple from the low bit, and the ECO stage
        checks the count of added instances.
      - synthesis of the patched RTL, ECO layout run
+   * - 20
+     - Release 1.1: the final stage trimmed the threshold voltage of the
+       axi_clk delay buffers after the new hold stage had closed hold, which
+       moved the whole axi_clk tree by about 14 ps at SS and took that from the
+       hold slack of every path between the two clocks.
+     - blocking
+     - The trim is the first step of the hold stage, on its first extraction,
+       and the final stage only fills and reports.
+     - r11 (the trim read -10.4 ps before and the hold rounds came after it)
+   * - 21
+     - Release 1.1: the hold stage guarded setup only at the flow's 20 ps
+       margin, so its repair could spend the worst path of release 1.0
+       (eg_ready to clockgate$_9, +38.8 ps at sign-off, behind two hold
+       buffers) down to well under the release's +38.8 ps.
+     - serious
+     - The stage takes out every hold chain on a path with less setup slack
+       than an aim of 60 ps and repairs hold while keeping that slack; it fails
+       if setup ends under 45 ps or under where routing left it.
+     - r12 (with the aim at 60 ps the stage took the chain off that path and
+       setup rose from +51.0 to +67.3 ps in the flow)
+   * - 22
+     - Release 1.1: the timer difference behind the hold margin was measured
+       with one corner loaded, while the stages load both and read the port
+       budgets' reference register when the constraints are read.
+     - serious
+     - Every timing session after routing reads the extraction before the
+       constraints, and make correlation times the flow's side with both
+       corners loaded, as the stages do.
+     - r11 (correlation: hold at FF within 0.7 ps of sign-off at the worst
+       endpoint of every class but the output ports)
+   * - 23
+     - Release 1.1: the router's timer reads output ports 20 to 40 ps worse
+       than sign-off, so a 3 ps correlation cannot hold for that class.
+     - serious
+     - Not fixed. The class is given apart in the correlation report and
+       listed as open in the README; no repair acts on it, since outputs keep
+       over 100 ps of setup and 40 ps of hold at sign-off.
+     - r11, r13
+   * - 24
+     - Release 1.1: the tree stage does not check the SRAM clock lead that it
+       aims at, and a 100 ps lead needs feeds higher in the tree, whose longer
+       branches would give part of the lead back.
+     - serious
+     - The lead stays at 60 ps. A trial at the tree stage with 100 ps placed
+       more hold buffers (2,789 against 2,625) and lost setup (+5.6 against
+       +14.3 ps there).
+     - tree-stage trials in r10
+   * - 25
+     - Release 1.1: removing hold buffers lowers only combinational power and
+       leakage, while the clock and sequential figures must also fall below
+       release 1.0's.
+     - serious
+     - The hold stage sets registers whose pins keep 100 ps of setup slack at
+       SS to the regular threshold voltage, whose flops leak a tenth, take
+       about 4% less internal power and 3% less clock pin capacitance. Without
+       it the clock and sequential figures came out 0.001 mW above release 1.0.
+     - r11 (power without it), r13
+   * - 26
+     - Release 1.1: with the repair after global routing mending only misses,
+       the SRAM inputs, whose estimate reads about 8 ps more hold need than
+       extraction, are left to the repair after detailed routing, at the
+       memories' pin edges.
+     - moderate
+     - Kept as planned, since the stage after routing repairs on a measured
+       extraction. Its rounds route the touched nets again and stop the stage
+       on any router violation.
+     - r11 (110 buffers placed at SRAM inputs after routing, 0 violations)
+   * - 27
+     - Release 1.1: chains in series on one path, nets joined by a removal and
+       not yet routed, and hold buffers that drive long wires could each give a
+       wrong removal.
+     - serious
+     - Only chains that end on register or memory inputs are judged for
+       removal, against the slack at those pins; joined nets are routed and
+       extracted before any repair, the repair rounds run repair_design first,
+       cells that stood before a round are locked while new ones are placed,
+       and the stage fails when its rounds run out.
+     - r11, r13
+   * - 28
+     - Release 1.1: with an extraction that equals sign-off's, the ECO stage's
+       margins (setup 10 ps, hold just under 0) would let the ECO revision
+       end near 0 ps of hold.
+     - moderate
+     - The ECO stage extracts the same way, keeps scan_en at 0 in its hold
+       repair, repairs its endpoints to 2 ps and fails when its rounds end with
+       a miss. Its setup margin rises from 10 to 30 ps: on the new base the
+       patch ended at +12.8 ps in the flow with 10 ps, where r08 had +36.0 ps
+       at sign-off, and at +30.0 ps with 30 ps, with the same 90 instances
+       added.
+     - r12 (ECO trials), r13
+   * - 29
+     - Release 1.1: hold repair ran with scan_en free, which times the scan_en
+       tree into every SE pin, a path that neither mode times; release 1.0
+       holds 98 hold buffers on that tree.
+     - moderate
+     - Every hold repair keeps scan_en at 0. The SI pins are timed in that
+       case too.
+     - r11 (SI hold at sign-off +4.2 ps at FF in func mode, both modes passed)
+   * - 30
+     - Release 1.1: a new stage or extraction script under flow/ would join
+       the inputs of every stage and rerun the whole flow on each edit.
+     - minor
+     - route_hold is a stage of its own and flow/extract.tcl is an input of
+       the stages that call it only.
+     - Makefile

@@ -110,9 +110,9 @@ block's M8 and M9 mesh connects to them. The static drop is analysed with those
 bumps as the sources and must stay within 3% on each rail. The block is flat,
 so the whole 3% is the block's, and a chip that adds its own drop in front of
 the bumps must leave that much. Each bump is modelled as one feed point on each
-M9 strap of its rail whose centre lies under it. On run r05's layout, at the
-workload's 85.1 mW, the drop was 1.83% on VDD and 2.41% on VSS, both at SRAM
-supply pins. The SRAM power is an estimate, since their models are abstract.
+M9 strap of its rail whose centre lies under it. On release 1.1's layout (run
+r13), at the workload's 84.8 mW, the drop was 1.83% on VDD and 2.41% on VSS,
+both at SRAM supply pins. The SRAM power is an estimate, since their models are abstract.
 
 Scan
 ====
@@ -124,7 +124,7 @@ and the clock gates are open. The chains are built from scan flops that have
 only an inverted output, so a chain can invert its data. The hand-off netlist
 gives the order and inversion of every chain for pattern generation.
 
-.. list-table:: Scan chains, as traced in the final DEF (run r09)
+.. list-table:: Scan chains, as traced in the final DEF (run r13)
    :header-rows: 1
 
    * - chains
@@ -222,8 +222,10 @@ model.
 
 The target times four ports in the block at each corner on the same parasitics and in a wrapper
 around the model, and fails if a figure differs by more than 2 ps. The table gives the model's
-figures on run r05's layout (ps, with the 5% derate and the constraints' port budgets and loads);
-every one was within 0.5 ps of the block's.
+figures on release 1.1's base layout (run r13; ps, with the 5% derate and the constraints' port
+budgets and loads); every one was within 0.7 ps of the block's. The registers at the ports are
+RVT flops in release 1.1, so their clock-to-output arrivals are about 30 ps later at SS than in
+release 1.0, well inside the port budgets.
 
 .. list-table::
    :header-rows: 1
@@ -233,29 +235,29 @@ every one was within 0.5 ps of the block's.
      - TT
      - FF
    * - clk to eg_valid, late arrival
-     - 432.1
-     - 312.4
-     - 244.9
+     - 463.6
+     - 334.7
+     - 261.1
    * - clk to eg_valid, early arrival
-     - 366.6
-     - 269.3
-     - 212.8
+     - 391.2
+     - 285.8
+     - 225.2
    * - axi_clk to s_axil_rvalid, late arrival
-     - 433.2
-     - 316.4
-     - 250.6
+     - 466.8
+     - 335.1
+     - 261.5
    * - axi_clk to s_axil_rvalid, early arrival
-     - 371.3
-     - 273.1
-     - 217.3
+     - 396.5
+     - 287.6
+     - 225.6
    * - csi0_valid setup slack
-     - 920.0
-     - 948.8
-     - 963.1
+     - 964.3
+     - 983.7
+     - 994.5
    * - s_axil_awvalid setup slack
-     - 1938.0
-     - 1963.6
-     - 1974.9
+     - 1951.3
+     - 1973.0
+     - 1981.6
 
 Constraints and parasitics
 --------------------------
@@ -267,15 +269,12 @@ three corners, which stands for the mean of the port timing table. The target re
 OpenSTA with the plain netlist and one corner's Liberty at each corner, and fails on any object
 that does not resolve.
 
-Timed in OpenSTA with the netlist, the SPEF and one corner's Liberty, the functional SDC of run r02
-gave a setup slack of 54.0 ps at SS and a hold slack of 5.1 ps at FF, against 55.4 ps and 2.3 ps in
-sign-off, which extracts the layout again. That comparison was not repeated on r05. The hold figure is at an SRAM data input. Note that OpenSTA passes no clock edge through a
-clock gate whose test enable is held at 1, and with the shift SDC it leaves the registers behind
-the clock gates untimed. The router's timer and sign-off time them.
-
-The SPEF files are written from one extraction with the kit's only set of extraction rules. That
-set has a single model and no corner variants, so the files of SS, TT and FF hold the same
-parasitics, as the sign-off command's do.
+The SPEF files are the final stage's extraction, made by OpenROAD's extractor with the kit's only
+set of extraction rules and the platform's cut resistances, which gives the sign-off command's
+SPEF exactly. That set has a single model and no corner variants, so the files of SS, TT and FF
+hold the same parasitics, as the sign-off command's do. Note that OpenSTA passes no clock edge
+through a clock gate whose test enable is held at 1, and with the shift SDC it leaves the
+registers behind the clock gates untimed. The router's timer and sign-off time them.
 
 Estimates
 ---------

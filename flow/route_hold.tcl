@@ -6,6 +6,7 @@ set block [ord::get_db_block]
 set reports $build_dir/reports
 file mkdir $reports
 
+# extraction first, then the constraints, whose port budgets follow the tree
 extract_layout 9_route_hold_0
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

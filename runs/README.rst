@@ -4,7 +4,9 @@ Runs
 One row for each run that reached a stage worth recording. Setup and hold figures are the
 worst slack at the slow (SS) and fast (FF) corners: for r01 as the flow reports them at
 placement, with ideal clocks and estimated wires, for r02 as the sign-off command reports
-them on extracted parasitics, for r03 as the flow reports them after routing, and from r04 on as the sign-off command reports them. Overflow is the global router's remaining overflow and DRC the
+them on extracted parasitics, for r03, r10 and r12 as the flow reports them after routing, and for the other runs from r04 on
+as the sign-off command reports them. A commit with a plus is the working tree on top of it, as
+the record says. Overflow is the global router's remaining overflow and DRC the
 detailed router's violation count. Area is standard-cell area
 without taps and fill. Each run has its record beside this table.
 
@@ -21,4 +23,8 @@ r07     d30e9fa   sign-off, pass  +38.8 ps     0         +2.7 ps    3 tracks  0 
 r08     af86c33   ECO sign-off    +36.0 ps     0         +3.8 ps    n/a       0      10,418 um2  `r08_eco_edit.rst`
 r09     f0b3cc5   release, base   +38.8 ps     0         +2.7 ps    3 tracks  0      10,409 um2  `r09_release.rst`
 r09     f0b3cc5   release, ECO    +36.0 ps     0         +3.8 ps    n/a       0      10,418 um2  `r09_release.rst`
+r10     3176c6f+  hold stage     +37.1 ps     0         +7.1 ps    1 track   0      n/a         `r10_hold_stage_trial.rst`
+r11     e916159   sign-off slack +48.7 ps     0         +3.5 ps    2 tracks  0      n/a         `r11_missed_only.rst`
+r12     e916159+  hold stage     +67.3 ps     0         +4.1 ps    2 tracks  0      n/a         `r12_setup_aim.rst`
+r13     07a821e   sign-off, pass +53.7 ps     0         +3.7 ps    2 tracks  0      10,173 um2  `r13_record.rst`
 ======  ========  ==============  ===========  ========  =========  ========  =====  ==========  =====================================

@@ -1,29 +1,29 @@
 name,figure,value
 camera_bridge,bench_cycles,11672
 camera_bridge,bench_hashed_gbps,32
-camera_bridge,cell_area_um2,10409.3
+camera_bridge,cell_area_um2,10172.7
 camera_bridge,core_area_um2,36532.1
 camera_bridge,die_area_um2,38582.6
 camera_bridge,excepted_endpoints,0
 camera_bridge,exceptions,2
-camera_bridge,hold_slack_ns,0.002663
+camera_bridge,hold_slack_ns,0.003707
 camera_bridge,period_ns,1
-camera_bridge,power_mw,85.0693
-camera_bridge,setup_slack_ns,0.03883
+camera_bridge,power_mw,84.7585
+camera_bridge,setup_slack_ns,0.05373
 camera_bridge,synth_cells,55040
 camera_bridge,timed_endpoints,63930
-camera_bridge,wire_length_um,525945
+camera_bridge,wire_length_um,523201
 camera_bridge_eco,bench_cycles,11672
 camera_bridge_eco,bench_hashed_gbps,32
-camera_bridge_eco,cell_area_um2,10417.7
+camera_bridge_eco,cell_area_um2,10181.3
 camera_bridge_eco,core_area_um2,36532.1
 camera_bridge_eco,die_area_um2,38582.6
 camera_bridge_eco,excepted_endpoints,0
 camera_bridge_eco,exceptions,2
-camera_bridge_eco,hold_slack_ns,0.003802
+camera_bridge_eco,hold_slack_ns,0.003718
 camera_bridge_eco,period_ns,1
-camera_bridge_eco,power_mw,85.0734
-camera_bridge_eco,setup_slack_ns,0.036011
+camera_bridge_eco,power_mw,84.7632
+camera_bridge_eco,setup_slack_ns,0.035887
 camera_bridge_eco,synth_cells,55143
 camera_bridge_eco,timed_endpoints,63944
-camera_bridge_eco,wire_length_um,530866
+camera_bridge_eco,wire_length_um,528118
