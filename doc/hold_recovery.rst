@@ -43,9 +43,9 @@ release 1.0. r05's table came from a scratch script of the time and split the sa
 little differently (343, 472, 1,180 and 3,037); release 1.1 is compared with release 1.0 by this
 script alone.
 
-Nothing is placed for hold after detailed routing: both repairs work on estimated wires, the one after
-the tree on placement estimates and the one after global routing on the global routes, each to a
-10 ps margin.
+In release 1.0 nothing is placed for hold after detailed routing: both repairs work on estimated
+wires, the one after the tree on placement estimates and the one after global routing on the global
+routes, each to a 10 ps margin.
 
 How the flow's timing reads against sign-off
 ============================================
@@ -64,10 +64,33 @@ sign-off report (+38.83 ps setup at SS, +2.66 ps hold at FF).
   +6.0 ps in the flow and +2.7 ps at sign-off. A port delay cell (HB1xp67 after ptp_time[1]) takes
   95.7 ps at SS on the router's extraction and 127.1 ps on sign-off's.
 - OpenROAD's extractor, given the same rules file and the cut resistances of the platform's RC
-  settings, writes the sign-off command's SPEF exactly (no net differs in its total capacitance).
+  settings, writes the sign-off command's SPEF line for line, apart from its date.
 
 So a margin that the flow keeps on its own extraction is not a measured margin at sign-off, and the
 10 ps margins of release 1.0 were set without that measure.
+
+Where the clock paths part
+==========================
+
+The clk tree has ten levels below the port, 964 buffers and 792 leaf buffers for 13,168
+registers, with a mean insertion of 295 ps at SS. On release 1.1's layout, the 649 register to
+register paths among the 400 worst hold endpoints of each clock at FF (+3.7 to +23 ps) were
+traced through their launch and capture clock paths, on the sign-off extraction:
+
+==========================================================  ==========
+launch and capture clock paths share                        paths
+==========================================================  ==========
+nothing (paths between clk and axi_clk)                     96
+the root and one or two buffers (they part at the top)      293
+three to nine buffers                                       77
+all but the last one or two (neighbouring leaves)           183
+==========================================================  ==========
+
+The capture clock arrives a median 25 ps after the launch clock, of which the shared path's
+pessimism takes back about 10 ps. Most hold-critical pairs therefore part at the first or second
+level of the tree, where their registers sit in different halves of the die, and a leaf cluster
+drawn around them would not change that. A trunk built to follow the data flow between those
+halves is the next step that this analysis points to. It was not tried for release 1.1.
 
 The change
 ==========

@@ -162,8 +162,9 @@ set) and reads 32'hCB1D_0101 from its ID register. Software that never lets an
 SA reach PN_THRESHOLD sees no difference. Both revisions have the same ports,
 outline, pins, memories, clock tree, supply grid and scan ports. The ECO
 revision is built by a scripted change on the base's routed database, so only
-the cells and wires of the change differ (90 instances added, none moved, in run
-r08), most of them beside the SA context memories and a few in the register
+the cells and wires of the change differ (90 instances added and one resized
+inverter moved by a site, in release 1.1's runs r13 and r14), most of them beside
+the SA context memories and a few in the register
 file, and its chains keep their ports and stay within 10% of each other. Each revision has its own
 hand-off views, built by ``make handoff`` from its own final database.
 
