@@ -9,9 +9,9 @@ six from a second review, whose cases were found by reading and are settled
 here by the test or run named. Rows 14 to 19 come from a review of the ECO
 revision, given the requirements, the specification and the planned patch, and
 each fix was made in all three. Rows 20 to 30 come from a review of the plan of
-release 1.1 (the hold-buffer and clock-tree recovery in
-``doc/hold_recovery.rst``), given the requirements, the plan and the flow
-scripts, before the first run; the runs named are in ``runs/``.
+release 1.1 (hold-buffer and clock-tree recovery), given the requirements, the
+plan and the flow scripts, before the first run; the runs named are in
+``runs/``.
 
 .. list-table::
    :header-rows: 1

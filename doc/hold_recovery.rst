@@ -95,7 +95,7 @@ halves is the next step that this analysis points to. It was not tried for relea
 The change
 ==========
 
-The plan below was reviewed before the first run (``doc/design_review.rst``, rows 20 to 30) and
+The plan below was reviewed before the first run (design review, rows 20 to 30) and
 changed where the review or a run showed it wrong. What was built:
 
 1. **Extraction.** Every extraction after detailed routing (the hold stage, the final stage and

@@ -690,6 +690,11 @@ Placed timing at SS, with scan flops, clock gates, OCV and uncertainty, must be
 within 5% of the period (WNS of at least -50 ps) before RTL changes stop being
 cheap.
 
+After routing, hold is repaired on the sign-off extraction, and every register
+whose pins keep 100 ps of setup slack at SS takes the regular threshold voltage,
+which adds up to about 30 ps to its launch at SS (hold-buffer and clock-tree
+recovery, section The change).
+
 First floorplan
 ===============
 

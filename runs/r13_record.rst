@@ -83,4 +83,5 @@ endpoint of the design the flow reads setup 0.4 ps under sign-off (+53.3 against
 hold 0.2 ps over it (+3.9 against +3.7 ps). The target of 3 ps holds at the worst endpoint of
 the register, scan and clock gate classes and of the SRAM inputs for hold; it does not hold for
 output ports, nor for some endpoints near the worst of the register and SRAM classes, which the
-router's timer reads up to 12 ps worse than sign-off on the same parasitics (``doc/hold_recovery.rst``).
+router's timer reads up to 12 ps worse than sign-off on the same parasitics (hold-buffer and
+clock-tree recovery, section What the flow does not cover).
