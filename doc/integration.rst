@@ -223,7 +223,7 @@ model.
 
 The target times four ports in the block at each corner on the same parasitics and in a wrapper
 around the model, and fails if a figure differs by more than 2 ps. The table gives the model's
-figures on release 1.1's base layout (run r13; ps, with the 5% derate and the constraints' port
+figures on release 1.1's base layout (runs r13 and r14; ps, with the 5% derate and the constraints' port
 budgets and loads); every one was within 0.7 ps of the block's. The registers at the ports are
 RVT flops in release 1.1, so their clock-to-output arrivals are about 30 ps later at SS than in
 release 1.0, well inside the port budgets.

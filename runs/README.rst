@@ -27,4 +27,6 @@ r10     3176c6f+  hold stage     +37.1 ps     0         +7.1 ps    1 track   0  
 r11     e916159   sign-off slack +48.7 ps     0         +3.5 ps    2 tracks  0      n/a         `r11_missed_only.rst`
 r12     e916159+  hold stage     +67.3 ps     0         +4.1 ps    2 tracks  0      n/a         `r12_setup_aim.rst`
 r13     07a821e   sign-off, pass +53.7 ps     0         +3.7 ps    2 tracks  0      10,173 um2  `r13_record.rst`
+r14     9106185   release, base  +53.7 ps     0         +3.7 ps    2 tracks  0      10,173 um2  `r14_release.rst`
+r14     9106185   release, ECO   +35.9 ps     0         +3.7 ps    n/a       0      10,181 um2  `r14_release.rst`
 ======  ========  ==============  ===========  ========  =========  ========  =====  ==========  =====================================
