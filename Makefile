@@ -4,13 +4,27 @@ GHASH_DIGIT ?= 32
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
-# revisions: the base, built from this tree, and the ECO, a patched copy of it laid out from the base's routed database
+# revisions: the base, built from this tree, the ECO, a patched copy of it laid out from the base's routed database,
+# and the metal fix, the ECO's copy patched again and wired from the ECO's routed database with spare cells
 REVISION ?= base
 BASE_BUILD_DIR = build/$(DESIGN)
 ECO_BUILD_DIR = build/$(DESIGN)_eco
 ECO_TREE = $(ECO_BUILD_DIR)/tree
 ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
-ifeq ($(REVISION),eco)
+MFIX_BUILD_DIR = build/$(DESIGN)_mfix
+MFIX_TREE = $(MFIX_BUILD_DIR)/tree
+MFIX_PATCHES ?= $(sort $(wildcard eco/metal_fix/*.patch))
+ifeq ($(REVISION),mfix)
+BUILD_DIR = $(MFIX_BUILD_DIR)
+EQUIVALENCE_NO_HINTS = 1
+SOURCE_DIR = $(MFIX_TREE)/
+SIGNOFF_NAME = $(DESIGN)_mfix
+SOURCES_TARGET = mfix_tree
+ROUTED_TARGET = mfix_layout
+CHECK_STAGE = 10_final
+FOUR_STATE_NETLIST = $(BUILD_DIR)/10_final.v
+FOUR_STATE_TARGET = mfix_layout
+else ifeq ($(REVISION),eco)
 BUILD_DIR = $(ECO_BUILD_DIR)
 # the ECO's netlist is an edit of the base's, so the RTL is proved against it without the hints of synthesis
 EQUIVALENCE_NO_HINTS = 1
@@ -31,7 +45,7 @@ CHECK_STAGE = 6_place
 FOUR_STATE_NETLIST = $(SYNTH_NETLIST)
 FOUR_STATE_TARGET = synth
 else
-$(error REVISION is base or eco)
+$(error REVISION is base, eco or mfix)
 endif
 CHECK_TARGET = $(if $(filter 6_place,$(CHECK_STAGE)),place,$(ROUTED_TARGET))
 
@@ -70,9 +84,11 @@ define stage
 endef
 
 STAGES = floorplan scan_swap pdn global_place scan_stitch place cts global_route detail_route route_hold final
-FLOW_SHARED = $(filter-out $(foreach name,$(STAGES) picture scan_reorder extract,flow/$(name).tcl) flow/eco%,$(wildcard flow/*.tcl))
+FLOW_SHARED = $(filter-out $(foreach name,$(STAGES) picture scan_reorder extract,flow/$(name).tcl) flow/eco% flow/mfix%,$(wildcard flow/*.tcl))
 LAYOUT_SETTINGS = THREADS=$(THREADS) HOLD_REPAIR_OPTIONS=$(HOLD_REPAIR_OPTIONS)
 
+
+.PHONY: mfix_tree mfix_layout mfix signoff_mfix
 .PHONY: all tools synth $(STAGES) gds clock_check equivalence_final model_vectors picture model bench fourstate fourstate_rtl fourstate_netlist scan_shift scan_shift_final scan_shift_faults \
 	vt_share flow_check equivalence early drop_maps cell_counts hold_buffers correlation floorplan_check signoff_ci ci signoff signoff_revision handoff clean eco_tree eco_layout eco signoff_eco
 
@@ -97,7 +113,23 @@ eco_netlist = $(call eco_logic_synthesis,$(ECO_LOGIC_NETLIST),$(ECO_LOGIC).sv,$(
   python3 flow/eco_netlist.py netlist $(BASE_SYNTH_NETLIST) --logic $(ECO_LOGIC_NETLIST) --recipe $(ECO_RECIPE) \
   --liberty $(SLOW_LIBS) $(MACRO_LIBS) --work $(BUILD_DIR)/synth/work --out $(SYNTH_NETLIST) > $(BUILD_DIR)/synth/eco_netlist.log 2>&1
 
-ifeq ($(REVISION),eco)
+# The metal fix's logical netlist is the ECO's with the spare cells of the recipe joined to it; the recipe's edit of
+# the ECO's routed netlist is proved against it, and the layout stage makes that edit.
+MFIX_RECIPE = eco/metal_fix/spare_wiring.py
+MFIX_FLOW = $(wildcard flow/mfix*)
+ECO_SYNTH_NETLIST = $(ECO_BUILD_DIR)/synth/$(DESIGN).v
+MFIX_NETLIST_INPUTS = $(ECO_SYNTH_NETLIST) $(ECO_BUILD_DIR)/10_final.v $(MFIX_RECIPE) flow/mfix_netlist.py \
+  flow/eco_netlist.py flow/eco_compare.py
+mfix_netlist = python3 flow/mfix_netlist.py $(ECO_SYNTH_NETLIST) $(ECO_BUILD_DIR)/10_final.v --recipe $(MFIX_RECIPE) \
+  --liberty $(SLOW_LIBS) $(MACRO_LIBS) --work $(BUILD_DIR)/mfix/work --netlist $(SYNTH_NETLIST) \
+  --changes $(BUILD_DIR)/mfix/changes.tcl > $(BUILD_DIR)/logs/mfix_netlist.log 2>&1
+
+ifeq ($(REVISION),mfix)
+synth: $(SOURCES_TARGET)
+	@mkdir -p $(BUILD_DIR)/synth $(BUILD_DIR)/mfix $(BUILD_DIR)/logs
+	$(MAKE) REVISION=eco eco_layout
+	$(call stage,synth,$(MFIX_NETLIST_INPUTS),$(SYNTH_NETLIST),,$(mfix_netlist))
+else ifeq ($(REVISION),eco)
 synth: $(SOURCES_TARGET)
 	@mkdir -p $(BUILD_DIR)/synth
 	$(MAKE) REVISION=base synth
@@ -146,15 +178,21 @@ final: route_hold
 # The tree is a copy of the committed files with the patches of eco/ applied, and the ECO's RTL, constraints and
 # testbench are read from it. The ECO stage takes the base's routed database and writes the ECO's final one.
 ECO_SOURCES = $(shell git ls-files | grep -v '^eco/')
-apply_eco = ( test -n "$(ECO_PATCHES)" && rm -rf $(ECO_TREE) && mkdir -p $(ECO_TREE) && \
-  git ls-files -z | grep -z -v '^eco/' | xargs -0 cp -P --parents -t $(ECO_TREE) && \
-  for patch in $(abspath $(ECO_PATCHES)); do patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $(ECO_TREE) -i $$patch; done && \
-  python3 scripts/tree_design.py $(ECO_TREE) --out $(ECO_BUILD_DIR)/design.json ) > $(BUILD_DIR)/logs/eco_tree.log 2>&1
+# $(call apply_patches,TREE,PATCHES,DESIGN_JSON,LOG)
+apply_patches = ( test -n "$(2)" && rm -rf $(1) && mkdir -p $(1) && \
+  git ls-files -z | grep -z -v '^eco/' | xargs -0 cp -P --parents -t $(1) && \
+  for patch in $(abspath $(2)); do patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $(1) -i $$patch; done && \
+  python3 scripts/tree_design.py $(1) --out $(3) ) > $(4) 2>&1
+apply_eco = $(call apply_patches,$(ECO_TREE),$(ECO_PATCHES),$(ECO_BUILD_DIR)/design.json,$(BUILD_DIR)/logs/eco_tree.log)
 ECO_FLOW = $(wildcard flow/eco*)
 export BASE_BUILD_DIR
 
 eco_tree:
 	$(call stage,eco_tree,$(ECO_PATCHES) $(ECO_SOURCES),$(ECO_BUILD_DIR)/design.json,,$(apply_eco))
+
+# the metal fix's tree: the ECO's patches, then its own
+mfix_tree:
+	$(call stage,mfix_tree,$(ECO_PATCHES) $(MFIX_PATCHES) $(ECO_SOURCES),$(MFIX_BUILD_DIR)/design.json,,$(call apply_patches,$(MFIX_TREE),$(ECO_PATCHES) $(MFIX_PATCHES),$(MFIX_BUILD_DIR)/design.json,$(BUILD_DIR)/logs/mfix_tree.log))
 
 # the changes: the recipe's edit found in the base's routed netlist, and proved there against the ECO's netlist
 eco_changes = mkdir -p $(BUILD_DIR)/eco && python3 flow/eco_netlist.py layout $(BASE_SYNTH_NETLIST) $(BASE_BUILD_DIR)/10_final.v \
@@ -164,6 +202,29 @@ eco_changes = mkdir -p $(BUILD_DIR)/eco && python3 flow/eco_netlist.py layout $(
 eco_layout: synth
 	$(call stage,eco_layout,$(BASE_BUILD_DIR)/10_final.odb $(BASE_BUILD_DIR)/10_final.v $(SYNTH_NETLIST) $(ECO_NETLIST_INPUTS) \
 	  $(ECO_LOGIC_NETLIST) $(FLOW_SHARED) $(ECO_FLOW) flow/extract.tcl $(SDC),$(BUILD_DIR)/10_final.odb,$(LAYOUT_SETTINGS),$(eco_changes) && $(call router,eco))
+
+# metal-fix revision
+# The edit of the ECO's routed database, then its changed nets routed in a copy that holds every other wire, and
+# the new wiring spliced into the edited layout.
+export ECO_BUILD_DIR
+MFIX_WORK = $(BUILD_DIR)/mfix
+mfix_route = $(call router,mfix_edit) && \
+  python3 flow/mfix_wires.py scratch --def $(MFIX_WORK)/edit.def --nets $(MFIX_WORK)/route_nets.txt \
+    --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --out $(MFIX_WORK)/scratch.def > $(BUILD_DIR)/logs/mfix_scratch.log 2>&1 && \
+  $(call router,mfix_route) && \
+  python3 flow/mfix_wires.py splice --def $(MFIX_WORK)/edit.def --routed $(MFIX_WORK)/scratch_routed.def \
+    --nets $(MFIX_WORK)/route_nets.txt --out $(MFIX_WORK)/spliced.def > $(BUILD_DIR)/logs/mfix_splice.log 2>&1 && \
+  $(call router,mfix)
+
+mfix_layout: synth
+	$(call stage,mfix_layout,$(ECO_BUILD_DIR)/10_final.odb $(SYNTH_NETLIST) $(MFIX_WORK)/changes.tcl $(FLOW_SHARED) \
+	  $(MFIX_FLOW) flow/extract.tcl $(SDC),$(BUILD_DIR)/10_final.odb,$(LAYOUT_SETTINGS),$(mfix_route))
+
+mfix: eco
+	$(MAKE) REVISION=mfix gds
+
+signoff_mfix: eco
+	$(MAKE) REVISION=mfix signoff_revision
 
 # the ECO revision from the base's routed database, and its own checks and sign-off
 eco: final
@@ -417,11 +478,12 @@ ci:
 signoff_revision: gds clock_check flow_check vt_share floorplan_check fourstate equivalence_final scan_shift scan_shift_final
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(if $(SIGNOFF_RELEASE),--release) $(if $(SIGNOFF_RECORD),--record)
 
-# both revisions, the ECO from the base's routed database; SIGNOFF_RELEASE=1 gives each run the command's release
+# all three revisions, the ECO from the base's routed database and the metal fix from the ECO's; SIGNOFF_RELEASE=1 gives each run the command's release
 # bars, as for a release
 ifeq ($(REVISION),base)
 signoff: signoff_revision
 	$(MAKE) REVISION=eco signoff_revision
+	$(MAKE) REVISION=mfix signoff_revision
 else
 signoff: signoff_revision
 endif

@@ -1,0 +1,226 @@
+=====================================
+camera_bridge: planned metal fix
+=====================================
+
+The metal-fix revision adds the control bit AUTO_SWITCH (CONTROL[4]) to the ECO
+revision and changes the ID value to 32'hCB1D_0102. Its function is specified in
+the camera_bridge specification (section Revision with software control of the
+automatic switch) and in the interface specification. It is built from release
+1.1's routed ECO revision with its base layers frozen: no cell is added,
+removed, moved, resized or given another threshold voltage, and the new logic
+takes spare cells that the ECO revision left unused. This page plans the spare
+mapping, the clock and reset of the new bit and the routing, and records what
+the trial layouts showed.
+
+RTL change
+==========
+
+auto_switch_control.patch is applied after the ECO revision's patch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - change
+   * - axil_regs
+     - New input core_clk and register auto_switch on it, set to 1 by the
+       register file's reset and loaded from write_data[4] by a CONTROL write
+       with byte strobe 0. The CONTROL read returns it in bit 4. ID_VALUE
+       becomes 32'hCB1D_0102.
+   * - sa_context
+     - New input auto_switch. The decision to read the standby
+       (read_standby) and the readiness of the standby (standby_ready) each
+       take it as one more term.
+   * - camera_bridge
+     - clk to u_regs.core_clk, and the net auto_switch from u_regs to u_sa.
+
+Gating the registered compare rather than the compare itself keeps the new
+gates off the lookup's critical path (lookup_frame to sa_state_address, +35.9 ps
+at SS in the ECO revision): read_at_threshold comes from a flop, and its paths
+into the decision have about 150 ps to spare. With the bit at 0 the first read
+never reads the standby, and a standby read that began with the bit at 1 finds
+the standby not ready, so the frame reads its first SA again and follows the
+base revision's rules.
+
+Spare cells
+===========
+
+Release 1.1 placed 80 spare gates, 8 spare scan flops and one tie cell for each
+in the region beside u_sa (x 152 to 197 um, y 79 to 105 um). The ECO revision
+used 5 flops, all 10 inverters, 1 AO22 and 2 NAND2. Left for this change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - placed
+     - used by the ECO revision
+     - left
+     - used here
+   * - SDFHx1 (scan flop, RVT, on clk)
+     - 8
+     - 5
+     - 3
+     - 1
+   * - NAND2x1
+     - 20
+     - 2
+     - 18
+     - 4
+   * - NOR2x1
+     - 20
+     - 0
+     - 20
+     - 5
+   * - XOR2x1
+     - 10
+     - 0
+     - 10
+     - 2
+   * - AO22x1
+     - 10
+     - 1
+     - 9
+     - 3
+   * - INVx2
+     - 10
+     - 10
+     - 0
+     - 0
+   * - BUFx2
+     - 10
+     - 0
+     - 10
+     - 0
+
+With no inverter left, a NOR2 whose second input stays on its tie cell
+inverts, an AO22 with one pair of inputs left on the tie is an AND2, and an
+AO22 with each pair tied together is an OR2. A NAND2 with both inputs left on
+the tie gives a constant 1.
+
+Clock and reset of AUTO_SWITCH
+==============================
+
+The spare flops have no reset pin and hang on clk leaves, so the bit is a clk
+register whose data takes the register file's reset and write. clk and axi_clk
+are synchronous, so its data paths from axi_clk registers and its output paths
+to the register file's read data are timed with 1 ns, as every path between the
+two clocks is. The flop holds the bit in its own polarity, so its QN output
+carries the complement, and it keeps its place in its scan chain.
+
+The CONTROL write decode (write_control and write_strobe[0]) arrives at the
+flop's side at about 995 ps at SS, which left -40 ps when it passed an AO22, a
+NOR2 and a NAND2 (trial 1). The data is therefore written as
+
+   next = b xor (write and c), with b = bit or reset, c = not reset and (data xor bit)
+
+so that the late decode passes one NAND2 and one XOR2.
+
+Mapping
+=======
+
+eco/metal_fix/spare_wiring.py holds the mapping. flow/mfix_netlist.py proves
+each named net against its function, applies the edit to the ECO revision's
+logical and routed netlists, and proves the two edited netlists equal at every
+register, memory and output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - spare
+     - inputs
+   * - AUTO_SWITCH
+     - spare_SDFHx1_6
+     - D from spare_XOR2x1_7
+   * - bit
+     - spare_NOR2x1_16
+     - QN of the flop, tie
+   * - not (data xor bit)
+     - spare_XOR2x1_8
+     - write data bit 4, QN
+   * - c
+     - spare_NOR2x1_18
+     - reset, the XOR2
+   * - not (write and c)
+     - spare_NAND2x1_7
+     - CONTROL write decode, c
+   * - not b
+     - spare_NOR2x1_7
+     - bit, reset
+   * - data of the flop
+     - spare_XOR2x1_7
+     - not b, the NAND2
+   * - compare and bit, for standby_ready
+     - spare_AO22x1_4
+     - read_at_threshold QN and bit, tie
+   * - not (compare and bit), for read_standby
+     - spare_AO22x1_3
+     - read_at_threshold QN twice, QN twice
+   * - not (CONTROL read address)
+     - spare_NAND2x1_8
+     - register block decode, word decode
+   * - CONTROL read and bit
+     - spare_NOR2x1_8
+     - the NAND2, QN
+   * - read data bit 4
+     - spare_AO22x1_9
+     - the NOR2 twice, old read data bit 4 twice
+   * - constant 1
+     - spare_NAND2x1_9
+     - tie
+   * - not (read data bit 1)
+     - spare_NOR2x1_9
+     - old read data bit 1, tie
+   * - read data bit 1
+     - spare_NAND2x1_19
+     - the NOR2, ID address decode (inverted)
+
+The ECO revision's inverter of the ID address decode (eco_156), which sets bit
+0 of the ID through an OR2, takes the constant 1, so bit 0 reads as in the base
+and neither its OR2 nor the OR2's wiring changes.
+
+Routing plan
+============
+
+Only nets whose pins change are routed again, on M2 to M5. The router also
+moves wires of nets that it was not asked to route, so the changed nets are
+routed in a scratch copy of the layout in which every other wire and via is a
+fixed shape of one special net (flow/mfix_wires.py), and their new wiring is
+then spliced into the edited layout. Nets are tapped where their old wiring
+stays below M6, so that M6, M7, V5 and V6 need not change, and where a signal has
+several buffered nets, the one with the fewest loads is tapped.
+
+A spare gate's output has no via in release 1.1, so every spare gate that
+takes a function needs a new V1 via on its output pin. Its M1 enclosure lies
+inside the cell's M1 pin, so the M1 mask does not change, but the sign-off
+command counts each via as a change of M1.
+
+Trials
+======
+
+Each trial ran the stage on run r14's ECO database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - result
+   * - 1
+     - AUTO_SWITCH data as AO22, NOR2 and NAND2; read_at_threshold's data
+       gated; spares tapped where closest
+     - setup -40.2 ps at the flop (write decode at 995 ps); M5 to M7 wiring of
+       changed nets removed
+   * - 2
+     - the data as XOR2(NOR2, NAND2); taps with the fewest loads
+     - setup at the flop +105.9 ps; M6 and M7 still changed on four nets
+       (compare to read_at_threshold, lookup_read[1], the spare flop's scan
+       net, the ID select)
+   * - 3
+     - the registered compare gated where it is read; the ECO's ID select held
+       at 0; flop spare_SDFHx1_6
+     - setup at the flop +93.9 ps, worst setup +35.5 ps and hold +3.9 ps in the
+       flow; M6, M7, V5 and V6 unchanged; the sign-off command's frozen check
+       passes base_layers, M8, M9, V7 and V8 and counts 37 V1 via changes on
+       M1
