@@ -36,8 +36,9 @@ router_script = laypnr -exit $(1) > $(2) 2>&1
 # beyond it. M8 and M9 keep their straps as drawn, where the chip's power can join them.
 export HANDOFF_ABSTRACT_OPTIONS = -edge_detail 2
 
-# the layout picture needs the GUI build of OpenROAD
+# the layout picture needs the GUI build of OpenROAD, and marked nets its GUI mode
 picture = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(BUILD_DIR)/logs/picture.log 2>&1
+picture_marked = QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash flow/picture.tcl > $(BUILD_DIR)/logs/picture.log 2>&1
 
 # four-state simulation: $(call four_state,FILES,LOG,PLUSARGS)
 four_state = poppy sim $(1) --top four_state_tb $(3) > $(2) 2>&1
