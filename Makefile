@@ -88,7 +88,7 @@ FLOW_SHARED = $(filter-out $(foreach name,$(STAGES) picture scan_reorder extract
 LAYOUT_SETTINGS = THREADS=$(THREADS) HOLD_REPAIR_OPTIONS=$(HOLD_REPAIR_OPTIONS)
 
 
-.PHONY: mfix_tree mfix_layout mfix signoff_mfix
+.PHONY: mfix_tree mfix_layout mfix signoff_mfix picture_mfix
 .PHONY: all tools synth $(STAGES) gds clock_check equivalence_final model_vectors picture model bench fourstate fourstate_rtl fourstate_netlist scan_shift scan_shift_final scan_shift_faults \
 	vt_share flow_check equivalence early drop_maps cell_counts hold_buffers correlation floorplan_check signoff_ci ci signoff signoff_revision handoff clean eco_tree eco_layout eco signoff_eco
 
@@ -302,6 +302,13 @@ handoff: $(HANDOFF_LAYOUT)
 picture: final
 	PICTURE_STAGE=10_final $(picture)
 	convert $(BUILD_DIR)/reports/10_final.png -resize 640x -colors 64 doc/images/$(DESIGN)_routed.png
+
+# the metal fix's routed layout with its changed nets marked, whole and around the nets
+MFIX_PICTURE_AREA = 140 0 205 110
+picture_mfix: $(ROUTED_TARGET)
+	PICTURE_STAGE=10_final PICTURE_NETS=$(MFIX_WORK)/route_nets.txt PICTURE_AREA="$(MFIX_PICTURE_AREA)" $(picture_marked)
+	convert $(BUILD_DIR)/reports/10_final.png -resize 640x -colors 64 doc/images/$(DESIGN)_mfix_routed.png
+	convert $(BUILD_DIR)/reports/10_final_marked.png -resize 480x -colors 64 doc/images/$(DESIGN)_mfix_changed_nets.png
 
 # cells of the final layout by what placed them
 cell_counts: final
