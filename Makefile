@@ -88,7 +88,7 @@ FLOW_SHARED = $(filter-out $(foreach name,$(STAGES) picture scan_reorder extract
 LAYOUT_SETTINGS = THREADS=$(THREADS) HOLD_REPAIR_OPTIONS=$(HOLD_REPAIR_OPTIONS)
 
 
-.PHONY: mfix_tree mfix_layout mfix signoff_mfix picture_mfix
+.PHONY: mfix_tree mfix_layout mfix signoff_mfix picture_mfix layer_changes m1_mask
 .PHONY: all tools synth $(STAGES) gds clock_check equivalence_final model_vectors picture model bench fourstate fourstate_rtl fourstate_netlist scan_shift scan_shift_final scan_shift_faults \
 	vt_share flow_check equivalence early drop_maps cell_counts hold_buffers correlation floorplan_check signoff_ci ci signoff signoff_revision handoff clean eco_tree eco_layout eco signoff_eco
 
@@ -192,6 +192,7 @@ eco_tree:
 
 # the metal fix's tree: the ECO's patches, then its own
 mfix_tree:
+	@test -n "$(MFIX_PATCHES)" || { echo "mfix_tree: no patch in eco/metal_fix"; exit 1; }
 	$(call stage,mfix_tree,$(ECO_PATCHES) $(MFIX_PATCHES) $(ECO_SOURCES),$(MFIX_BUILD_DIR)/design.json,,$(call apply_patches,$(MFIX_TREE),$(ECO_PATCHES) $(MFIX_PATCHES),$(MFIX_BUILD_DIR)/design.json,$(BUILD_DIR)/logs/mfix_tree.log))
 
 # the changes: the recipe's edit found in the base's routed netlist, and proved there against the ECO's netlist
@@ -302,6 +303,18 @@ handoff: $(HANDOFF_LAYOUT)
 picture: final
 	PICTURE_STAGE=10_final $(picture)
 	convert $(BUILD_DIR)/reports/10_final.png -resize 640x -colors 64 doc/images/$(DESIGN)_routed.png
+
+# the metal fix against the ECO's routed layout: shapes added and removed on each layer, and whether the M1 mask
+# is as it was, by the V1 vias that it adds or removes and by the XOR of M1 in the merged layouts
+MFIX_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavour,$(CELL_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+layer_changes: $(ROUTED_TARGET)
+	python3 scripts/layer_changes.py $(ECO_BUILD_DIR)/10_final.def $(BUILD_DIR)/10_final.def --lef $(firstword $(MFIX_LEFS)) \
+	  | tee $(BUILD_DIR)/reports/layer_changes.rpt
+
+m1_mask: gds
+	python3 scripts/check_m1_mask.py $(ECO_BUILD_DIR)/10_final.def $(BUILD_DIR)/10_final.def --lef $(MFIX_LEFS)
+	$(PYTHON_EXE) scripts/mask_xor.py $(ECO_BUILD_DIR)/10_final.gds $(BUILD_DIR)/10_final.gds --layer M1=19/0
 
 # the metal fix's routed layout with its changed nets marked, whole and around the nets
 MFIX_PICTURE_AREA = 140 0 205 110
@@ -482,7 +495,9 @@ ci:
 	$(MAKE) -k signoff_ci model_vectors flow_check vt_share floorplan_check fourstate scan_shift equivalence early
 
 # the whole sign-off of one revision; it needs the routed database, which the later stages build
-signoff_revision: gds clock_check flow_check vt_share floorplan_check fourstate equivalence_final scan_shift scan_shift_final
+REVISION_CHECKS = $(if $(filter mfix,$(REVISION)),layer_changes m1_mask)
+signoff_revision: gds clock_check flow_check vt_share floorplan_check fourstate equivalence_final scan_shift scan_shift_final \
+  $(REVISION_CHECKS)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(if $(SIGNOFF_RELEASE),--release) $(if $(SIGNOFF_RECORD),--record)
 
 # all three revisions, the ECO from the base's routed database and the metal fix from the ECO's; SIGNOFF_RELEASE=1 gives each run the command's release

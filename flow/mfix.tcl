@@ -28,7 +28,33 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 set channel [open $build_dir/mfix/route_nets.txt]
 set changed [split [string trim [read $channel]] \n]
 close $channel
+# a net is constant when a tie cell drives it, or a gate whose inputs are all on tie cells
+proc tie_driven {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc constant {net} {
+  if {[tie_driven $net]} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    foreach input [[$iterm getInst] getITerms] {
+      if {[$input isInputSignal] && ([$input getNet] eq "NULL" || ![tie_driven [$input getNet]])} {
+        return 0
+      }
+    }
+    return 1
+  }
+  return 0
+}
+
 set rows {}
+set untimed {}
 foreach name $changed {
   set net [get_nets -quiet $name]
   if {$net eq ""} {
@@ -38,6 +64,9 @@ foreach name $changed {
     set path [lindex [find_timing_paths -through $net -path_delay $kind -corner $corner] 0]
     if {$path eq ""} {
       lappend rows [format "%-28s %-4s %-5s %9s  %s" $name $kind $corner untimed ""]
+      if {![constant [$block findNet $name]]} {
+        lappend untimed $name
+      }
       continue
     }
     lappend rows [format "%-28s %-4s %-5s %9.1f  %s" $name $kind $corner [get_property $path slack] \
@@ -56,3 +85,7 @@ set channel [open $reports/10_final_summary.rpt w]
 puts $channel [join $summary \n]
 close $channel
 report_design_area
+
+if {[llength $untimed]} {
+  error "changed nets with no timed path: [lsort -unique $untimed]"
+}

@@ -66,13 +66,18 @@ foreach move $moves {
   $inst setDoNotTouch $kept
 }
 
-# nets left with no load lose their driver too, as the spares' outputs have none
+# A net left with no load keeps its driver, a tie cell whose spare now takes other inputs, and loses its wires.
+# Taking the tie's output off its net would count as a removed cell.
 set routed {}
-set removed {}
+set unloaded {}
 foreach name $changed {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     error "no net $name"
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
   }
   set loads 0
   foreach iterm [$net getITerms] {
@@ -81,22 +86,10 @@ foreach name $changed {
     }
   }
   if {$loads == 0 && [$net getBTermCount] == 0} {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set kept [$inst isDoNotTouch]
-      $inst setDoNotTouch 0
-      $iterm disconnect
-      $inst setDoNotTouch $kept
-    }
-    odb::dbNet_destroy $net
-    lappend removed $name
-    continue
+    lappend unloaded $name
+  } else {
+    lappend routed $name
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  lappend routed $name
 }
 
 # no cell is added, removed, moved, resized or given another threshold voltage
@@ -119,4 +112,4 @@ puts $channel [join $routed \n]
 close $channel
 write_def $work/edit.def
 puts "metal fix: [dict size $spares] spares, [llength $moves] pins moved, [llength $routed] nets to route,\
-  [llength $removed] nets removed ([join $removed { }])"
+  [llength $unloaded] nets left with no load ([join $unloaded { }])"

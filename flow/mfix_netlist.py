@@ -91,6 +91,7 @@ class Fix:
         self.new_nets = set()
         self.registers = {}
         self.inverters = {}
+        self.renamed = {}
 
     # functions of registers, named alike in both netlists
     def register(self, name):
@@ -225,8 +226,9 @@ class Fix:
         self.logical.design.add(name, instance["master"], logical_pins, out_pin, net)
         return Pair(net, net, label)
 
-    def spare_register(self, name, like, label):
-        """An unused spare flop for a new register; returns its output (QN). Its data is given later."""
+    def spare_register(self, name, like, label, logical_name):
+        """An unused spare flop for a new register, which the logical netlist names as synthesis names the
+        register of the RTL; returns its output (QN). Its data is given later."""
         instance = self._spare(name, "register")
         out_net = instance["pins"]["QN"][1]
         clock = self.logical.netlist.instances[self.logical.by_name[like]]["pins"]["CLK"][1]
@@ -235,8 +237,9 @@ class Fix:
         if routed_clock != logical_clock:
             raise SystemExit("spare %s hangs on %s, %s on %s" % (name, routed_clock, like, logical_clock))
         logical_net = "mfix_%s_qn" % re.sub(r"\W", "_", label)
-        self.logical.design.add(name, LOGICAL_REGISTER, {"CLK": clock}, "QN", logical_net)
+        self.logical.design.add(logical_name, LOGICAL_REGISTER, {"CLK": clock}, "QN", logical_net)
         self.registers[name] = None
+        self.renamed[logical_name] = name
         return Pair(logical_net, out_net, label)
 
     def register_data(self, name, signal):
@@ -247,9 +250,10 @@ class Fix:
         self.changed_nets.update((routed_net, signal.routed))
         self.routed.move(name, "D", signal.routed)
         self.moved.append((name, "D", signal.routed))
-        instance = self.logical.netlist.instances[name]
+        logical_name = [key for key, value in self.renamed.items() if value == name][0]
+        instance = self.logical.netlist.instances[logical_name]
         instance["pins"]["D"] = ("input", signal.logical)
-        self.logical.design.loads[signal.logical].add((name, "D"))
+        self.logical.design.loads[signal.logical].add((logical_name, "D"))
         self.registers[name] = signal
 
     def replace(self, pins, new, old):
@@ -316,8 +320,12 @@ def main():
     print("checked nets: %d" % len(fix.checks))
 
     # the edited routed netlist against the edited logical one, at every register, memory and output
+    # a spare flop under its logical name is the same register in both
     logical_literals = base_tools.Literals(logical.netlist, aig)
     routed_literals = base_tools.Literals(routed.netlist, aig)
+    for logical_name, name in fix.renamed.items():
+        routed_literals.memo[routed.netlist.instances[name]["pins"]["QN"][1]] = \
+            logical_literals.of(logical.netlist.instances[logical_name]["pins"]["QN"][1])
     pairs = []
     for point, net in sorted(base_tools.endpoints(logical.netlist).items()):
         kind, name, pin = point
@@ -326,6 +334,7 @@ def main():
                 continue
             routed_net = name
         else:
+            name = fix.renamed.get(name, name)
             if name not in routed.netlist.instances or pin not in routed.netlist.instances[name]["pins"]:
                 raise SystemExit("the routed netlist has no pin %s/%s" % (name, pin))
             routed_net = routed.netlist.instances[name]["pins"][pin][1]

@@ -28,8 +28,9 @@ set violations 0
 set others 0
 set channel [open $work/route_drc.rpt]
 foreach entry [lrange [split [regsub -all -line {^violation type} [read $channel] \x01] \x01] 1 end] {
-  set names [regexp -all -inline {net:\S+} $entry]
-  if {[llength [lmap name $names { if {[string range $name 4 end] in $routed} { set name } else continue }]]} {
+  # the report escapes the brackets of bus bits
+  set names [lmap name [regexp -all -inline {net:\S+} $entry] { string map {\\[ [ \\] ]} [string range $name 4 end] }]
+  if {[llength [lmap name $names { if {$name in $routed} { set name } else continue }]]} {
     incr violations
   } else {
     incr others

@@ -1,4 +1,5 @@
-"""Counts the distinct die windows that sign-off DRC runs checked, from the window layouts in their folders."""
+"""Counts the distinct die windows that sign-off DRC runs checked, from the window layouts in their folders, and
+with --nets, how many of the windows that those nets' wires cross were among them."""
 
 import argparse
 import glob
@@ -7,6 +8,47 @@ import os
 import sys
 
 import klayout.db as db
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+import mfix_wires  # noqa: E402
+
+# the sign-off command's DRC windows are squares of this side, from the die's origin
+WINDOW_UM = 10.0
+
+
+def crossed(def_path, nets_path, lef):
+    """The windows, as column and row, that the wires and vias of the listed nets cross."""
+    import re
+    with open(def_path) as stream:
+        text = stream.read()
+    with open(nets_path) as stream:
+        names = {line.strip() for line in stream if line.strip()}
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+    spans = mfix_wires.sections(text)
+    widths, vias = mfix_wires.read_lef([lef])
+    vias.update(mfix_wires.def_vias(text, spans.get("VIAS"), units))
+    rules = mfix_wires.def_rules(text, spans.get("NONDEFAULTRULES"), units)
+    start, end = spans["NETS"]
+    cells = set()
+    found = set()
+    for name, pins, routing in mfix_wires.net_entries(text[start:end]):
+        if name not in names:
+            continue
+        found.add(name)
+        rule = re.search(r"\+ NONDEFAULTRULE (\S+)", pins)
+        for shape in mfix_wires.shapes(routing, rules[rule.group(1)] if rule else None, widths, vias, units):
+            if shape[0] == "via":
+                box = (shape[3], shape[4], shape[3], shape[4])
+            else:
+                box = shape[1:]
+            step = WINDOW_UM * units
+            for column in range(int(box[0] // step), int(box[2] // step) + 1):
+                for row in range(int(box[1] // step), int(box[3] // step) + 1):
+                    cells.add((column, row))
+    missing = names - found
+    if missing:
+        sys.exit(f"{def_path}: no nets {' '.join(sorted(missing)[:5])}")
+    return cells
 
 
 def windows(folder):
@@ -51,6 +93,9 @@ def verdict(folder):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="+", help="output folders of sign-off runs that checked DRC")
+    parser.add_argument("--def", dest="layout", help="the routed DEF, with --nets")
+    parser.add_argument("--nets", help="nets whose wires' windows are counted, one a line")
+    parser.add_argument("--lef", help="the technology LEF, with --nets")
     arguments = parser.parse_args()
 
     # Windows lie about 10 um apart; a change of layout inside one can move its middle by a little.
@@ -67,6 +112,13 @@ def main():
         print(f"{folder}: {len(points)} windows, {len(new)} not checked by the runs before, DRC {status}, "
               f"{violations} violations")
     print(f"distinct windows checked: {len(seen)}")
+    if arguments.nets:
+        wanted = crossed(arguments.layout, arguments.nets, arguments.lef)
+        checked = {(int(x // WINDOW_UM), int(y // WINDOW_UM)) for x, y in seen}
+        hit = sorted(wanted & checked)
+        print(f"windows that the listed nets cross: {len(wanted)}, checked: {len(hit)}")
+        print("checked: " + " ".join(f"({c},{r})" for c, r in hit))
+        print("not checked: " + " ".join(f"({c},{r})" for c, r in sorted(wanted - checked)))
 
 
 if __name__ == "__main__":

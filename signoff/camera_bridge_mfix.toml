@@ -23,11 +23,20 @@ sdc = ["$tree/constraints/camera_bridge_shift.sdc"]
 
 # A metal-only change: every cell of the ECO revision stays as placed, with its size and threshold voltage, fill
 # and taps included. The new logic takes spare cells that stand beside u_sa, and only the changed nets are routed
-# again, with the first metal and the supply layers and their vias held.
+# again, on M2 to M5, so the first metal, M6 and M7, the supply layers and the vias between them are held.
 [frozen]
 start = "build/camera_bridge_eco/10_final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M1", "M8", "M9", "V7", "V8"]
+layers = ["M1", "M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
+
+# The M1 mask check stands in for the frozen item layer/M1 (signoff/pending), and must fail on a via that leaves
+# its pin.
+[[fault]]
+name = "via_off_pin"
+build = "python3 tests/faults/damage_def.py build/camera_bridge_mfix/10_final.def via_off_pin mfix_read_value4"
+command = "make REVISION=mfix -o mfix_layout -o synth m1_mask"
+says = "lies outside every M1 pin of the net"
+needs = ["build/camera_bridge_mfix/10_final.def", "build/camera_bridge_eco/10_final.def", "build/camera_bridge_mfix/10_final.gds", "build/camera_bridge_eco/10_final.gds"]
 
 [[goal]]
 figure = "cells_added"

@@ -151,7 +151,7 @@ register, memory and output.
    * - data of the flop
      - spare_XOR2x1_7
      - not b, the NAND2
-   * - compare and bit, for standby_ready
+   * - compare below the threshold and bit, for standby_ready
      - spare_AO22x1_4
      - read_at_threshold QN and bit, tie
    * - not (compare and bit), for read_standby
@@ -224,3 +224,40 @@ Each trial ran the stage on run r14's ECO database.
        flow; M6, M7, V5 and V6 unchanged; the sign-off command's frozen check
        passes base_layers, M8, M9, V7 and V8 and counts 37 V1 via changes on
        M1
+
+Spare cells for the next base
+=============================
+
+This change used 14 of the 77 spare gates that the ECO revision left and one
+of its three spare flops, and it met its timing. It also showed what the spare
+set of release 1.1 lacks, which a next base should provide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lack in release 1.1
+     - cost in this change
+     - next base
+   * - no via on a spare gate's output pin, and the tie wiring of the inputs
+       routed as ordinary nets
+     - a new V1 via on every spare output, which the sign-off command counts
+       as a change of M1
+     - every spare pin brought up to M2 by a via and a short stub, so that a
+       metal fix changes M2 and above only
+   * - every spare flop on clk, none with a reset
+     - a register-file bit on clk with its reset in its data, and 1 ns paths
+       from the register file's write decode, which arrives at about 995 ps
+     - four spare flops on axi_clk in the register file, and two with a reset
+       mux on each clock
+   * - all spares in one region beside u_sa
+     - about 70 to 90 um of wire from the register file to the spares and
+       back, on the read data and the write decode
+     - a group of about 20 gates beside the register file and one beside each
+       unit with control registers
+   * - no inverter left after the ECO revision, no TIEHI
+     - NOR2 with a tied input as inverters, a NAND2 as a constant 1
+     - 20 inverters, 4 TIEHI, and a few MUX2 and AND2/OR2 beside the NAND2,
+       NOR2, XOR2 and AO22
+   * - one pool for every later change
+     - 2 flops and 63 gates left after this change, all beside u_sa
+     - enough in each group for two more changes of this size

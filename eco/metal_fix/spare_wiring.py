@@ -50,7 +50,8 @@ def edit(fix):
     read_value1 = fix.net("_057679_", label="read_value1")
 
     # AUTO_SWITCH: reset 1, loaded by a CONTROL write with byte 0
-    auto_qn = fix.spare_register("spare_SDFHx1_6", like="u_sa.read_at_threshold", label="auto_switch")
+    auto_qn = fix.spare_register("spare_SDFHx1_6", like="u_sa.read_at_threshold", label="auto_switch",
+                                 logical_name="u_regs.auto_switch$_SDFFE_PP1P_")
     auto = fix.spare_gate("spare_NOR2x1_16", {"A": auto_qn, "B": None}, "auto_switch")
     differs_n = fix.spare_gate("spare_XOR2x1_8", {"A": data, "B": auto_qn}, "auto_switch_differs_n")
     change = fix.spare_gate("spare_NOR2x1_18", {"A": reset, "B": differs_n}, "auto_switch_change")

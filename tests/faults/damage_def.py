@@ -151,6 +151,24 @@ def tree_flavour(lines, path, flavour, ports):
     print("%d of the %d buffers of the %s trees changed to flavour %s" % (changed, len(buffers), " and ".join(ports), flavour))
 
 
+def via_off_pin(lines, arguments):
+    """Moves the first V1 via of a net's wiring by half an M1 pitch, off the pin that it lands on."""
+    start, end = sections(lines, "NETS")
+    inside = False
+    for index in range(start, end):
+        if lines[index].lstrip().startswith("- "):
+            inside = lines[index].split()[1] == arguments.net
+        if not inside:
+            continue
+        match = re.search(r"M1 \( (-?\d+) (-?\d+) \) VIA12", lines[index])
+        if match:
+            x = int(match.group(1))
+            lines[index] = lines[index].replace(match.group(0), "M1 ( %d %s ) VIA12" % (x + 18, match.group(2)))
+            print("a V1 via of %s moved from x = %.3f to %.3f um" % (arguments.net, x / 1000, (x + 18) / 1000))
+            return
+    sys.exit("no V1 via on net %s" % arguments.net)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
@@ -165,6 +183,8 @@ def main():
     tree = faults.add_parser("tree_flavour", help="change the threshold flavour of clock trees")
     tree.add_argument("flavour", choices=["L", "R", "SL"])
     tree.add_argument("ports", nargs="+")
+    via = faults.add_parser("via_off_pin", help="move a V1 via of a net off its pin")
+    via.add_argument("net")
     arguments = parser.parse_args()
 
     with open(arguments.def_file) as stream:
@@ -175,6 +195,8 @@ def main():
         move_pin(lines, arguments)
     elif arguments.fault == "slvt":
         raise_slvt(lines, arguments)
+    elif arguments.fault == "via_off_pin":
+        via_off_pin(lines, arguments)
     elif arguments.fault == "cross_chain":
         cross_chain(lines, arguments.def_file)
     else:
