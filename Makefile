@@ -114,7 +114,9 @@ eco_netlist = $(call eco_logic_synthesis,$(ECO_LOGIC_NETLIST),$(ECO_LOGIC).sv,$(
   --liberty $(SLOW_LIBS) $(MACRO_LIBS) --work $(BUILD_DIR)/synth/work --out $(SYNTH_NETLIST) > $(BUILD_DIR)/synth/eco_netlist.log 2>&1
 
 # The metal fix's logical netlist is the ECO's with the spare cells of the recipe joined to it; the recipe's edit of
-# the ECO's routed netlist is proved against it, and the layout stage makes that edit.
+# the ECO's routed netlist is proved against it, and the layout stage makes that edit. A spare flop keeps its name
+# in the layout and takes its register's name in the logical netlist; the equivalence check of the two gets a copy
+# of the routed netlist with the logical names (mfix/registers.txt).
 MFIX_RECIPE = eco/metal_fix/spare_wiring.py
 MFIX_FLOW = $(wildcard flow/mfix*)
 ECO_SYNTH_NETLIST = $(ECO_BUILD_DIR)/synth/$(DESIGN).v
@@ -390,7 +392,8 @@ define equivalence_run
 	@$(if $(EQUIVALENCE_NO_HINTS),true,cp -r $(BUILD_DIR)/synth/stages $(EQUIVALENCE_DIR)/in/stages)
 	@NETLIST_STAGE=$(1) $(call router_script,scripts/write_netlist.tcl,$(EQUIVALENCE_DIR)/netlist.log)
 	@python3 scripts/drop_ports.py scan_out < $(SYNTH_NETLIST) > $(EQUIVALENCE_DIR)/in/synth.v
-	@python3 scripts/drop_ports.py scan_out < $(BUILD_DIR)/$(1).v > $(EQUIVALENCE_DIR)/in/placed.v
+	@python3 scripts/drop_ports.py scan_out < $(BUILD_DIR)/$(1).v $(if $(filter mfix,$(REVISION)),| python3 scripts/rename_instances.py $(MFIX_WORK)/registers.txt) \
+	  > $(EQUIVALENCE_DIR)/in/placed.v
 	@$(call equivalence_reference,$(EQUIVALENCE_DIR)/in/reference.v)
 	@for job in rtl layout; do \
 	  $(call equivalence_job,$$job,$(EQUIVALENCE_DIR)); \

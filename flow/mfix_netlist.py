@@ -358,6 +358,9 @@ def main():
             out.write("connect %s %s %s\n" % (escaped(name), pin, escaped(net)))
         for net in sorted(fix.changed_nets | fix.new_nets):
             out.write("net %s\n" % escaped(net))
+    with open(os.path.join(os.path.dirname(arguments.changes), "registers.txt"), "w") as out:
+        for logical_name, name in sorted(fix.renamed.items()):
+            out.write("%s %s\n" % (name, logical_name))
     kinds = {}
     for master in fix.used.values():
         kinds[master] = kinds.get(master, 0) + 1
