@@ -64,5 +64,8 @@ equivalence = cd $(2) && eqcheck --config $(1).yaml > $(1).log 2>&1
 # every command that the flow calls, for a check before a run
 TOOL_COMMANDS = gatesyn laypnr poppy eqcheck openroad signoff verilator python3 sha256sum sta
 
+# the simulator for the mutants of the metal fix's changed lines: it takes the testbench's files and options
+mutant_simulator = poppy verilate
+
 # scan shift simulation of a netlist: $(call scan_shift_sim,FILES,CHAIN_FOLDER,LOG)
 scan_shift_sim = poppy sim --threads $(THREADS) $(1) +incdir+$(2) --top scan_shift_tb +chains=$(2)/chains.txt > $(3) 2>&1
