@@ -183,6 +183,10 @@ handshake whose payload is held stable, and core events cross as toggles or
 levels, never as single-cycle pulses, because axi_clk samples every other clk
 edge.
 
+In the metal-fix revision one register of u_regs, CONTROL.AUTO_SWITCH, is
+clocked by clk (section Revision with software control of the automatic
+switch).
+
 Both resets are active low and synchronous. Each passes through its own
 three-flop pipeline (reset_sync) in its own domain and reaches the units three
 cycles later, for as long as the pin was low, as an active-high synchronous
@@ -1010,6 +1014,247 @@ out the AES and its sharing with INSTALL, the frames of other streams, the
 second pair of ANs (a SWITCH to AN 2 is tested in auto_switch), DESC_WRITE, core
 reset and the register file. It loads read_at_threshold only in the capture
 cycle, which gives the same value in EVALUATE as the RTL's load in every cycle.
+
+Revision with software control of the automatic switch
+======================================================
+
+The metal-fix revision lets software turn the automatic switch of the ECO
+revision on and off with CONTROL.AUTO_SWITCH (bit 4). It is the ECO revision
+with that bit added, and it differs from it only as stated in this section.
+Its ID register reads 32'hCB1D_0102. The change is wired from the ECO
+revision's routed database with spare cells, so the register file and the SA
+context unit gain one flop and a few gates between them and keep their
+structure otherwise. The register is listed in the camera_bridge interface
+specification, together with the outcome of every request that meets it.
+
+Function
+--------
+
+AUTO_SWITCH resets to 1, and while it is 1 the revision behaves exactly as the
+ECO revision. While it is 0 the SA context unit never reads the standby after
+the first state read of a lookup, whatever PN_THRESHOLD holds, and never makes
+an automatic switch. Every frame then takes one read and follows the PN and
+exhaustion rules of the base revision (section PN rules and SA commands). An
+active SA runs to its last PN, the frame that uses 0xFFFFFFFE sets EXHAUSTED
+and PN_EXHAUSTED, and later frames are dropped and counted in FRAMES_DROPPED.
+SA_SWITCHED is never set, and SWITCH, INSTALL and INVALIDATE act as in the base
+revision. PN_THRESHOLD is held and read back but not used.
+
+Clearing AUTO_SWITCH undoes no switch that has been made, so every stream keeps
+its active AN. Setting it to 1 while the active SA of a stream is at the
+threshold, exhausted or not, makes the stream switch at its next frame lookup
+if the standby is ready, by the rules of the ECO revision. That switch clears
+EXHAUSTED and sets SA_SWITCHED.
+
+Writes during a lookup
+----------------------
+
+The SA context unit compares each state read of a lookup with PN_THRESHOLD in
+the cycle in which the read is captured, and evaluates the read in the next
+cycle with the value that AUTO_SWITCH holds in that cycle. A write of
+AUTO_SWITCH that takes effect at the clk edge between the capture and the
+evaluation therefore counts for that read, while a write of PN_THRESHOLD at the
+same edge would not. The third read of a lookup does not use AUTO_SWITCH. A
+frame whose lookup meets a write of AUTO_SWITCH has one of these outcomes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - AUTO_SWITCH in the evaluation of the first read
+     - of the standby read
+     - outcome
+   * - 0
+     - (no standby read)
+     - One read, and the frame is treated as in the base revision.
+   * - 1
+     - 0
+     - The standby is treated as not ready. The frame reads its first SA
+       again and is treated as in the base revision, with no switch, and
+       SA_SWITCHED is not set. The lookup takes three reads.
+   * - 1
+     - 1
+     - The rules of the ECO revision. A switch that they make sets
+       SA_SWITCHED and shows in ACTIVE_AN, even if a write of 0 takes effect
+       at the clk edge that ends the evaluation.
+
+AUTO_SWITCH is held in a flop on clk. The register file performs a write in
+one axi_clk cycle, and its registers on axi_clk take the value at the axi_clk
+edge that ends that cycle. AUTO_SWITCH takes it at the clk edge in the middle
+of the cycle, the first clk edge after the axi_clk edge that starts the write
+cycle, so one clk cycle before PN_THRESHOLD or port_enable would take the same
+write. With the evaluation one cycle after the compare, a write of AUTO_SWITCH
+reaches a lookup two clk cycles earlier than a write of PN_THRESHOLD in the
+same bus cycle. A read of CONTROL accepted in the same cycle as the write, or
+later, returns the new value.
+
+Resets
+------
+
+A core reset alone leaves AUTO_SWITCH unchanged, as it leaves every register
+of the register file. A lookup in progress is abandoned with its frame, as in
+the ECO revision, and once software has installed the SAs again the lookups
+follow the value that AUTO_SWITCH holds.
+
+A register-file reset alone sets AUTO_SWITCH to 1 at the first clk edge inside
+axi_reset, one clk cycle before the registers on axi_clk clear, and holds it at
+1 until the reset ends. The core runs on, so automatic switching resumes from
+that edge, in the way that PN_THRESHOLD returns to its reset value in the ECO
+revision. A frame already taken by an ingress can therefore switch while the
+register file is in reset, and its SA_SWITCHED event may then be lost by the
+reset rules of the ECO revision, while ACTIVE_AN shows the switch. Software
+that runs with the automatic switch off writes AUTO_SWITCH to 0 again after
+the reset, together with the port enables.
+
+The flop that holds AUTO_SWITCH has no reset pin, so the bit is unknown from
+power-up until the first clk edge of a register-file reset. axi_rst_n must
+therefore be asserted after power-up before the first frame is taken, as
+PN_THRESHOLD already requires in the ECO revision.
+
+With both resets together, AUTO_SWITCH returns to 1 as in a register-file
+reset, and the core is reset as in a core reset. The minimum reset lengths are
+those of the base revision, since AUTO_SWITCH takes the reset at its first clk
+edge.
+
+Timing of the new paths
+-----------------------
+
+The AUTO_SWITCH flop is a spare flop beside u_sa, about 70 to 100 um from the
+register file. The spare flops there hang on ungated clk leaves and the clock
+tree is frozen, so the flop is clocked by clk, although it belongs to the
+register file in the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - launch
+     - capture
+   * - CONTROL write decode, write data bit 4 and the register-file reset to
+       AUTO_SWITCH
+     - axi_clk (u_regs)
+     - clk
+   * - AUTO_SWITCH to the CONTROL read data (s_axil_rdata and r_pending_data)
+     - clk
+     - axi_clk (u_regs)
+   * - AUTO_SWITCH to the lookup's decisions (the lookup state, the active
+       ANs, EXHAUSTED, the switch event and the state memory's port
+       registers)
+     - clk
+     - clk
+
+clk and axi_clk are synchronous, with axi_clk divided by 2 from clk outside the
+block and rising edges aligned. These paths are therefore timed with 1 ns in
+both directions, as every path between the two clocks is, with the setup and
+hold uncertainties of the section Timing plan, and they need no false or
+multicycle path. The data that axi_clk launches toward AUTO_SWITCH is stable
+for the two clk cycles of the axi_clk cycle, so the flop takes the same value
+at the middle clk edge and at the edge that ends the cycle. The other inputs
+of the register file's read mux are launched by axi_clk and have its whole
+period, but AUTO_SWITCH can change at the middle clk edge, so its path to the
+read data has 1 ns, with about 70 to 100 um of wire. The slack of each path
+comes from the layout runs of the revision.
+
+Verification of the revision
+----------------------------
+
+The testbench and the reference model take the revision as an option
+(``+revision=mfix``), which every run of the revision passes. The runs of the
+ECO revision, the base runs among them, pass on it with AUTO_SWITCH at its
+reset value, and expect ID 32'hCB1D_0102 and CONTROL 32'h0000_0010 after
+reset. Their writes of CONTROL set the port enables and keep AUTO_SWITCH as it
+stands. The reference model takes AUTO_SWITCH into the switch rule, and the
+scoreboard keeps the values that a lookup may have seen, as it does for
+PN_THRESHOLD. The revision adds the run switch_control. The sign-off command
+allows twelve runs, so presentation_time and rekey run one after the other in
+one simulation, as slow_mac and pn_exhaustion do in the ECO revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of switch_control
+     - what it checks
+   * - CONTROL
+     - the reset value and the ID value, both fields written through each byte
+       strobe (a write without strobe 0 changes neither), bits [31:5] reading
+       0, and a read accepted in the cycle of a write returning the new value
+   * - AUTO_SWITCH at 0
+     - with the active SA past the threshold and a ready standby, every frame
+       on the active SA with the base PNs, ACTIVE_AN and SA_SWITCHED
+       unchanged. The SA run to exhaustion drops frames and sets EXHAUSTED,
+       PN_EXHAUSTED and irq.
+   * - AUTO_SWITCH set at the threshold
+     - set to 1 with the active SA exhausted, and again with it past the
+       threshold short of exhaustion: the next frame on the standby,
+       ACTIVE_AN, SA_SWITCHED and EXHAUSTED clear
+   * - SWITCH
+     - at 0, to an SA past the threshold with a ready standby, to the standby
+       and back, all frames as in the base. At 1, to an SA past the threshold,
+       with the switch at the next frame.
+   * - core reset
+     - rst_n at minimum length at four points around a switching lookup, with
+       AUTO_SWITCH at 0 and at 1: CONTROL read in the first cycle after the
+       reset, and the first frame after the SAs are installed again switching
+       only at 1
+   * - writes during a lookup
+     - AUTO_SWITCH cleared, AUTO_SWITCH set, and for comparison PN_THRESHOLD
+       lowered onto the active SA, each written with the frame sent in 24
+       successive clk cycles around its lookup. Every frame agrees with
+       ACTIVE_AN and SA_SWITCHED, and each sweep changes its outcome exactly
+       once. The lookup length is seen at the egress as the time to the
+       frame's first beat: one read for a frame that keeps its SA, two for a
+       switch, and three for a frame that reads its first SA again after the
+       clear, which must occur. The set sweep changes its outcome two cycles
+       before the threshold sweep.
+   * - register-file reset
+     - axi_rst_n at minimum length, with the frame sent in 24 successive clk
+       cycles around it and AUTO_SWITCH at 0: CONTROL reading 32'h0000_0010 in
+       the first cycle after the reset, the frame kept on its SA when it is
+       sent early and switching when it is sent late, with one change across
+       the sweep, and SA_SWITCHED set only with a switch
+
+The windows of the sweeps were found by a wider sweep, and the checks that
+every outcome is seen fail the run if the design's timing moves them. In the
+sweeps a frame took 153 cycles from its line to its first beat with one read,
+157 with two and 161 with three. The protocol model sa_switchover was not
+extended with AUTO_SWITCH, so the cases of the table above are checked by the
+testbench alone.
+
+The sign-off command was run on the patched tree on design, bench, coverage and
+mutants. All twelve runs pass, lines and branches are covered to 99.67% and
+99.19% as in the ECO revision, and 29 of 30 mutants are caught over all modules
+and 17 of 20 in control logic. No mutant of the draw falls in the changed
+lines. Beside the three known survivors of the base, the draw holds one more
+survivor: the update of drop_pending in the reassembly manager enabled during
+the core reset, which takes its reset out. It was drawn in place of the core
+reset of aes_for_command in the SA context unit, which the command set aside by
+its rules in this run. It changes no output for a core reset of the minimum
+length. drop_recent is held at 0 during the reset, so a nonzero drop_pending
+counts down once a cycle while the ingress units, also in reset, close no
+buffer, and it reaches 0 within a few cycles. The drop events that it emits are
+lost, as in the RTL, because crc_drop_toggle is held in reset. A shorter reset,
+which this specification does not allow, is not tested.
+
+The mutants of the lines that the patch changes in the RTL are run by
+tests/mutants/changed_lines.py, which applies each one to a copy of the patched
+tree's RTL, builds the testbench and runs all twelve runs on it. It fails if a
+mutant does not apply, falls outside the lines that the patch adds, survives
+without being listed as equivalent with a reason, or is caught while listed so.
+The 78 mutants are the reset value of AUTO_SWITCH, its reset taken out, stuck
+at 1 and inverted, each term of its write enable inverted or stuck, the
+enable's AND made an OR, byte strobe 1 in place of strobe 0, its write data
+inverted, stuck or taken from bit 3 or bit 5, the flop clocked by axi_clk in
+the register file and at the top, the read bit inverted or stuck, bit 5 of the
+CONTROL read set, each of the 32 bits of the ID value inverted, the SA context
+unit's input tied to 0 and to 1, and each term of standby_ready and of the
+changed line of read_standby inverted or stuck at 0 or 1. A term stuck at 1 is
+the term removed. Every one is caught, so none is listed as equivalent.
+switch_control catches 74 of them. The four others are stuck-at-1 terms of the
+ECO revision's logic on the changed lines (read_valid, read_at_threshold and
+pn_last in standby_ready, read_valid in read_standby), which auto_switch
+catches. switch_control stops on the auto_switch term of standby_ready stuck at
+1 in its clear sweep, where no frame reads its first SA again, and on
+AUTO_SWITCH clocked by axi_clk where the set sweep leads the threshold sweep by
+one cycle instead of two. With four jobs the script ran in under three minutes.
 
 Verification
 ============
