@@ -88,7 +88,7 @@ FLOW_SHARED = $(filter-out $(foreach name,$(STAGES) picture scan_reorder extract
 LAYOUT_SETTINGS = THREADS=$(THREADS) HOLD_REPAIR_OPTIONS=$(HOLD_REPAIR_OPTIONS)
 
 
-.PHONY: mfix_tree mfix_layout mfix signoff_mfix picture_mfix layer_changes m1_mask
+.PHONY: mfix_tree mfix_layout mfix signoff_mfix picture_mfix layer_changes m1_mask mfix_mutants
 .PHONY: all tools synth $(STAGES) gds clock_check equivalence_final model_vectors picture model bench fourstate fourstate_rtl fourstate_netlist scan_shift scan_shift_final scan_shift_faults \
 	vt_share flow_check equivalence early drop_maps cell_counts hold_buffers correlation floorplan_check signoff_ci ci signoff signoff_revision handoff clean eco_tree eco_layout eco signoff_eco
 
@@ -314,6 +314,13 @@ layer_changes: $(ROUTED_TARGET)
 	python3 scripts/layer_changes.py $(ECO_BUILD_DIR)/10_final.def $(BUILD_DIR)/10_final.def --lef $(firstword $(MFIX_LEFS)) \
 	  | tee $(BUILD_DIR)/reports/layer_changes.rpt
 
+# every mutant of the RTL lines that the metal fix's patch adds must fail a testbench run
+mfix_mutants: mfix_tree
+	python3 tests/mutants/changed_lines.py --simulator "$(mutant_simulator)" --tree $(MFIX_TREE) \
+	  --patch $(lastword $(MFIX_PATCHES)) --work $(MFIX_BUILD_DIR)/mutants --jobs 4 > $(MFIX_BUILD_DIR)/logs/mutants.log 2>&1 \
+	  || { tail -20 $(MFIX_BUILD_DIR)/logs/mutants.log; exit 1; }
+	@tail -3 $(MFIX_BUILD_DIR)/logs/mutants.log
+
 m1_mask: gds
 	python3 scripts/check_m1_mask.py $(ECO_BUILD_DIR)/10_final.def $(BUILD_DIR)/10_final.def --lef $(MFIX_LEFS)
 	$(PYTHON_EXE) scripts/mask_xor.py $(ECO_BUILD_DIR)/10_final.gds $(BUILD_DIR)/10_final.gds --layer M1=19/0
@@ -498,7 +505,7 @@ ci:
 	$(MAKE) -k signoff_ci model_vectors flow_check vt_share floorplan_check fourstate scan_shift equivalence early
 
 # the whole sign-off of one revision; it needs the routed database, which the later stages build
-REVISION_CHECKS = $(if $(filter mfix,$(REVISION)),layer_changes m1_mask)
+REVISION_CHECKS = $(if $(filter mfix,$(REVISION)),layer_changes m1_mask mfix_mutants)
 signoff_revision: gds clock_check flow_check vt_share floorplan_check fourstate equivalence_final scan_shift scan_shift_final \
   $(REVISION_CHECKS)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(if $(SIGNOFF_RELEASE),--release) $(if $(SIGNOFF_RECORD),--record)
