@@ -11,7 +11,9 @@ revision, given the requirements, the specification and the planned patch, and
 each fix was made in all three. Rows 20 to 30 come from a review of the plan of
 release 1.1 (hold-buffer and clock-tree recovery), given the requirements, the
 plan and the flow scripts, before the first run; the runs named are in
-``runs/``.
+``runs/``. Rows 31 to 38 come from a review of the metal-fix revision's plan,
+given the requirements, the plan, the spare wiring and the stage's scripts, with
+a trial layout on release 1.1's ECO database (run r15).
 
 .. list-table::
    :header-rows: 1
@@ -291,3 +293,75 @@ plan and the flow scripts, before the first run; the runs named are in
      - route_hold is a stage of its own and flow/extract.tcl is an input of
        the stages that call it only.
      - Makefile
+   * - 31
+     - Metal fix: the RTL patch gated the data of read_at_threshold, the design
+       of the first trial, while the layout gates the registered compare where
+       the lookup reads it. The RTL would not be equal to the layout, and the
+       testbench expected AUTO_SWITCH to act one clk cycle before PN_THRESHOLD
+       in a lookup, where the layout acts two before.
+     - blocking
+     - read_standby and standby_ready each take AUTO_SWITCH as one more term,
+       read_at_threshold is loaded as in the ECO revision, and the sweep of
+       writes during a lookup expects two cycles.
+     - two-step equivalence of the routed netlist with the patched RTL
+       (equivalent at both steps), switch_control, r16
+   * - 32
+     - Metal fix: the patch was not committed, and with no patch in
+       eco/metal_fix the tree would be the ECO revision's without a warning.
+     - moderate
+     - The patch is committed, and mfix_tree stops when eco/metal_fix holds no
+       patch.
+     - ``make REVISION=mfix mfix_tree MFIX_PATCHES=`` stops
+   * - 33
+     - Metal fix: the specification and the interface had the lookup sample
+       AUTO_SWITCH when each read is captured.
+     - moderate
+     - The text has the lookup read the bit when it evaluates each read, one
+       cycle after the compare takes PN_THRESHOLD, with the outcomes of a
+       write in that cycle.
+     - switch_control (sweep of writes during a lookup)
+   * - 34
+     - Metal fix: the stage destroyed the nets of tie cells whose spares took
+       other inputs, so the tie cells stood unconnected and the frozen check
+       counted 11 cells removed against a goal of 0.
+     - blocking
+     - Such a net keeps the tie's output and loses only its wires.
+     - frozen check: cells added, removed, moved and resized 0 (r15, r16)
+   * - 35
+     - Metal fix: the frozen check fails on M1 because each new V1 via counts
+       as an M1 change, and nothing in the flow showed that the M1 mask is
+       unchanged.
+     - moderate
+     - The item stays open with a 'tool:' reason. make m1_mask, part of the
+       revision's sign-off target, checks that every added or removed V1 via
+       lies inside an M1 pin of its net and that the XOR of M1 between the two
+       GDS files is empty, and a fault moves a via off its pin. M6, M7, V5 and
+       V6 join the frozen layers.
+     - m1_mask, fault via_off_pin, frozen layers M6 to M9 and V5 to V8 (r15,
+       r16)
+   * - 36
+     - Metal fix: the routed copy's violations were counted only where they
+       named a routed net, which a bracketed name in the router's escaped
+       report would never match, and a changed net with no timed path passed
+       the stage.
+     - moderate
+     - Names are unescaped before they are compared, a changed net that no
+       timed path crosses stops the stage unless a tie cell makes it
+       constant, and the sign-off command's routing and DRC checks judge the
+       final layout.
+     - routing and drc checks (r15, r16)
+   * - 37
+     - Metal fix: the spare flop keeps its name, which the RTL does not have,
+       so the equivalence checks could find no partner for it.
+     - moderate
+     - The logical netlist names the register as synthesis would, and the
+       equivalence check's copy of the routed netlist takes that name. The
+       first step went from undecided after 1,800 s to equivalent in 70 s.
+     - two-step equivalence, sign-off equiv and rtl (r16)
+   * - 38
+     - Metal fix: the spare flop has no reset, so AUTO_SWITCH is unknown until
+       the first clk edge of a register-file reset.
+     - minor
+     - The specification requires axi_rst_n at power-up before any frame, as
+       PN_THRESHOLD of the ECO revision already needs.
+     - four-state simulation of the routed netlist (r16)
