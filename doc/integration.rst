@@ -154,7 +154,7 @@ the ECO's new axi_clk register joined chain 15.
 Revisions
 =========
 
-Two revisions of the block are handed over. The base revision switches a stream
+Three revisions of the block are handed over. The base revision switches a stream
 to its standby SA only on a SWITCH command. The ECO revision also switches
 automatically when the active SA's next_pn reaches PN_THRESHOLD and the standby
 is ready, sets IRQ_STATUS.SA_SWITCHED (bit 3, interrupting when IRQ_ENABLE[3] is
@@ -165,15 +165,28 @@ revision is built by a scripted change on the base's routed database, so only
 the cells and wires of the change differ (90 instances added and one resized
 inverter moved by a site, in release 1.1's runs r13 and r14), most of them beside
 the SA context memories and a few in the register
-file, and its chains keep their ports and stay within 10% of each other. Each revision has its own
-hand-off views, built by ``make handoff`` from its own final database.
+file, and its chains keep their ports and stay within 10% of each other.
+
+The metal-fix revision is the ECO revision with CONTROL[4] AUTO_SWITCH, which lets software turn
+the automatic switch off (0) and on again (1, its reset value), and it reads 32'hCB1D_0102 from
+its ID register. AUTO_SWITCH is held on clk, so axi_rst_n must be asserted after power-up before
+the first frame, and a register-file reset sets it to 1 again. The revision changes eight of the
+ECO revision's masks, V1, M2, V2, M3, V3, M4, V4 and M5. Every cell, fill and tap cell stands as
+in the ECO revision with the same size and threshold voltage, and M1, M6 to M9 and V5 to V8 are
+unchanged (the new V1 vias land inside the cells' M1 pins). The new logic takes 15 of the spare
+cells beside the SA context memories. Of the 38 nets whose wiring changed, 27 are routed again on
+M2 to M5 and 11, the nets of tie cells whose spares now take other inputs, lose their wires. Its
+scan chains are the ECO revision's, in the same order.
+
+Each revision has its own hand-off views, built by ``make handoff`` from its own final database.
 
 Hand-off views
 ==============
 
 The views of a revision are built from its final database by ``make handoff`` into
 ``build/camera_bridge/handoff/`` and are not committed. HANDOFF_DB names the database and DESIGN
-the build folder, and the ECO revision's views come from its own database by the same target.
+the build folder, and the ECO and metal-fix revisions' views come from their own databases by the
+same target (``REVISION=eco`` or ``REVISION=mfix``).
 Each view is read back and checked before the target ends.
 
 .. list-table::

@@ -10,23 +10,24 @@ the record says. Overflow is the global router's remaining overflow and DRC the
 detailed router's violation count. Area is standard-cell area
 without taps and fill. Each run has its record beside this table.
 
-======  ========  ==============  ===========  ========  =========  ========  =====  ==========  =====================================
-Run     Commit    Stage reached   Setup WNS    TNS       Hold WNS   Overflow  DRC    Cell area   Record
-======  ========  ==============  ===========  ========  =========  ========  =====  ==========  =====================================
-r01     8013b75   placement       +124.7 ps    0         -29.7 ps   n/a       n/a    9,805 um2   `r01_trial_placement.rst`
-r02     ac06da0   sign-off        +55.4 ps     0         +2.3 ps    2 tracks  0      10,775 um2  `r02_first_full_pass.rst`
-r03     892b440   power and drop  +55.3 ps     0         +7.8 ps    4 tracks  0      n/a         `r03_supply_grid.rst`
-r04     4684ea9   sign-off slack  +80.9 ps     0         +2.1 ps    1 track   0      n/a         `r04_scan_reorder.rst`
-r05     087b28e   sign-off, pass  +38.8 ps     0         +2.7 ps    3 tracks  0      10,409 um2  `r05_closure.rst`
-r06     3cae24a   ECO sign-off    +21.6 ps     0         +3.6 ps    n/a       0      10,428 um2  `r06_eco.rst`
-r07     d30e9fa   sign-off, pass  +38.8 ps     0         +2.7 ps    3 tracks  0      10,409 um2  `r07_clean_base.rst`
-r08     af86c33   ECO sign-off    +36.0 ps     0         +3.8 ps    n/a       0      10,418 um2  `r08_eco_edit.rst`
-r09     f0b3cc5   release, base   +38.8 ps     0         +2.7 ps    3 tracks  0      10,409 um2  `r09_release.rst`
-r09     f0b3cc5   release, ECO    +36.0 ps     0         +3.8 ps    n/a       0      10,418 um2  `r09_release.rst`
-r10     3176c6f+  hold stage     +37.1 ps     0         +7.1 ps    1 track   0      n/a         `r10_hold_stage_trial.rst`
-r11     e916159   sign-off slack +48.7 ps     0         +3.5 ps    2 tracks  0      n/a         `r11_missed_only.rst`
-r12     e916159+  hold stage     +67.3 ps     0         +4.1 ps    2 tracks  0      n/a         `r12_setup_aim.rst`
-r13     07a821e   sign-off, pass +53.7 ps     0         +3.7 ps    2 tracks  0      10,173 um2  `r13_record.rst`
-r14     9106185   release, base  +53.7 ps     0         +3.7 ps    2 tracks  0      10,173 um2  `r14_release.rst`
-r14     9106185   release, ECO   +35.9 ps     0         +3.7 ps    n/a       0      10,181 um2  `r14_release.rst`
-======  ========  ==============  ===========  ========  =========  ========  =====  ==========  =====================================
+===  ========  ==============  =========  ===  ========  ========  ===  ==========  ==========================
+Run  Commit    Stage reached   Setup WNS  TNS  Hold WNS  Overflow  DRC  Cell area   Record
+===  ========  ==============  =========  ===  ========  ========  ===  ==========  ==========================
+r01  8013b75   placement       +124.7 ps  0    -29.7 ps  n/a       n/a  9,805 um2   `r01_trial_placement.rst`
+r02  ac06da0   sign-off        +55.4 ps   0    +2.3 ps   2 tracks  0    10,775 um2  `r02_first_full_pass.rst`
+r03  892b440   power and drop  +55.3 ps   0    +7.8 ps   4 tracks  0    n/a         `r03_supply_grid.rst`
+r04  4684ea9   sign-off slack  +80.9 ps   0    +2.1 ps   1 track   0    n/a         `r04_scan_reorder.rst`
+r05  087b28e   sign-off, pass  +38.8 ps   0    +2.7 ps   3 tracks  0    10,409 um2  `r05_closure.rst`
+r06  3cae24a   ECO sign-off    +21.6 ps   0    +3.6 ps   n/a       0    10,428 um2  `r06_eco.rst`
+r07  d30e9fa   sign-off, pass  +38.8 ps   0    +2.7 ps   3 tracks  0    10,409 um2  `r07_clean_base.rst`
+r08  af86c33   ECO sign-off    +36.0 ps   0    +3.8 ps   n/a       0    10,418 um2  `r08_eco_edit.rst`
+r09  f0b3cc5   release, base   +38.8 ps   0    +2.7 ps   3 tracks  0    10,409 um2  `r09_release.rst`
+r09  f0b3cc5   release, ECO    +36.0 ps   0    +3.8 ps   n/a       0    10,418 um2  `r09_release.rst`
+r10  3176c6f+  hold stage      +37.1 ps   0    +7.1 ps   1 track   0    n/a         `r10_hold_stage_trial.rst`
+r11  e916159   sign-off slack  +48.7 ps   0    +3.5 ps   2 tracks  0    n/a         `r11_missed_only.rst`
+r12  e916159+  hold stage      +67.3 ps   0    +4.1 ps   2 tracks  0    n/a         `r12_setup_aim.rst`
+r13  07a821e   sign-off, pass  +53.7 ps   0    +3.7 ps   2 tracks  0    10,173 um2  `r13_record.rst`
+r14  9106185   release, base   +53.7 ps   0    +3.7 ps   2 tracks  0    10,173 um2  `r14_release.rst`
+r14  9106185   release, ECO    +35.9 ps   0    +3.7 ps   n/a       0    10,181 um2  `r14_release.rst`
+r15  d365646+  metal fix       +35.6 ps   0    +3.7 ps   n/a       0    10,181 um2  `r15_metal_fix_trials.rst`
+===  ========  ==============  =========  ===  ========  ========  ===  ==========  ==========================
