@@ -199,7 +199,7 @@ command counts each via as a change of M1.
 Trials
 ======
 
-Each trial ran the stage on run r14's ECO database.
+Each trial ran the stage on run r14's ECO database (run r15).
 
 .. list-table::
    :header-rows: 1
@@ -222,13 +222,18 @@ Each trial ran the stage on run r14's ECO database.
        at 0; flop spare_SDFHx1_6
      - setup at the flop +93.9 ps, worst setup +35.5 ps and hold +3.9 ps in the
        flow; M6, M7, V5 and V6 unchanged; the sign-off command's frozen check
-       passes base_layers, M8, M9, V7 and V8 and counts 37 V1 via changes on
-       M1
+       passes base_layers, M8, M9, V7 and V8, counts 37 V1 via changes on M1,
+       and counts the 11 tie cells whose nets the stage destroyed as removed
+   * - 4
+     - tie nets kept with only their tie cell; the logical netlist names the
+       new register as synthesis would
+     - frozen check: no cell added, removed, moved or resized, M6 to M9 and V5
+       to V8 unchanged, M1 open; both steps of the equivalence check pass
 
 Spare cells for the next base
 =============================
 
-This change used 14 of the 77 spare gates that the ECO revision left and one
+This change used 14 of the 67 spare gates that the ECO revision left and one
 of its three spare flops, and it met its timing. It also showed what the spare
 set of release 1.1 lacks, which a next base should provide.
 
@@ -259,5 +264,5 @@ set of release 1.1 lacks, which a next base should provide.
      - 20 inverters, 4 TIEHI, and a few MUX2 and AND2/OR2 beside the NAND2,
        NOR2, XOR2 and AO22
    * - one pool for every later change
-     - 2 flops and 63 gates left after this change, all beside u_sa
+     - 2 flops and 53 gates left after this change, all beside u_sa
      - enough in each group for two more changes of this size
