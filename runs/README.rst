@@ -30,4 +30,7 @@ r13  07a821e   sign-off, pass  +53.7 ps   0    +3.7 ps   2 tracks  0    10,173 u
 r14  9106185   release, base   +53.7 ps   0    +3.7 ps   2 tracks  0    10,173 um2  `r14_release.rst`
 r14  9106185   release, ECO    +35.9 ps   0    +3.7 ps   n/a       0    10,181 um2  `r14_release.rst`
 r15  d365646+  metal fix       +35.6 ps   0    +3.7 ps   n/a       0    10,181 um2  `r15_metal_fix_trials.rst`
+r16  7d0d6dd   release, base   +53.7 ps   0    +3.7 ps   2 tracks  0    10,173 um2  `r16_release.rst`
+r16  7d0d6dd   release, ECO    +35.9 ps   0    +3.7 ps   n/a       0    10,181 um2  `r16_release.rst`
+r16  7d0d6dd   metal fix       +35.6 ps   0    +3.7 ps   n/a       0    10,181 um2  `r16_release.rst`
 ===  ========  ==============  =========  ===  ========  ========  ===  ==========  ==========================

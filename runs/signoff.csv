@@ -27,3 +27,17 @@ camera_bridge_eco,setup_slack_ns,0.035887
 camera_bridge_eco,synth_cells,55143
 camera_bridge_eco,timed_endpoints,63944
 camera_bridge_eco,wire_length_um,528118
+camera_bridge_mfix,bench_cycles,11672
+camera_bridge_mfix,bench_hashed_gbps,32
+camera_bridge_mfix,cell_area_um2,10181.3
+camera_bridge_mfix,core_area_um2,36532.1
+camera_bridge_mfix,die_area_um2,38582.6
+camera_bridge_mfix,excepted_endpoints,0
+camera_bridge_mfix,exceptions,2
+camera_bridge_mfix,hold_slack_ns,0.003718
+camera_bridge_mfix,period_ns,1
+camera_bridge_mfix,power_mw,84.7642
+camera_bridge_mfix,setup_slack_ns,0.035618
+camera_bridge_mfix,synth_cells,55165
+camera_bridge_mfix,timed_endpoints,63946
+camera_bridge_mfix,wire_length_um,528904
