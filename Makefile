@@ -5,8 +5,12 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 # revisions: the base, built from this tree, the ECO, a patched copy of it laid out from the base's routed database,
-# and the metal fix, the ECO's copy patched again and wired from the ECO's routed database with spare cells
+# and the metal fix, the ECO's copy patched again and wired from the ECO's routed database with spare cells;
+# and the 1.2 GHz grade (REVISION=1g2), the base's function laid out anew from this tree at a shorter period, with
+# its own design description, constraints and flow settings
 REVISION ?= base
+DESIGN_JSON = $(SOURCE_DIR)design.json
+FLOW_GRADE =
 BASE_BUILD_DIR = build/$(DESIGN)
 ECO_BUILD_DIR = build/$(DESIGN)_eco
 ECO_TREE = $(ECO_BUILD_DIR)/tree
@@ -35,6 +39,17 @@ ROUTED_TARGET = eco_layout
 CHECK_STAGE = 10_final
 FOUR_STATE_NETLIST = $(BUILD_DIR)/10_final.v
 FOUR_STATE_TARGET = eco_layout
+else ifeq ($(REVISION),1g2)
+BUILD_DIR = build/$(DESIGN)_1g2
+SOURCE_DIR =
+DESIGN_JSON = grade/$(DESIGN)_1g2.json
+FLOW_GRADE = 1g2
+SIGNOFF_NAME = $(DESIGN)_1g2
+SOURCES_TARGET =
+ROUTED_TARGET = final
+CHECK_STAGE = 6_place
+FOUR_STATE_NETLIST = $(SYNTH_NETLIST)
+FOUR_STATE_TARGET = synth
 else ifeq ($(REVISION),base)
 BUILD_DIR = $(BASE_BUILD_DIR)
 SOURCE_DIR =
@@ -45,21 +60,21 @@ CHECK_STAGE = 6_place
 FOUR_STATE_NETLIST = $(SYNTH_NETLIST)
 FOUR_STATE_TARGET = synth
 else
-$(error REVISION is base, eco or mfix)
+$(error REVISION is base, eco, mfix or 1g2)
 endif
 CHECK_TARGET = $(if $(filter 6_place,$(CHECK_STAGE)),place,$(ROUTED_TARGET))
 
-SDC = $(SOURCE_DIR)constraints/$(DESIGN)_func.sdc
+SDC = $(SOURCE_DIR)constraints/$(DESIGN)$(if $(FLOW_GRADE),_$(FLOW_GRADE))_func.sdc
 SIGNOFF_CONFIG = signoff/$(SIGNOFF_NAME).toml
 SIGNOFF_DIR = build/signoff
 
 MACROS = fakeram_256x64 fakeram7_64x256 fakeram7_128x64
 # read when used, since the ECO's tree may not exist yet when make starts
 RTL_FILES = $(shell python3 -c 'import json, os; root = "$(SOURCE_DIR)"; \
-  design = root + "design.json" if os.path.exists(root + "design.json") else "design.json"; \
+  design = "$(DESIGN_JSON)" if os.path.exists("$(DESIGN_JSON)") else "design.json"; \
   print(" ".join(root + name for name in json.load(open(design))["files"]))')
 
-export DESIGN THREADS GHASH_DIGIT FLOW_HOME PLATFORM_DIR BUILD_DIR SDC RTL_FILES CHECK_STAGE
+export DESIGN THREADS GHASH_DIGIT FLOW_HOME PLATFORM_DIR BUILD_DIR SDC RTL_FILES CHECK_STAGE FLOW_GRADE
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -84,7 +99,8 @@ define stage
 endef
 
 STAGES = floorplan scan_swap pdn global_place scan_stitch place cts global_route detail_route route_hold final
-FLOW_SHARED = $(filter-out $(foreach name,$(STAGES) picture scan_reorder extract,flow/$(name).tcl) flow/eco% flow/mfix%,$(wildcard flow/*.tcl))
+FLOW_SHARED = $(filter-out $(foreach name,$(STAGES) picture scan_reorder extract,flow/$(name).tcl) flow/eco% flow/mfix% flow/grade_%,$(wildcard flow/*.tcl)) \
+  $(if $(FLOW_GRADE),flow/grade_$(FLOW_GRADE).tcl)
 LAYOUT_SETTINGS = THREADS=$(THREADS) HOLD_REPAIR_OPTIONS=$(HOLD_REPAIR_OPTIONS)
 
 
@@ -139,7 +155,7 @@ synth: $(SOURCES_TARGET)
 else
 synth: $(SOURCES_TARGET)
 	@mkdir -p $(BUILD_DIR)/synth
-	$(call stage,synth,$(SOURCE_DIR)design.json $(RTL_FILES) tools/synth.tcl $(SDC),$(SYNTH_NETLIST),GHASH_DIGIT=$(GHASH_DIGIT),$(synthesis))
+	$(call stage,synth,$(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl $(SDC),$(SYNTH_NETLIST),GHASH_DIGIT=$(GHASH_DIGIT),$(synthesis))
 endif
 
 # layout, one database per stage
@@ -505,17 +521,29 @@ ci:
 	$(MAKE) -k signoff_ci model_vectors flow_check vt_share floorplan_check fourstate scan_shift equivalence early
 
 # the whole sign-off of one revision; it needs the routed database, which the later stages build
+# The own checks and the sign-off command both run when one of them fails, so that a run gives the verdict.
 REVISION_CHECKS = $(if $(filter mfix,$(REVISION)),layer_changes m1_mask mfix_mutants)
-signoff_revision: gds clock_check flow_check vt_share floorplan_check fourstate equivalence_final scan_shift scan_shift_final \
+OWN_CHECKS = clock_check flow_check vt_share floorplan_check fourstate equivalence_final scan_shift scan_shift_final \
   $(REVISION_CHECKS)
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(if $(SIGNOFF_RELEASE),--release) $(if $(SIGNOFF_RECORD),--record)
+signoff_revision: gds
+	@status=0; \
+	$(MAKE) -k $(OWN_CHECKS) || { echo "$(SIGNOFF_NAME): an own check failed"; status=1; }; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(if $(SIGNOFF_RELEASE),--release) $(if $(SIGNOFF_RECORD),--record) || status=1; \
+	exit $$status
 
-# all three revisions, the ECO from the base's routed database and the metal fix from the ECO's; SIGNOFF_RELEASE=1 gives each run the command's release
-# bars, as for a release
+# every revision to its verdict: the ECO from the base's routed database, the metal fix from the ECO's, and the
+# 1.2 GHz grade; SIGNOFF_RELEASE=1 gives each run the command's release bars, as for a release
+# make goes on past a revision that fails, and its status is not zero while any revision is not signed off.
+SIGNOFF_REVISIONS = base eco mfix 1g2
 ifeq ($(REVISION),base)
-signoff: signoff_revision
-	$(MAKE) REVISION=eco signoff_revision
-	$(MAKE) REVISION=mfix signoff_revision
+signoff:
+	@failed=""; \
+	rm -f $(foreach revision,$(SIGNOFF_REVISIONS),$(SIGNOFF_DIR)/$(DESIGN)$(if $(filter-out base,$(revision)),_$(revision))/report.json); \
+	for revision in $(SIGNOFF_REVISIONS); do \
+	  $(MAKE) REVISION=$$revision signoff_revision || failed="$$failed $$revision"; \
+	done; \
+	python3 scripts/verdicts.py $(foreach revision,$(SIGNOFF_REVISIONS),$(SIGNOFF_DIR)/$(DESIGN)$(if $(filter-out base,$(revision)),_$(revision))); \
+	test -z "$$failed" || { echo "signoff: not signed off:$$failed"; exit 1; }
 else
 signoff: signoff_revision
 endif

@@ -3,6 +3,10 @@ set platform_dir $::env(PLATFORM_DIR)
 set build_dir $::env(BUILD_DIR)
 set design $::env(DESIGN)
 source $flow_dir/settings.tcl
+# a speed grade's settings, where they differ from the base's
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+  source $flow_dir/grade_$::env(FLOW_GRADE).tcl
+}
 set_thread_count $::env(THREADS)
 
 # liberty for the slow and fast corners

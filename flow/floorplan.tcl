@@ -45,6 +45,10 @@ for {set count [expr {int($ideal_height / $step) - 1}]} {$count <= int($ideal_he
     set core_height $height
   }
 }
+# A grade that shares the base's die takes its core height as given.
+if {[info exists fixed_core_height]} {
+  set core_height $fixed_core_height
+}
 set core_width [expr {$core_height * $aspect_ratio}]
 set core_left $core_margin_x
 set core_bottom $core_margin_y
