@@ -50,6 +50,9 @@ set_design_rules -same_polarity
 # or more are gated, to keep the gated branches of the clock tree to a few hundred; smaller banks
 # saved no area.
 set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 32
+if {[info exists ::env(UNGATED_REGISTERS)] && $::env(UNGATED_REGISTERS) ne ""} {
+  set_clock_gating -except $::env(UNGATED_REGISTERS)
+}
 
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
