@@ -44,6 +44,9 @@ BUILD_DIR = build/$(DESIGN)_1g2
 SOURCE_DIR =
 DESIGN_JSON = grade/$(DESIGN)_1g2.json
 FLOW_GRADE = 1g2
+# The egress output registers take eg_ready in their enable, which arrives 650 ps into the 833 ps cycle. A clock
+# gate on them is clocked about 100 ps ahead of the registers and needs 64 ps of setup, so they keep a multiplexer.
+UNGATED_REGISTERS = u_egress.eg_*
 SIGNOFF_NAME = $(DESIGN)_1g2
 SOURCES_TARGET =
 ROUTED_TARGET = final
@@ -74,7 +77,7 @@ RTL_FILES = $(shell python3 -c 'import json, os; root = "$(SOURCE_DIR)"; \
   design = "$(DESIGN_JSON)" if os.path.exists("$(DESIGN_JSON)") else "design.json"; \
   print(" ".join(root + name for name in json.load(open(design))["files"]))')
 
-export DESIGN THREADS GHASH_DIGIT FLOW_HOME PLATFORM_DIR BUILD_DIR SDC RTL_FILES CHECK_STAGE FLOW_GRADE
+export DESIGN THREADS GHASH_DIGIT FLOW_HOME PLATFORM_DIR BUILD_DIR SDC RTL_FILES CHECK_STAGE FLOW_GRADE UNGATED_REGISTERS
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -155,7 +158,7 @@ synth: $(SOURCES_TARGET)
 else
 synth: $(SOURCES_TARGET)
 	@mkdir -p $(BUILD_DIR)/synth
-	$(call stage,synth,$(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl $(SDC),$(SYNTH_NETLIST),GHASH_DIGIT=$(GHASH_DIGIT),$(synthesis))
+	$(call stage,synth,$(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl $(SDC),$(SYNTH_NETLIST),GHASH_DIGIT=$(GHASH_DIGIT)$(if $(UNGATED_REGISTERS), UNGATED_REGISTERS=$(UNGATED_REGISTERS)),$(synthesis))
 endif
 
 # layout, one database per stage
@@ -398,8 +401,11 @@ flow_check: $(CHECK_TARGET)
 vt_share: $(CHECK_TARGET)
 	python3 scripts/check_vt_share.py $(PLACED_DEF)
 
+# the grade keeps its own floorplan and reads its settings over the base's
+FLOORPLAN_DEF = $(if $(FLOW_GRADE),$(BUILD_DIR),$(BASE_BUILD_DIR))/1_floorplan.def
+FLOORPLAN_SETTINGS = $(addprefix --settings ,flow/settings.tcl $(if $(FLOW_GRADE),flow/grade_$(FLOW_GRADE).tcl))
 floorplan_check: $(CHECK_TARGET)
-	python3 scripts/check_floorplan.py $(PLACED_DEF) --floorplan $(BASE_BUILD_DIR)/1_floorplan.def
+	python3 scripts/check_floorplan.py $(PLACED_DEF) --floorplan $(FLOORPLAN_DEF) $(FLOORPLAN_SETTINGS)
 
 # equivalence of the placed netlist with the RTL, scan outputs taken off and scan_en held at 0
 # The proof goes through the synthesized netlist: the RTL against it with the hints of synthesis, then it

@@ -5,6 +5,11 @@ proc is_buffer {inst} {
   regexp {^(BUF|HB)} [[$inst getMaster] getName]
 }
 
+# Setup repair may put a pair of inverters into a scan link, which the chain passes like a buffer.
+proc is_link_stage {inst} {
+  regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]
+}
+
 # where a chain's last flop joins its scan output
 # That is the input of the port buffer when the buffer drives the port alone, else the port. A buffer further up may
 # also drive functional loads that repair hung on the last flop's output, and must keep its input.
@@ -31,7 +36,7 @@ proc scan_stages {net} {
       set lead [expr {$first eq "" ? $iterm : $first}]
       if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
         lappend found [list $iterm $lead]
-      } elseif {[is_buffer $inst]} {
+      } elseif {[is_link_stage $inst]} {
         lappend queue [list [[$inst findITerm Y] getNet] $lead]
       }
     }
@@ -267,10 +272,28 @@ dict for {index flops} $order {
 
 # buffers and nets left without a load
 # Nets are looked up by name, since taking out one buffer can take its input net with it.
+# remove_dangling, with the inverters of a link too
+proc remove_dangling_link {net} {
+  if {[$net getBTermCount] > 0 || [$net getITermCount] != 1} return
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {![regexp {^(TIE|BUF|INV)} [[$inst getMaster] getName]]} return
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  foreach input $inputs {
+    remove_dangling_link $input
+  }
+}
+
 foreach name [lsort -unique $old_nets] {
   set net [$block findNet $name]
   if {$net eq "NULL"} continue
-  remove_dangling $net
+  remove_dangling_link $net
   set net [$block findNet $name]
   if {$net ne "NULL" && [$net getBTermCount] == 0 && [$net getITermCount] == 1} {
     [lindex [$net getITerms] 0] disconnect

@@ -209,7 +209,12 @@ class Checker:
 
     def check_utilization(self, floorplan, placed):
         target = float(self.settings["target_utilization"])
-        if floorplan is not None:
+        if floorplan is not None and "fixed_core_height" in self.settings:
+            height = float(self.settings["fixed_core_height"])
+            left, bottom, right, top = self.core(floorplan)
+            self.result("utilization", abs((top - bottom) - height) < 1e-3,
+                        "core %.2f um high as set, %.2f%% at the floorplan" % (top - bottom, 100 * self.utilization(floorplan, True)))
+        elif floorplan is not None:
             value = self.utilization(floorplan, True)
             self.result("utilization", abs(value - target) <= 0.01,
                         "%.2f%% at the floorplan, target %.0f%% within a point" % (100 * value, 100 * target))
@@ -419,7 +424,8 @@ class Checker:
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     build = os.path.join("build", "camera_bridge")
-    parser.add_argument("--settings", default=os.path.join("flow", "settings.tcl"))
+    parser.add_argument("--settings", action="append",
+                        help="flow settings, later files overriding earlier ones (default flow/settings.tcl)")
     parser.add_argument("placed", nargs="?", default=os.path.join(build, "6_place.def"),
                         help="placed DEF (default %(default)s)")
     parser.add_argument("--floorplan", help="floorplan DEF (default: 1_floorplan.def beside the placed one)")
@@ -434,7 +440,9 @@ def main():
     unknown = [group for group in groups if group not in GROUPS]
     if unknown:
         parser.error("unknown groups %s" % unknown)
-    settings = read_settings(arguments.settings)
+    settings = {}
+    for path in arguments.settings or [os.path.join("flow", "settings.tcl")]:
+        settings.update(read_settings(path))
     masters = read_lefs(sorted(glob.glob(os.path.join(arguments.platform, "lef", "asap7sc7p5t_28_*_1x_*.lef"))) +
                         [os.path.join(arguments.platform, "lef", master + ".lef") for master in settings["macro_masters"]])
     checker = Checker(settings, masters)
