@@ -67,5 +67,9 @@ TOOL_COMMANDS = gatesyn laypnr poppy eqcheck openroad signoff verilator python3 
 # the simulator for the mutants of the metal fix's changed lines: it takes the testbench's files and options
 mutant_simulator = poppy verilate
 
+# the grade's egress bench from a file list, from registers at zero: $(call grade_bench_sim,FILES,SEED,LOG)
+grade_simulator = poppy sim --top egress_bench --x-initial 0
+grade_bench_sim = $(grade_simulator) -f $(1) --seed $(2) +seed=$(2) > $(3) 2>&1
+
 # scan shift simulation of a netlist: $(call scan_shift_sim,FILES,CHAIN_FOLDER,LOG)
 scan_shift_sim = poppy sim --threads $(THREADS) $(1) +incdir+$(2) --top scan_shift_tb +chains=$(2)/chains.txt > $(3) 2>&1
