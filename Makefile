@@ -108,6 +108,7 @@ LAYOUT_SETTINGS = THREADS=$(THREADS) HOLD_REPAIR_OPTIONS=$(HOLD_REPAIR_OPTIONS)
 
 
 .PHONY: mfix_tree mfix_layout mfix signoff_mfix picture_mfix layer_changes m1_mask mfix_mutants
+.PHONY: grade_equivalence grade_equivalence_fault grade_bench grade_mutants
 .PHONY: all tools synth $(STAGES) gds clock_check equivalence_final model_vectors picture model bench fourstate fourstate_rtl fourstate_netlist scan_shift scan_shift_final scan_shift_faults \
 	vt_share flow_check equivalence early drop_maps cell_counts hold_buffers correlation floorplan_check signoff_ci ci signoff signoff_revision handoff clean eco_tree eco_layout eco signoff_eco
 
@@ -350,6 +351,59 @@ picture_mfix: $(ROUTED_TARGET)
 	PICTURE_STAGE=10_final PICTURE_NETS=$(MFIX_WORK)/route_nets.txt PICTURE_AREA="$(MFIX_PICTURE_AREA)" $(picture_marked)
 	convert $(BUILD_DIR)/reports/10_final.png -resize 640x -colors 64 doc/images/$(DESIGN)_mfix_routed.png
 	convert $(BUILD_DIR)/reports/10_final_marked.png -resize 480x -colors 64 doc/images/$(DESIGN)_mfix_changed_nets.png
+
+# the 1.2 GHz grade's egress port against the base's: a proof of equal ports, a bench and the mutants of its lines
+GRADE_DIR = $(abspath build/$(DESIGN)_1g2/egress)
+GRADE_EGRESS = rtl/grade_1g2/egress_port.sv
+GRADE_SOURCES = rtl/camera_bridge_pkg.sv rtl/read_select.sv
+GRADE_BENCH_FILES = $(GRADE_SOURCES) rtl/clock_gate.sv sim/ICGx1_ASAP7_75t_R.sv
+GRADE_SEEDS = 1 2 3 4
+
+# $(call grade_base,FILE): the base's egress port under another module name
+grade_base = sed 's/^module egress_port$$/module egress_port_base/' rtl/egress_port.sv > $(1)
+
+# $(call grade_proof,GRADE,FOLDER): the miter of the two as an AIG, and ABC's sequential equivalence proof on it
+define grade_proof
+	@rm -rf $(2) && mkdir -p $(2)
+	@$(call grade_base,$(2)/egress_port_base.sv)
+	@cp $(GRADE_SOURCES) tests/grade_1g2/egress_miter.sv $(2)/
+	@cp $(1) $(2)/egress_port.sv
+	@cd $(2) && yosys -q -l miter.log -s $(abspath tests/grade_1g2/egress_miter.ys) > /dev/null 2>&1
+	@cd $(2) && timeout 1800 yosys-abc -c "read_aiger miter.aig; print_stats; dprove -v" > proof.log 2>&1 || true
+endef
+
+grade_equivalence:
+	$(call grade_proof,$(GRADE_EGRESS),$(GRADE_DIR)/proof)
+	@grep -q '^Networks are equivalent' $(GRADE_DIR)/proof/proof.log || { tail -5 $(GRADE_DIR)/proof/proof.log; echo "grade_equivalence: not proved"; exit 1; }
+	@grep -E '^Networks are|miter' $(GRADE_DIR)/proof/proof.log
+
+# the proof must find the difference of a select that never flips
+grade_equivalence_fault:
+	@rm -rf $(GRADE_DIR)/fault && mkdir -p $(GRADE_DIR)/fault
+	patch -p1 --batch --fuzz=0 -o $(GRADE_DIR)/fault/egress_port.sv $(GRADE_EGRESS) tests/grade_1g2/stuck_select.patch > /dev/null
+	$(call grade_proof,$(GRADE_DIR)/fault/egress_port.sv,$(GRADE_DIR)/fault/proof)
+	@grep -q '^Networks are not equivalent' $(GRADE_DIR)/fault/proof/proof.log || { tail -5 $(GRADE_DIR)/fault/proof/proof.log; echo "grade_equivalence_fault: the fault was not found"; exit 1; }
+	@grep -E 'asserted in frame|^Networks are' $(GRADE_DIR)/fault/proof/proof.log
+
+# the file list of the grade's bench
+$(GRADE_DIR)/bench/files.f: $(GRADE_BENCH_FILES) $(GRADE_EGRESS) rtl/egress_port.sv tests/grade_1g2/egress_bench.sv
+	@mkdir -p $(GRADE_DIR)/bench
+	@$(call grade_base,$(GRADE_DIR)/bench/egress_port_base.sv)
+	@printf '%s\n' $(abspath $(GRADE_BENCH_FILES)) $(GRADE_DIR)/bench/egress_port_base.sv $(abspath $(GRADE_EGRESS)) \
+	  $(abspath tests/grade_1g2/egress_bench.sv) > $@
+
+grade_bench: $(GRADE_DIR)/bench/files.f
+	@for seed in $(GRADE_SEEDS); do \
+	  $(call grade_bench_sim,$<,$$seed,$(GRADE_DIR)/bench/seed$$seed.log) || { tail -8 $(GRADE_DIR)/bench/seed$$seed.log; exit 1; }; \
+	  grep -q '^egress bench passed' $(GRADE_DIR)/bench/seed$$seed.log || { tail -8 $(GRADE_DIR)/bench/seed$$seed.log; exit 1; }; \
+	  echo "seed $$seed: $$(grep ' cycles: ' $(GRADE_DIR)/bench/seed$$seed.log)"; \
+	done
+
+# every mutant of the lines that the grade's egress port changes must fail the bench
+grade_mutants: $(GRADE_DIR)/bench/files.f
+	python3 tests/grade_1g2/mutants.py --simulator "$(grade_simulator)" --base rtl/egress_port.sv --grade $(GRADE_EGRESS) \
+	  --files $< --work $(GRADE_DIR)/mutants --jobs 4 > $(GRADE_DIR)/mutants.log 2>&1 || { tail -20 $(GRADE_DIR)/mutants.log; exit 1; }
+	@tail -1 $(GRADE_DIR)/mutants.log
 
 # cells of the final layout by what placed them
 cell_counts: final
