@@ -44,9 +44,6 @@ BUILD_DIR = build/$(DESIGN)_1g2
 SOURCE_DIR =
 DESIGN_JSON = grade/$(DESIGN)_1g2.json
 FLOW_GRADE = 1g2
-# The egress output registers take eg_ready in their enable, which arrives 650 ps into the 833 ps cycle. A clock
-# gate on them is clocked about 100 ps ahead of the registers and needs 64 ps of setup, so they keep a multiplexer.
-UNGATED_REGISTERS = u_egress.eg_*
 SIGNOFF_NAME = $(DESIGN)_1g2
 SOURCES_TARGET =
 ROUTED_TARGET = final
