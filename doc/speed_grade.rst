@@ -1,0 +1,166 @@
+1.2 GHz speed grade
+===================
+
+The 1.2 GHz grade (level ``camera_bridge_1g2``) is the base revision's function laid out anew
+for a core clock of 833.3 ps at SS, 0.63 V, 100 C. It takes the 1.0 GHz part's place in the same
+chip: the outline, the pins and their order, the twelve SRAMs, the supply grid and the port
+budgets in nanoseconds are those of the base revision. It is built with ``make REVISION=1g2`` from
+this tree, with its own design description (``grade/camera_bridge_1g2.json``), functional
+constraints (``constraints/camera_bridge_1g2_func.sdc``) and flow settings
+(``flow/grade_1g2.tcl``, read after ``flow/settings.tcl``). The ECO and metal-fix functions are
+not part of it.
+
+Clocks and budgets
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock or interface
+     - 1.0 GHz part
+     - 1.2 GHz grade
+   * - clk
+     - 1000 ps
+     - 833.3 ps
+   * - axi_clk, clk divided by two, synchronous
+     - 2000 ps
+     - 1666.6 ps
+   * - scan shift, both clock ports
+     - 10 ns
+     - 10 ns
+   * - setup and hold uncertainty, OCV derates
+     - 30 ps, 8 ps, 5%
+     - 30 ps, 8 ps, 5%
+   * - outside delay, CSI-2 each way
+     - 400 ps
+     - 400 ps
+   * - outside delay, egress each way
+     - 650 ps
+     - 650 ps
+   * - outside delay, gPTP time and core reset
+     - 500 ps
+     - 500 ps
+   * - outside delay, AXI4-Lite each way (axi_clk)
+     - 900 ps
+     - 900 ps
+
+Port budgets count from the mean clock arrival at the registers. An egress path therefore has
+833.3 - 650 - 30 = 153 ps inside the block. The derates take a further share on every port path,
+because the launching or capturing register and the reference register share only the root of the
+tree: at an insertion delay of about 280 ps the early and late derates differ by about 28 ps. The
+egress registers must also meet hold against an outside minimum delay of zero, so the eg_ready
+paths have a window of about 50 to 90 ps at SS.
+
+Synthesis
+---------
+
+Synthesis reads the grade's constraints and maps to LVT and SLVT cells, with LVT registers. Every
+register bank of 32 bits or more with a common enable is gated, as in the base, the slots of the
+egress output stage included, whose enables come from registers.
+
+Egress output stage
+-------------------
+
+The grade has its own egress port (``rtl/grade_1g2/egress_port.sv``), which the grade's design
+description names in place of the base's. It differs from the base's only in the output stage on
+the free clock. In the base, eg_ready drives the enables of all 77 eg_ output registers. In trial
+t2 after the clock tree, eg_ready to u_egress.eg_data[63] missed setup by 13.8 ps (port buffer
+19 ps, inverter 15 ps, AND2x6 at a fanout of 26 32 ps, inverter 12 ps, AO22 21 ps, setup 19 ps),
+while the same registers launched the outputs with +9.5 ps, so no clock skew could help both.
+
+In the grade every eg_ output bit is an AND-OR of two slot registers and two select registers.
+The slot that is not shown loads the next beat in every cycle, with an enable that comes from a
+register. eg_ready drives only the select registers, ready_seen and terminate_pending.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - bits
+     - function
+   * - slot_a, slot_b
+     - 77 each
+     - eg_valid, eg_error, eg_last, eg_keep and eg_data of a beat
+   * - show_a, show_b
+     - 5 each
+     - select of slot a or b, one copy per group of 16 output bits
+   * - slot_a_shown
+     - 1
+     - slot a shown, the enable of both slots
+
+The select flips when eg_ready is high or eg_valid is low. In core reset slot a takes the next
+beat and slot b the shown one, and the select shows slot a when it flips and slot b otherwise. A
+held beat therefore stays unchanged through a reset, as in the base, and the select registers
+agree after the first cycle of reset. Neither design clears its output stage at reset.
+
+The ports behave exactly as the base's, cycle for cycle, and the interface specification applies
+unchanged. The eg_ outputs come from a two-input AND-OR of registers rather than from one
+register. From the power-up state in which every register is zero the two designs are equal from
+the first cycle, which the proof below covers. From any other power-up state the select registers
+agree after the first clock edge, because they all take one next value, and the grade then behaves
+as the base would from the state in which its eg_ registers hold the shown slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - command
+     - result
+   * - the base's egress port and the grade's in a miter, every output compared in every cycle
+       from registers at zero, sequential equivalence proof
+     - ``make grade_equivalence``
+     - proved in 37 s
+   * - the same with a select that never flips (``tests/grade_1g2/stuck_select.patch``)
+     - ``make grade_equivalence_fault``
+     - difference found at frame 2
+   * - random bench, both ports compared in every cycle, four seeds of 40,000 cycles with record
+       traffic, random eg_ready, clock gating and core resets in mid-frame
+     - ``make grade_bench``
+     - about 375 frames, 18 frames cut by reset and 20,000 held cycles per seed, no difference
+   * - mutants of every statement that the grade adds, run on the bench
+     - ``make grade_mutants``
+     - 74 of 74 killed
+   * - the testbench, by the sign-off command
+     - ``make REVISION=1g2 bench``
+     - 16 of 16 runs pass, 38.402 Gb/s hashed
+
+The proof ties the gated core clock of the egress port to the free clock. The bench runs the clock
+gate as the top level does, requested by the port's busy output.
+
+Threshold voltages
+------------------
+
+* LVT is the default for logic and registers.
+* SLVT is taken by synthesis and by setup repair where a path needs it. The own check holds the
+  placed share to 35% of cells.
+* The clock tree buffers are SLVT. They shorten the insertion delay and with it the share of the
+  derates on the port paths.
+* After routing, registers with at least 100 ps of setup slack on every pin take RVT, whose slower
+  clock-to-output adds hold slack, as in the base.
+
+Floorplan and pins
+------------------
+
+The core is 234.09 by 156.06 um, as the base's, whatever the grade's cell area. The memories stand
+where the base's do and the pins keep the base's edges, order and places, which the sign-off
+configuration holds to the base's final layout. The egress registers stand at the east edge beside
+their pins, and the ingress registers at the west edge, in the ingress strip.
+
+Clock tree
+----------
+
+The trees of clk and axi_clk are built as in the base, with the SRAMs taken off the tree while it
+is built and hung on register leaves afterwards, and axi_clk's insertion matched to clk's within
+10 ps at SS.
+
+Hold
+----
+
+Hold is repaired after the tree at both corners, and again after routing on the sign-off
+extraction, with the base's margins. The aim is at most 3,000 hold buffers.
+
+Spare cells
+-----------
+
+The grade carries the spare set that the metal-fix plan asks of a next base (section Spare cells
+for the next base).
