@@ -65,6 +65,9 @@ endif
 CHECK_TARGET = $(if $(filter 6_place,$(CHECK_STAGE)),place,$(ROUTED_TARGET))
 
 SDC = $(SOURCE_DIR)constraints/$(DESIGN)$(if $(FLOW_GRADE),_$(FLOW_GRADE))_func.sdc
+# each mode's constraints, for the checks and views that time a mode of their own
+export SDC_FUNC = $(SDC)
+export SDC_SHIFT = $(SOURCE_DIR)constraints/$(DESIGN)_shift.sdc
 SIGNOFF_CONFIG = signoff/$(SIGNOFF_NAME).toml
 SIGNOFF_DIR = build/signoff
 

@@ -12,6 +12,12 @@ proc fail {message} {
   exit 1
 }
 
+# a mode's constraints: those the make file names for the revision, else the committed ones
+proc mode_constraints {design mode} {
+  set name SDC_[string toupper $mode]
+  expr {[info exists ::env($name)] ? $::env($name) : "constraints/${design}_$mode.sdc"}
+}
+
 # views
 define_corners {*}$corners
 foreach corner $corners process {SS TT FF} {
@@ -35,7 +41,7 @@ if {![file exists $layout]} {
   fail "no layout at $layout"
 }
 read_def $layout
-read_sdc constraints/${design}_$mode.sdc
+read_sdc [mode_constraints $design $mode]
 set_propagated_clock [all_clocks]
 # A clock gate whose test enable is held at 1 passes no edge in the timer, though the gate is transparent in shift,
 # so scan_en is left free while the tree is measured.

@@ -40,11 +40,17 @@ foreach master {fakeram_256x64 fakeram7_64x256 fakeram7_128x64} {
 }
 read_def $::env(SLACKS_DEF)
 
+# a mode's constraints: those the make file names for the revision, else the committed ones
+proc mode_constraints {design mode} {
+  set name SDC_[string toupper $mode]
+  expr {[info exists ::env($name)] ? $::env($name) : "constraints/${design}_$mode.sdc"}
+}
+
 # The port budgets count from the mean clock arrival, which the constraints read from the built tree, so the
 # parasitics come first.
 read_spef $::env(SLACKS_SPEF)
 set ::clock_tree_built 1
-read_sdc constraints/${design}_$::env(SLACKS_MODE).sdc
+read_sdc [mode_constraints $design $::env(SLACKS_MODE)]
 set_propagated_clock [all_clocks]
 
 # one line for each endpoint: the report's end format gives pin, its cell or direction, required, arrival and slack

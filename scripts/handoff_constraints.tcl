@@ -13,11 +13,17 @@ foreach corner {slow typical fast} process {SS TT FF} {
   read_spef -corner $corner $::env(HANDOFF_DIR)/${top}_$process.spef
 }
 
+# a mode's constraints: those the make file names for the revision, else the committed ones
+proc mode_constraints {design mode} {
+  set name SDC_[string toupper $mode]
+  expr {[info exists ::env($name)] ? $::env($name) : "constraints/${design}_$mode.sdc"}
+}
+
 # The committed constraints count the port budgets from the registers' mean clock arrival with procedures of the
 # sign-off command, which the chip does not have. Written back out of the timer, each budget names the register
 # clock pin that they chose.
 set ::clock_tree_built 1
-read_sdc constraints/${top}_$mode.sdc
+read_sdc [mode_constraints $top $mode]
 set_propagated_clock [all_clocks]
 set constraints $::env(HANDOFF_DIR)/${top}_$mode.sdc
 write_sdc $constraints
