@@ -11,6 +11,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 REVISION ?= base
 DESIGN_JSON = $(SOURCE_DIR)design.json
 FLOW_GRADE =
+UNGATED_REGISTERS =
 BASE_BUILD_DIR = build/$(DESIGN)
 ECO_BUILD_DIR = build/$(DESIGN)_eco
 ECO_TREE = $(ECO_BUILD_DIR)/tree
@@ -44,6 +45,9 @@ BUILD_DIR = build/$(DESIGN)_1g2
 SOURCE_DIR =
 DESIGN_JSON = grade/$(DESIGN)_1g2.json
 FLOW_GRADE = 1g2
+# The egress output slots launch the eg_ outputs and are clocked ahead of the mean (flow/clock_lead.tcl). Behind a
+# clock gate they would be clocked after it, so they keep a multiplexer.
+UNGATED_REGISTERS = u_egress.slot_a* u_egress.slot_b*
 SIGNOFF_NAME = $(DESIGN)_1g2
 SOURCES_TARGET =
 ROUTED_TARGET = final
@@ -582,7 +586,8 @@ ci:
 
 # the whole sign-off of one revision; it needs the routed database, which the later stages build
 # The own checks and the sign-off command both run when one of them fails, so that a run gives the verdict.
-REVISION_CHECKS = $(if $(filter mfix,$(REVISION)),layer_changes m1_mask mfix_mutants)
+REVISION_CHECKS = $(if $(filter mfix,$(REVISION)),layer_changes m1_mask mfix_mutants) \
+  $(if $(filter 1g2,$(REVISION)),grade_equivalence grade_equivalence_fault grade_bench grade_mutants)
 OWN_CHECKS = clock_check flow_check vt_share floorplan_check fourstate equivalence_final scan_shift scan_shift_final \
   $(REVISION_CHECKS)
 signoff_revision: gds

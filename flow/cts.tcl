@@ -221,6 +221,10 @@ for {set pass 0} {$pass < [llength $clock_buffers]} {incr pass} {
   if {!$resized} break
 }
 
+if {[info exists register_clock_leads]} {
+  source $flow_dir/clock_lead.tcl
+}
+
 # insertion delay of axi_clk matched to clk
 # The two clocks are synchronous and every path between them is timed, so the earlier tree is delayed at its root
 # by a chain of buffers, each sized for the closest match, until the mean arrivals at the flops agree at the slow

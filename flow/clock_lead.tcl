@@ -1,0 +1,105 @@
+# registers clocked at a set lead on the mean
+# Each pattern of register_clock_leads names registers on port paths and the time, at the slow corner, by which
+# they are clocked ahead of the mean arrival. Their clock pins leave their leaves, a leaf and lead at a time, for a
+# buffer of their own fed from a free-running net nearer the root. A register behind a clock gate keeps its leaf,
+# since a free net would bypass the gate.
+# Wires take the same time at every corner and cells less at FF, so a feed chosen at SS alone can come late at FF,
+# where the registers of input ports need hold. The lead is scaled to each corner's mean, and a feed and size are
+# judged by their larger miss.
+proc register_offset {pins targets} {
+  set miss 0.0
+  foreach {corner target} $targets {
+    set total 0.0
+    foreach iterm $pins {
+      set total [expr {$total + [arrival $iterm $corner]}]
+    }
+    set offset [expr {$total / [llength $pins] - $target}]
+    if {abs($offset) > abs($miss)} {
+      set miss $offset
+    }
+  }
+  return $miss
+}
+
+# a leaf keeps its load as the tree built it
+proc drives_registers {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] findITerm QN] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set ::clock_tree_built 1
+set free_leaves [lmap entry $tree { lindex $entry 0 }]
+set groups {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set lead ""
+  foreach {pattern value} $register_clock_leads {
+    if {[string match $pattern $name]} {
+      set lead $value
+      break
+    }
+  }
+  if {$lead eq ""} continue
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL"} continue
+  set net [$iterm getNet]
+  if {$net ni $free_leaves} {
+    error "$name is clocked behind a gate and cannot take a lead"
+  }
+  dict lappend groups [list [$net getName] $lead] $iterm
+}
+if {![dict size $groups]} {
+  error "no register matches register_clock_leads"
+}
+
+set means [dict create slow [mean_clock_arrival clk slow] fast [mean_clock_arrival clk fast]]
+set index 0
+dict for {key pins} $groups {
+  lassign $key leaf lead
+  set target [expr {[dict get $means slow] - $lead}]
+  set targets [list slow $target fast [expr {[dict get $means fast] * (1 - $lead / [dict get $means slow])}]]
+  set buffer [insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins [lmap iterm $pins { get_pins [$iterm getName] }] \
+    -buffer_name lead_clock_$index -net_name lead_clock_$index]
+  set buffer [$block findInst [get_full_name $buffer]]
+  set input [$buffer findITerm A]
+  lassign [center [$buffer getBBox]] x y
+
+  # feeds as for the memories: the eight nearest free nets that arrive 10 to 50 ps before the target
+  set feeds {}
+  set nearest [lsort -real -index 0 [lmap entry $tree {
+    lassign $entry feed feed_x feed_y feed_arrival
+    list [expr {abs($feed_x - $x) + abs($feed_y - $y)}] $feed $feed_arrival
+  }]]
+  foreach entry $nearest {
+    lassign $entry feed_distance feed feed_arrival
+    if {[drives_registers $feed]} continue
+    if {$feed_arrival >= $target - 50 && $feed_arrival <= $target - 10} {
+      lappend feeds $feed
+    }
+    if {[llength $feeds] == 8} break
+  }
+  if {![llength $feeds]} {
+    error "no free net of clk arrives 10 to 50 ps before [format %.1f $target] ps near $leaf"
+  }
+  set choice {}
+  foreach feed $feeds {
+    $input disconnect
+    $input connect $feed
+    lassign [best_master $buffer [lindex $pins 0] [list register_offset $pins $targets]] master miss
+    if {$choice eq "" || $miss < [lindex $choice 2]} {
+      set choice [list $feed $master $miss]
+    }
+  }
+  lassign $choice feed master
+  $input disconnect
+  $input connect $feed
+  $buffer swapMaster [[ord::get_db] findMaster $master]
+  estimate_parasitics -placement
+  puts [format "%d registers of %s, %.0f ps ahead: %s on %s, %.1f ps from the target at worst" [llength $pins] $leaf $lead \
+    $master [$feed getName] [register_offset $pins $targets]]
+  incr index
+}
