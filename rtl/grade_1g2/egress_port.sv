@@ -399,7 +399,7 @@ module egress_port
 
   // beat buffer
   // the eg_ registers take a beat in the cycle eg_ready is high and the buffer learns
-  // of it a cycle later from ready_seen, so the candidate is picked with that lag
+  // of it a cycle later from flip_seen, so the candidate is picked with that lag
   beat_t beat_entry [BEAT_DEPTH];
   logic [2:0] beat_head;
   logic [2:0] beat_tail;
@@ -408,7 +408,7 @@ module egress_port
   logic candidate_valid;
   beat_t candidate;
 
-  logic ready_seen;
+  logic flip_seen;
   logic valid_seen;
   logic last_seen;
   logic error_seen;
@@ -417,7 +417,7 @@ module egress_port
   logic terminating_seen;
   logic reset_seen;
 
-  assign consumed = candidate_seen && (ready_seen || !valid_seen) && !terminating_seen;
+  assign consumed = candidate_seen && flip_seen && !terminating_seen;
   assign candidate_pointer = beat_head + 3'(consumed);
   assign candidate_valid = beat_count != 4'(consumed);
   assign candidate = beat_entry[candidate_pointer];
@@ -486,8 +486,9 @@ module egress_port
   logic [SLOT_BITS-1:0] slot_b;
   logic [SLOT_BITS-1:0] shown;
   logic slot_a_shown;
-  logic [SELECT_COPIES-1:0] show_a;
-  logic [SELECT_COPIES-1:0] show_b;
+  logic slot_a_shown_before;
+  logic [SELECT_COPIES-1:0] hide_a;
+  logic [SELECT_COPIES-1:0] hide_b;
   logic flip;
   logic show_a_next;
 
@@ -508,9 +509,16 @@ module egress_port
 
   always_ff @(posedge free_clk) begin
     slot_a_shown <= show_a_next;
-    show_a <= {SELECT_COPIES{show_a_next}};
-    show_b <= {SELECT_COPIES{!show_a_next}};
+    slot_a_shown_before <= slot_a_shown;
+    hide_a <= {SELECT_COPIES{!show_a_next}};
+    hide_b <= {SELECT_COPIES{show_a_next}};
   end
+
+  // last cycle's flip and pending termination, from registers
+  // the select takes the flip in core reset and toggles on it otherwise, so the registers that
+  // would read eg_ready a cycle late read the select instead, and eg_ready reaches only the select
+  assign flip_seen = reset_seen ? slot_a_shown : slot_a_shown ^ slot_a_shown_before;
+  assign terminate_pending = terminating_seen && valid_seen && !last_seen && !flip_seen;
 
   // slots
   always_ff @(posedge free_clk) begin
@@ -529,21 +537,19 @@ module egress_port
 
   always_comb begin
     for (int i = 0; i < SLOT_BITS; i++) begin
-      shown[i] = (show_a[i / SELECT_FANOUT] && slot_a[i]) || (show_b[i / SELECT_FANOUT] && slot_b[i]);
+      shown[i] = (!hide_a[i / SELECT_FANOUT] && slot_a[i]) || (!hide_b[i / SELECT_FANOUT] && slot_b[i]);
     end
   end
 
   assign {eg_valid, eg_error, eg_last, eg_keep, eg_data} = shown;
 
   always_ff @(posedge free_clk) begin
-    ready_seen <= eg_ready;
     valid_seen <= eg_valid;
     last_seen <= eg_last;
     error_seen <= eg_error;
     candidate_seen <= candidate_valid;
     terminating_seen <= terminating;
     reset_seen <= reset;
-    terminate_pending <= terminating && terminate && !eg_ready;
   end
 
   // frames sent
@@ -552,7 +558,7 @@ module egress_port
   logic [1:0] sent_tail;
   logic frame_sent;
 
-  assign frame_sent = ready_seen && valid_seen && last_seen && !error_seen && !reset_seen;
+  assign frame_sent = flip_seen && valid_seen && last_seen && !error_seen && !reset_seen;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -615,7 +621,7 @@ module egress_port
   // checks
   always @(posedge clk) begin
     if (check_enable) begin
-      assert (!(!reset_seen && valid_seen && ready_seen && !last_seen && !eg_valid))
+      assert (!(!reset_seen && valid_seen && flip_seen && !last_seen && !eg_valid))
         else $error("idle beat inside a frame");
       assert (!(token_s4.valid && beat_count - 4'(consumed) == 4'(BEAT_DEPTH)))
         else $error("beat buffer overflow");

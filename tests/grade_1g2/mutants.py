@@ -141,6 +141,7 @@ def main():
     parser.add_argument("--work", required=True, help="folder for the copies and logs")
     parser.add_argument("--seeds", type=int, nargs="+", default=[1, 2])
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--equivalent", help="mutants that no input sequence tells apart, each with its reason")
     arguments = parser.parse_args()
     arguments.work = os.path.abspath(arguments.work)
     arguments.jobs = max(1, min(arguments.jobs, 4))
@@ -151,6 +152,13 @@ def main():
         handle.write(patch_text(arguments.base, arguments.grade))
     added = added_lines(patch).get(arguments.grade, set())
     items = list(mutants(arguments.grade, added))
+
+    # a name may repeat where one line holds a signal twice, and each mutant needs a folder of its own
+    seen = {}
+    for mutant in items:
+        seen[mutant.name] = seen.get(mutant.name, 0) + 1
+        if seen[mutant.name] > 1:
+            mutant.name = "%s_%d" % (mutant.name, seen[mutant.name])
     for mutant in items:
         with open(mutant.path) as handle:
             source = handle.read()
@@ -173,13 +181,30 @@ def main():
         print("ERROR: mutants that do not build or run: %s" % ", ".join(broken))
         return 2
 
+    # Equivalent mutants are listed with the reason that no input sequence tells them apart. A listed mutant that
+    # is killed, or that no longer exists, fails the run, so the list follows the design.
+    equivalent = {}
+    if arguments.equivalent:
+        for line in open(arguments.equivalent):
+            if line.strip() and not line.startswith("#"):
+                name, reason = line.split(None, 1)
+                equivalent[name] = reason.strip()
     survivors = 0
+    listed = 0
     for mutant in results:
         caught = ", ".join("%s (%s)" % run for run in mutant.runs)
+        if not mutant.runs and mutant.name in equivalent:
+            print("%-40s %-9s %s" % (mutant.name, "equivalent", equivalent[mutant.name]))
+            listed += 1
+            continue
         print("%-40s %-9s %s" % (mutant.name, "killed" if mutant.runs else "survived", caught))
         survivors += not mutant.runs
-    print("%d mutants of %d changed lines: %d killed, %d left" % (len(results), len(added), len(results) - survivors,
-                                                                 survivors))
+    stale = sorted(set(equivalent) - {mutant.name for mutant in results if not mutant.runs})
+    if stale:
+        print("ERROR: listed as equivalent but killed or gone: %s" % ", ".join(stale))
+        return 2
+    print("%d mutants of %d changed lines: %d killed, %d equivalent as listed, %d left" % (
+        len(results), len(added), len(results) - survivors - listed, listed, survivors))
     return 1 if survivors else 0
 
 
