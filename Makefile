@@ -112,7 +112,7 @@ LAYOUT_SETTINGS = THREADS=$(THREADS) HOLD_REPAIR_OPTIONS=$(HOLD_REPAIR_OPTIONS)
 
 
 .PHONY: mfix_tree mfix_layout mfix signoff_mfix picture_mfix layer_changes m1_mask mfix_mutants
-.PHONY: grade_equivalence grade_equivalence_fault grade_bench grade_mutants
+.PHONY: grade_equivalence grade_equivalence_fault grade_bench grade_mutants released_layouts
 .PHONY: all tools synth $(STAGES) gds clock_check equivalence_final model_vectors picture model bench fourstate fourstate_rtl fourstate_netlist scan_shift scan_shift_final scan_shift_faults \
 	vt_share flow_check equivalence early drop_maps cell_counts hold_buffers correlation floorplan_check signoff_ci ci signoff signoff_revision handoff clean eco_tree eco_layout eco signoff_eco
 
@@ -406,8 +406,12 @@ grade_bench: $(GRADE_DIR)/bench/files.f
 # every mutant of the lines that the grade's egress port changes must fail the bench
 grade_mutants: $(GRADE_DIR)/bench/files.f
 	python3 tests/grade_1g2/mutants.py --simulator "$(grade_simulator)" --base rtl/egress_port.sv --grade $(GRADE_EGRESS) \
-	  --files $< --work $(GRADE_DIR)/mutants --jobs 4 > $(GRADE_DIR)/mutants.log 2>&1 || { tail -20 $(GRADE_DIR)/mutants.log; exit 1; }
+	  --files $< --work $(GRADE_DIR)/mutants --jobs 4 --equivalent tests/grade_1g2/equivalent_mutants.txt > $(GRADE_DIR)/mutants.log 2>&1 || { tail -20 $(GRADE_DIR)/mutants.log; exit 1; }
 	@tail -1 $(GRADE_DIR)/mutants.log
+
+# the final layouts of release 1.2's three revisions, which later work must leave byte for byte as released
+released_layouts:
+	sha256sum --check tests/released_layouts.sha256
 
 # cells of the final layout by what placed them
 cell_counts: final
@@ -607,6 +611,7 @@ signoff:
 	for revision in $(SIGNOFF_REVISIONS); do \
 	  $(MAKE) REVISION=$$revision signoff_revision || failed="$$failed $$revision"; \
 	done; \
+	$(MAKE) released_layouts || failed="$$failed released_layouts"; \
 	python3 scripts/verdicts.py $(foreach revision,$(SIGNOFF_REVISIONS),$(SIGNOFF_DIR)/$(DESIGN)$(if $(filter-out base,$(revision)),_$(revision))); \
 	test -z "$$failed" || { echo "signoff: not signed off:$$failed"; exit 1; }
 else
