@@ -192,7 +192,8 @@ global_route: cts
 	$(call stage,global_route,$(BUILD_DIR)/7_cts.odb $(FLOW_SHARED) flow/global_route.tcl $(SDC),$(BUILD_DIR)/8_global_route.odb,$(LAYOUT_SETTINGS),$(call router,global_route))
 
 detail_route: global_route
-	$(call stage,detail_route,$(BUILD_DIR)/8_global_route.odb $(FLOW_SHARED) flow/detail_route.tcl $(SDC),$(BUILD_DIR)/9_detail_route.odb,$(LAYOUT_SETTINGS),$(call router,detail_route))
+	$(call stage,detail_route,$(BUILD_DIR)/8_global_route.odb $(FLOW_SHARED) flow/detail_route.tcl $(SDC) \
+	  $(if $(FLOW_GRADE),flow/spare_stubs.py),$(BUILD_DIR)/9_detail_route.odb,$(LAYOUT_SETTINGS),$(call router,detail_route))
 
 route_hold: detail_route
 	$(call stage,route_hold,$(BUILD_DIR)/9_detail_route.odb $(FLOW_SHARED) flow/route_hold.tcl flow/extract.tcl $(SDC),$(BUILD_DIR)/9_route_hold.odb,$(LAYOUT_SETTINGS),$(call router,route_hold))

@@ -9,6 +9,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set reports $build_dir/reports
 file mkdir $reports
 
+# stubs on spare outputs, where a grade plans spare groups
+if {[info exists spare_groups]} {
+  source $flow_dir/spare_stubs.tcl
+}
+
 detailed_route -output_drc $reports/9_route_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
   -top_routing_layer $top_signal_layer -verbose 1
 
