@@ -112,7 +112,7 @@ LAYOUT_SETTINGS = THREADS=$(THREADS) HOLD_REPAIR_OPTIONS=$(HOLD_REPAIR_OPTIONS)
 
 
 .PHONY: mfix_tree mfix_layout mfix signoff_mfix picture_mfix layer_changes m1_mask mfix_mutants
-.PHONY: grade_equivalence grade_equivalence_fault grade_bench grade_mutants released_layouts
+.PHONY: grade_equivalence grade_equivalence_fault grade_bench grade_mutants released_layouts spare_check
 .PHONY: all tools synth $(STAGES) gds clock_check equivalence_final model_vectors picture model bench fourstate fourstate_rtl fourstate_netlist scan_shift scan_shift_final scan_shift_faults \
 	vt_share flow_check equivalence early drop_maps cell_counts hold_buffers correlation floorplan_check signoff_ci ci signoff signoff_revision handoff clean eco_tree eco_layout eco signoff_eco
 
@@ -414,6 +414,13 @@ grade_mutants: $(GRADE_DIR)/bench/files.f
 released_layouts:
 	sha256sum --check tests/released_layouts.sha256
 
+# the grade's spare cells in its routed layout, by group, type and clock, and every spare pin's M2 access
+spare_check: $(ROUTED_TARGET)
+	@test -n "$(FLOW_GRADE)" || { echo "spare_check: REVISION=$(REVISION) plans no spare groups"; exit 1; }
+	python3 scripts/check_spares.py $(BUILD_DIR)/10_final.def --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  $(foreach flavour,$(CELL_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	  --settings flow/settings.tcl flow/grade_$(FLOW_GRADE).tcl | tee $(BUILD_DIR)/reports/spare_check.rpt
+
 # cells of the final layout by what placed them
 cell_counts: final
 	python3 scripts/cell_counts.py $(BUILD_DIR)/10_final.def
@@ -592,7 +599,7 @@ ci:
 # the whole sign-off of one revision; it needs the routed database, which the later stages build
 # The own checks and the sign-off command both run when one of them fails, so that a run gives the verdict.
 REVISION_CHECKS = $(if $(filter mfix,$(REVISION)),layer_changes m1_mask mfix_mutants) \
-  $(if $(filter 1g2,$(REVISION)),grade_equivalence grade_equivalence_fault grade_bench grade_mutants)
+  $(if $(filter 1g2,$(REVISION)),grade_equivalence grade_equivalence_fault grade_bench grade_mutants spare_check)
 OWN_CHECKS = clock_check flow_check vt_share floorplan_check fourstate equivalence_final scan_shift scan_shift_final \
   $(REVISION_CHECKS)
 signoff_revision: gds

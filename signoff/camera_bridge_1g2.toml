@@ -64,3 +64,10 @@ what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
 reason = "every register is 32 bits wide and aligned, so the byte address bits [1:0] select nothing; byte lanes are chosen by wstrb"
 
+# faults of the own checks, planted in a copy of the build
+[[fault]]
+name = "spare_stub_removed"
+build = "python3 tests/faults/damage_def.py build/camera_bridge_1g2/10_final.def remove_stub"
+command = "make REVISION=1g2 -o final spare_check"
+says = "has no M2 access"
+needs = ["build/camera_bridge_1g2/10_final.def"]

@@ -169,6 +169,25 @@ def via_off_pin(lines, arguments):
     sys.exit("no V1 via on net %s" % arguments.net)
 
 
+def remove_stub(lines, arguments):
+    """Takes the wiring off one spare output's stub: the named net, or the first net of one spare pin with wires."""
+    for first, last in statements(lines, "NETS"):
+        text = "".join(lines[first:last + 1])
+        name = text.split()[1]
+        pins = re.findall(r"\( (\S+) \S+ \)", text.split("+")[0])
+        if arguments.net is not None and name != arguments.net:
+            continue
+        if arguments.net is None and (len(pins) != 1 or not pins[0].startswith("spare_") or "+ ROUTED" not in text):
+            continue
+        routed = text.find("+ ROUTED")
+        if routed < 0:
+            sys.exit("net %s has no wiring" % name)
+        lines[first:last + 1] = [text[:routed].rstrip() + " ;\n"] + [""] * (last - first)
+        print("the stub of %s taken off" % name)
+        return
+    sys.exit("no stub net %s" % (arguments.net or "on a spare output"))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
@@ -185,6 +204,8 @@ def main():
     tree.add_argument("ports", nargs="+")
     via = faults.add_parser("via_off_pin", help="move a V1 via of a net off its pin")
     via.add_argument("net")
+    stub = faults.add_parser("remove_stub", help="take the wiring off the stub of a spare output")
+    stub.add_argument("net", nargs="?", help="the stub's net; the first one found by default")
     arguments = parser.parse_args()
 
     with open(arguments.def_file) as stream:
@@ -197,6 +218,8 @@ def main():
         raise_slvt(lines, arguments)
     elif arguments.fault == "via_off_pin":
         via_off_pin(lines, arguments)
+    elif arguments.fault == "remove_stub":
+        remove_stub(lines, arguments)
     elif arguments.fault == "cross_chain":
         cross_chain(lines, arguments.def_file)
     else:
