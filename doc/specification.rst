@@ -781,6 +781,44 @@ below the core average. The ECO may add at most 150 instances and move at most
 macros, pins and clock tree stay frozen. The ECO database is proved equivalent
 to the changed RTL and signed off to the same targets.
 
+The 1.2 GHz grade places its spares in groups instead, one beside the register
+file and one beside each unit that holds state written from it: the SA context
+unit, the four ingress units, the reassembly manager and the encapsulator. A
+group is a 12 um square around its unit's median register, kept off the
+memories and the other groups, and its local density is held about 10 points
+below the core's. Each group holds enough for two changes the size of the metal
+fix (one flop, 4 NAND2, 5 NOR2, 2 XOR2 and 3 AO22 each) and the cells that the
+metal fix lacked. The library has no two-input multiplexer, so a multiplexer is
+an AO22 with an inverter on its select.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - each group
+   * - INVx2
+     - 6
+   * - TIEHIx1, TIELOx1
+     - 2 each
+   * - AND2x2, OR2x2
+     - 2 each
+   * - NAND2x1, NOR2x1, XOR2x1, AO22x1
+     - 8, 10, 4, 8
+   * - SDFHx1 with a reset gate, on clk
+     - 2
+   * - SDFHx1 on axi_clk, and with a reset gate on axi_clk
+     - 4 and 2, register file only
+
+A reset flop takes D from an AND2 of its clock's synchronized active-low reset
+and a tied input, so a new register that clears with its domain takes one
+re-tied input. Every spare pin is reached by a V1 via and M2. Inputs have their
+routed tie nets, and each output gets a net of its own with a V1 via inside its
+M1 pin and an M2 stub one M1 pitch long, placed after routing where the
+router's rules hold and checked by the router. A metal fix then changes M2 and
+the layers above only. make spare_check counts the spares of the routed layout
+by group, type and clock and fails on a group short of its plan or a spare pin
+without M2 access.
+
 Revision with automatic SA switchover
 =====================================
 
