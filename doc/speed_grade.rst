@@ -70,7 +70,11 @@ while the same registers launched the outputs with +9.5 ps, so no clock skew cou
 
 In the grade every eg_ output bit is an AND-OR of two slot registers and two select registers.
 The slot that is not shown loads the next beat in every cycle, with an enable that comes from a
-register. eg_ready drives only the select registers, ready_seen and terminate_pending.
+register. eg_ready drives only the select registers. The base's ready_seen and terminate_pending
+read eg_ready too, and in trial t5 they missed hold at FF with no setup left for delay, so the
+grade derives both from registers: the flip of the last cycle is slot_a_shown against its copy
+of a cycle before (slot_a_shown itself in core reset), and the pending termination is the
+registered terminating, eg_valid and eg_last with that flip.
 
 .. list-table::
    :header-rows: 1
@@ -81,12 +85,16 @@ register. eg_ready drives only the select registers, ready_seen and terminate_pe
    * - slot_a, slot_b
      - 77 each
      - eg_valid, eg_error, eg_last, eg_keep and eg_data of a beat
-   * - show_a, show_b
+   * - hide_a, hide_b
      - 5 each
-     - select of slot a or b, one copy per group of 16 output bits
+     - slot a or b not shown, one copy per group of 16 output bits, so that the inverting output
+       of each flop is the select of the AND-OR
    * - slot_a_shown
      - 1
      - slot a shown, the enable of both slots
+   * - slot_a_shown_before
+     - 1
+     - slot_a_shown of the cycle before, for the flip of the last cycle
 
 The select flips when eg_ready is high or eg_valid is low. In core reset slot a takes the next
 beat and slot b the shown one, and the select shows slot a when it flips and slot b otherwise. A
@@ -109,7 +117,7 @@ as the base would from the state in which its eg_ registers hold the shown slot.
    * - the base's egress port and the grade's in a miter, every output compared in every cycle
        from registers at zero, sequential equivalence proof
      - ``make grade_equivalence``
-     - proved in 37 s
+     - proved in 11 s
    * - the same with a select that never flips (``tests/grade_1g2/stuck_select.patch``)
      - ``make grade_equivalence_fault``
      - difference found at frame 2
@@ -119,13 +127,16 @@ as the base would from the state in which its eg_ registers hold the shown slot.
      - about 375 frames, 18 frames cut by reset and 20,000 held cycles per seed, no difference
    * - mutants of every statement that the grade adds, run on the bench
      - ``make grade_mutants``
-     - 74 of 74 killed
+     - 119 of 121 killed; the other two are equivalent and listed with their reason in
+       ``tests/grade_1g2/equivalent_mutants.txt``
    * - the testbench, by the sign-off command
      - ``make REVISION=1g2 bench``
      - 16 of 16 runs pass, 38.402 Gb/s hashed
 
-The proof ties the gated core clock of the egress port to the free clock. The bench runs the clock
-gate as the top level does, requested by the port's busy output.
+The proof ties the gated core clock of the egress port to the free clock and starts from registers
+at zero. The bench runs the clock gate as the top level does, requested by the port's busy output.
+A proof with the gate free and from any state was not decided within 492 s, so the gated clock and
+other power-up states rest on the bench and on the argument above.
 
 Threshold voltages
 ------------------
@@ -135,6 +146,10 @@ Threshold voltages
   placed share to 35% of cells.
 * The clock tree buffers are SLVT. They shorten the insertion delay and with it the share of the
   derates on the port paths.
+* The buffers that clock the egress select registers may be of any threshold voltage, and one of
+  them may follow an RVT stage: an RVT buffer slows by 1.85 from FF to SS (BUFx4 at a mid load),
+  against 1.65 for SLVT and about 1.53 for the tree as a whole, which moves the branch later at SS
+  for its place at FF (see Clock tree).
 * After routing, registers with at least 100 ps of setup slack on every pin take RVT, whose slower
   clock-to-output adds hold slack, as in the base.
 
@@ -151,7 +166,37 @@ Clock tree
 
 The trees of clk and axi_clk are built as in the base, with the SRAMs taken off the tree while it
 is built and hung on register leaves afterwards, and axi_clk's insertion matched to clk's within
-10 ps at SS.
+10 ps at SS. The tree builder's defaults are kept: larger sink clusters and a BUFx24 root shortened
+the insertion by up to 16 ps, which gives back under 2 ps of derate on a port path, and lengthened
+the eg_ready paths (run record r17).
+
+The egress output stage then gets clock places of its own (``flow/clock_lead.tcl``). Its registers
+leave their leaves, a leaf at a time, for a buffer fed from a free net nearer the root, sized for
+a set lead on the mean clock arrival:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - lead at SS
+     - lead at FF
+     - reason
+   * - u_egress.slot_a, slot_b
+     - 20 ps
+     - 20 ps scaled to FF's mean
+     - launch the eg_ outputs only
+   * - u_egress.hide_a, hide_b, slot_a_shown
+     - 10 ps after
+     - 3 ps ahead
+     - take eg_ready and launch the outputs
+
+eg_ready's window at the select registers is the 183 ps that the outside delays leave, less the
+uncertainties, the setup and hold times, the derates of both clock paths (about 27 ps at SS and
+18 ps at FF, since a port path gets no common-path credit against its reference register) and the
+select's offset from the reference register at each corner. On the mean at both corners the
+eg_ready paths may take 47 to 104 ps at SS; they take about 94 ps at SS and 37 ps at FF. The east
+edge of the tree comes 15 to 30 ps later at FF than its place at SS gives, which closes the window,
+and the RVT stage before the selects' buffer is what moves them back.
 
 Hold
 ----

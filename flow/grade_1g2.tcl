@@ -58,18 +58,27 @@ set spare_resets {
 # Port budgets count from the mean clock arrival, and the 5% derates take a tenth of the insertion delay from
 # every port path. The super-low threshold buffers shorten the tree by about a fifth.
 set clock_buffers {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
-# Registers on the egress port paths, in ps ahead of the mean at SS. The registers that take eg_ready sit on the
-# mean, where eg_ready's window of 650 ps to 0 ps after the edge leaves its paths 52 to 104 ps at SS, and the
-# slots, which only launch the eg_ outputs, 20 ps ahead. Without this the tree clocks the east edge up to 50 ps
-# after the mean (trial t3), where eg_ready misses hold at FF by more than setup at SS leaves for delay.
+# Registers on the egress port paths, in ps ahead of the mean at SS, or at SS and FF. eg_ready reaches only the
+# select registers. Its window of 650 ps to 0 ps after the edge, less uncertainty and the derates of about 265 ps
+# of tree at SS and 170 ps at FF, leaves their paths 104 ps at most at SS and 27 ps at least at FF where they are
+# clocked on the mean at both corners. The east edge of the tree comes up to 20 ps later at FF than its place at
+# SS gives (trials t5 to t8), which closes that window, so the selects hang on a buffer of their own that puts them
+# 10 ps after the mean at SS and 3 ps before it at FF. An RVT buffer is 1.85 times slower at SS than at FF (BUFx4),
+# the tree as a whole 1.53 times, so the selects' buffer may follow an RVT stage fed from a net higher in the tree.
+# The slots only launch the outputs and stand 20 ps ahead.
 set register_clock_leads {
+  u_egress.slot_a_shown* {-10 3}
+  u_egress.hide_a* {-10 3}
+  u_egress.hide_b* {-10 3}
   u_egress.slot_a* 20
   u_egress.slot_b* 20
-  u_egress.show_a* 0
-  u_egress.show_b* 0
-  u_egress.slot_a_shown* 0
-  u_egress.ready_seen* 0
-  u_egress.terminate_pending* 0
+}
+# regular threshold stages that may precede a buffer of a pair of leads
+set lead_stage_buffers {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+set lead_clock_buffers {
+  BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+  BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+  BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 }
 
 # hold on extracted wires

@@ -52,6 +52,57 @@ behind the grade's change of the egress output stage.
 In t2, setup repair at placement put an inverter pair into the link from scan_in[0], where the
 chain trace stopped after the tree; the trace now passes inverter pairs.
 
+Egress output stage and clock leads
+-----------------------------------
+
+Trials t3 to t9 ran with the grade's egress port (``rtl/grade_1g2/egress_port.sv``) to the tree
+stage, t8 and t9 further. Figures are the flow's after the tree: worst setup at SS, worst hold at
+FF, and the endpoint that set them.
+
+=====  ==============================================  ==============================================
+trial  change                                          result after the tree
+=====  ==============================================  ==============================================
+t3     two slots and registered selects; slots and     setup -20.3 ps (eg_ready to show_b[1], the
+       selects 20 ps ahead of the mean                 select clocked 20 ps early); hold -46.9 ps
+                                                       (eg_ready to ready_seen)
+t4     registers that take eg_ready on the mean,       setup -21.8 ps (show_b[3] to eg_data[60]);
+       slots 20 ps ahead (buffers fed from free nets,  hold -17.6 ps (ready_seen, clocked 46.7 ps
+       sized at SS)                                    after the reference at FF)
+t5     leads judged at SS and FF                       setup -17.0 ps; hold -36.7 ps
+t6     eg_ready reaches only the select registers      setup -16.2 ps (eg_ready to hide_a[3]); hold
+       (RTL), selects 10 ps ahead                      -8.1 ps (slot_a_shown)
+t7     selects 15 ps after the mean at SS, 8 ps at FF  setup -27.1 ps; hold -14.5 ps
+t8     selects on the nearby register leaf closest to  setup -21.4 ps (a hold buffer on hide_a[3]);
+       the mean at both corners                        hold -13.8 ps; after routing and four hold
+                                                       rounds: setup -0.9 ps, hold -14.6 ps at FF,
+                                                       1,054 hold buffers, the stage stopped
+t9     selects on a buffer of their own of any         setup -6.2 ps (hide_b[0] to eg_data[0]); hold
+       threshold voltage, aimed 10 ps after the mean   -14.9 ps (eg_ready to hide_b[0])
+       at SS and 3 ps before it at FF
+=====  ==============================================  ==============================================
+
+Every trial left the internal paths met and the eg_ready paths short at one corner or the other.
+At the select registers, eg_ready's paths have to lie within a window: at SS they may take at most
+the 183 ps that the outside delay leaves, less uncertainty, setup time, the derates of both clock
+paths and the select's clock offset from the reference register, and at FF they must take at least
+the hold uncertainty, hold time, the derates at FF and that offset at FF. With the selects on the
+mean at both corners the window holds paths of about 47 to 104 ps at SS, and the eg_ready path is
+about 94 ps at SS and 37 ps at FF. No trial put the selects on the mean at FF, though: every place
+on the east edge came 15 to 30 ps after the reference register at FF, for up to 10 ps at SS. In t9
+the selects stood 13 ps after the mean at SS, as aimed, and 16.6 ps after it at FF, against an aim of
+3 ps before it::
+
+   hide_b[0]/CLK  slow  r 256.1:297.8   (mean 264.0)
+                  fast  r 175.8:202.9   (mean 172.8)
+   160.0  160.0   clock network delay (propagated)      the reference register, early at FF
+   202.9  202.9   clock network delay (propagated)      hide_b[0], late at FF
+   -14.9   slack (VIOLATED)
+
+A buffer of the selects' own adds 20 to 30 ps to a branch of 240 ps, so its threshold voltage moves
+the branch's FF arrival by only a few ps. Moving the eg_ready buffer 20 um away added 17 ps at SS
+and 9.4 ps at FF, the same ratio as a cell (probed on t8's tree), so a detour of wire does not help
+either.
+
 Clock tree options
 ------------------
 
