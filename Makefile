@@ -112,7 +112,7 @@ LAYOUT_SETTINGS = THREADS=$(THREADS) HOLD_REPAIR_OPTIONS=$(HOLD_REPAIR_OPTIONS)
 
 
 .PHONY: mfix_tree mfix_layout mfix signoff_mfix picture_mfix layer_changes m1_mask mfix_mutants
-.PHONY: grade_equivalence grade_equivalence_fault grade_bench grade_mutants released_layouts spare_check
+.PHONY: grade_equivalence grade_equivalence_fault grade_bench grade_mutants released_layouts spare_check vt_share_final
 .PHONY: all tools synth $(STAGES) gds clock_check equivalence_final model_vectors picture model bench fourstate fourstate_rtl fourstate_netlist scan_shift scan_shift_final scan_shift_faults \
 	vt_share flow_check equivalence early drop_maps cell_counts hold_buffers correlation floorplan_check signoff_ci ci signoff signoff_revision handoff clean eco_tree eco_layout eco signoff_eco
 
@@ -471,6 +471,10 @@ flow_check: $(CHECK_TARGET)
 vt_share: $(CHECK_TARGET)
 	python3 scripts/check_vt_share.py $(PLACED_DEF)
 
+# the share in the routed layout, after the tree and every repair
+vt_share_final: $(ROUTED_TARGET)
+	python3 scripts/check_vt_share.py $(BUILD_DIR)/10_final.def
+
 # the grade keeps its own floorplan and reads its settings over the base's
 FLOORPLAN_DEF = $(if $(FLOW_GRADE),$(BUILD_DIR),$(BASE_BUILD_DIR))/1_floorplan.def
 FLOORPLAN_SETTINGS = $(addprefix --settings ,flow/settings.tcl $(if $(FLOW_GRADE),flow/grade_$(FLOW_GRADE).tcl))
@@ -600,7 +604,7 @@ ci:
 # The own checks and the sign-off command both run when one of them fails, so that a run gives the verdict.
 REVISION_CHECKS = $(if $(filter mfix,$(REVISION)),layer_changes m1_mask mfix_mutants) \
   $(if $(filter 1g2,$(REVISION)),grade_equivalence grade_equivalence_fault grade_bench grade_mutants spare_check)
-OWN_CHECKS = clock_check flow_check vt_share floorplan_check fourstate equivalence_final scan_shift scan_shift_final \
+OWN_CHECKS = clock_check flow_check vt_share vt_share_final floorplan_check fourstate equivalence_final scan_shift scan_shift_final \
   $(REVISION_CHECKS)
 signoff_revision: gds
 	@status=0; \

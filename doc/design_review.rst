@@ -13,7 +13,12 @@ release 1.1 (hold-buffer and clock-tree recovery), given the requirements, the
 plan and the flow scripts, before the first run; the runs named are in
 ``runs/``. Rows 31 to 38 come from a review of the metal-fix revision's plan,
 given the requirements, the plan, the spare wiring and the stage's scripts, with
-a trial layout on release 1.1's ECO database (run r15).
+a trial layout on release 1.1's ECO database (run r15). Rows 39 to 47 come from
+a review of the 1.2 GHz grade's plan (Vt plan, floorplan and pins, clock tree,
+RTL change and spare set), given the requirements, the plan, the flow settings
+and scripts and trials t1 to t3 (run r17); one further finding, two layouts
+running into one build folder, did not hold, since the two ran in separate
+work trees.
 
 .. list-table::
    :header-rows: 1
@@ -365,3 +370,72 @@ a trial layout on release 1.1's ECO database (run r15).
      - The specification requires axi_rst_n at power-up before any frame, as
        PN_THRESHOLD of the ECO revision already needs.
      - four-state simulation of the routed netlist (r16)
+   * - 39
+     - Grade: eg_ready's window at the registers that take it is empty. Its
+       paths may take at most about 104 ps at SS and must take at least about
+       27 ps at FF on the mean, and trial t3's registers, clocked 20 ps ahead
+       or late at FF, missed setup by 20.3 ps and hold by 46.9 ps.
+     - blocks sign-off
+     - eg_ready reaches only the select registers (RTL), the document derives
+       the window at both corners, and the selects get a clock place of their
+       own aimed at SS and at FF, with an RVT stage that moves the branch later
+       at SS for its place at FF. Not closed: sign-off on trial t9 left eg_ready
+       short by 8.2 ps of setup and 7.3 ps of hold.
+     - trials t4 to t12, sign-off slack on t9 (r17)
+   * - 40
+     - Grade: the grade's scripts are inputs of every revision's stages, and
+       nothing compared the released layouts after the shared stage scripts
+       changed.
+     - blocks sign-off
+     - tests/released_layouts.sha256 holds release 1.2's three final DEFs and
+       make released_layouts, part of make signoff, compares them. The base,
+       ECO and metal fix rebuilt from commit 3bdbf41 gave the released DEFs.
+     - make released_layouts (r17)
+   * - 41
+     - Grade: UNGATED_REGISTERS is exported but set only for the grade, so the
+       base's synthesis would take it from the shell.
+     - minor
+     - The make file sets it empty for every other revision.
+     - make -n of the base's synthesis
+   * - 42
+     - Grade: the clock leads were undocumented, and the sign-off command holds
+       registers on port paths within 5% of the period or 30 ps of the mean at
+       every corner.
+     - moderate
+     - The speed-grade document and the settings give each lead with its
+       reason; the largest is 20 ps at SS and scales to FF.
+     - sign-off clocks check (r17)
+   * - 43
+     - Grade: the lead step ran after the clock trees were matched and fed its
+       buffers from register leaves.
+     - moderate
+     - It runs before axi_clk is matched to clk, and its feeds drive no
+       register.
+     - own clock check (r17)
+   * - 44
+     - Grade: the base's hold-stage setup floor and aim (45 and 60 ps) were
+       kept at 833 ps.
+     - moderate
+     - The grade sets 20 and 30 ps.
+     - hold stage of trials t8 to t12 (r17)
+   * - 45
+     - Grade: FF hold of at least 2.7 ps had no bar, and the Vt share was
+       checked only at placement.
+     - minor
+     - Goals on hold_slack_func_FF_ns and hold_slack_shift_FF_ns, and
+       vt_share_final on the routed layout in every revision's own checks.
+     - goals check, vt_share_final
+   * - 46
+     - Grade: the proof of the egress port starts from registers at zero and
+       ties the gated clock to the free one.
+     - minor
+     - Not closed. A proof from any state with the gate free was undecided
+       after 492 s; the bench runs the gate as the top does, and the document
+       argues the power-up case.
+     - make grade_bench, make grade_equivalence
+   * - 47
+     - Grade: two versions of the scan-link change to the chain reorder, one on
+       main and one with the spares.
+     - minor
+     - Main's version is kept and the spare set was taken without its own.
+     - base rebuilt to a byte-identical DEF (r17)

@@ -180,6 +180,50 @@ scan chains are the ECO revision's, in the same order.
 
 Each revision has its own hand-off views, built by ``make handoff`` from its own final database.
 
+1.2 GHz grade
+-------------
+
+The 1.2 GHz grade (``REVISION=1g2``) is the base revision's function laid out anew for the faster
+part, and it takes the 1.0 GHz part's place in the same chip. What differs for the chip is listed
+below; everything else in these notes applies unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.0 GHz part
+     - 1.2 GHz grade
+   * - clk at SS, 0.63 V, 100 C
+     - 1.0 GHz
+     - 1.2 GHz (833.3 ps)
+   * - axi_clk, clk divided by two, synchronous
+     - 500 MHz
+     - 600 MHz
+   * - outside delays, pins, outline, memories, supply grid
+     - as in Port timing and Pins and layers
+     - the same in ns, at the same places
+   * - ID register
+     - 32'hCB1D_0100
+     - 32'hCB1D_0100 (the base's registers are unchanged)
+   * - SRAM power in the drop analysis
+     - 3.0, 4.0 and 2.0 mW
+     - 3.6, 4.8 and 2.4 mW (scaled to 1.2 GHz)
+   * - spare cells
+     - one region beside the SA context memories, outputs without a via
+     - eight groups, every spare pin on M2
+
+No pin moved. The port budgets in ns are the 1.0 GHz part's, so the egress paths keep 153 ps
+inside the block less uncertainty; the grade's egress output stage is built for that (speed-grade
+document, section Egress output stage) and behaves at the ports exactly as the base's. Its views
+are built by ``make REVISION=1g2 handoff`` into ``build/camera_bridge_1g2/handoff/``, with the
+same names as the base's, the grade's functional SDC and Liberty at the grade's period.
+
+The grade's spare cells stand in groups beside the register file and beside each unit that holds
+state written from it. Every spare output carries a V1 via and a short M2 stub on a net of its own,
+and every spare input is tied through routed wiring, so a metal fix on the grade reconnects spares
+on M2 and above and leaves M1 and V1 as they are. ``make REVISION=1g2 spare_check`` counts them by
+group, type and clock in the final layout.
+
 Hand-off views
 ==============
 

@@ -24,6 +24,15 @@ start = "build/camera_bridge/10_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the 1.2 GHz grade replaces the 1.0 GHz part in the same slot of the same chip, so its outline and pins are the base revision's"
 
+# the grade's hold floor at FF, in both modes
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.0027
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.0027
+
 # the kit ships the LEF, Liberty and a model of this one
 [[macro]]
 name = "fakeram_256x64"
