@@ -79,10 +79,10 @@ dict for {key pins} $groups {
   lassign [center [$buffer getBBox]] x y
 
   # Feeds as for the memories: the nearest free nets that arrive 10 to 80 ps before the target. A pair of leads
-  # may also take a regular threshold stage between the feed and the group's buffer, and then feeds up to 160 ps
+  # may also take a regular threshold buffer between the feed and the group's buffer, and then feeds up to 120 ps
   # before the target, since a branch with more regular threshold delay comes later at SS for its place at FF.
   set stages [expr {[llength $lead_pair] ? [list {} {*}$lead_stage_buffers] : [list {}]}]
-  set reach [expr {[llength $lead_pair] ? 160 : 80}]
+  set reach [expr {[llength $lead_pair] ? 120 : 80}]
   set feeds {}
   set nearest [lsort -real -index 0 [lmap entry $tree {
     lassign $entry feed feed_x feed_y feed_arrival

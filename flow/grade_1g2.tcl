@@ -63,19 +63,18 @@ set clock_buffers {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUF
 # of tree at SS and 170 ps at FF, leaves their paths 104 ps at most at SS and 27 ps at least at FF where they are
 # clocked on the mean at both corners. The east edge of the tree comes up to 20 ps later at FF than its place at
 # SS gives (trials t5 to t8), which closes that window, so the selects hang on a buffer of their own that puts them
-# 15 ps after the mean at SS and 6 ps before it at FF. An RVT buffer is 1.85 times slower at SS than at FF (BUFx4),
+# 10 ps after the mean at SS and 3 ps before it at FF. An RVT buffer is 1.85 times slower at SS than at FF (BUFx4),
 # the tree as a whole 1.53 times, so the selects' buffer may follow an RVT stage fed from a net higher in the tree.
 # The slots only launch the outputs and stand 20 ps ahead.
 set register_clock_leads {
-  u_egress.slot_a_shown* {-15 6}
-  u_egress.hide_a* {-15 6}
-  u_egress.hide_b* {-15 6}
+  u_egress.slot_a_shown* {-10 3}
+  u_egress.hide_a* {-10 3}
+  u_egress.hide_b* {-10 3}
   u_egress.slot_a* 20
   u_egress.slot_b* 20
 }
-# RVT stages that may precede the buffer of a pair of leads: buffers, and delay cells of 32 to 78 ps at SS, which
-# are 1.84 to 1.92 times slower at SS than at FF
-set lead_stage_buffers {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# regular threshold stages that may precede a buffer of a pair of leads
+set lead_stage_buffers {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 set lead_clock_buffers {
   BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
   BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
