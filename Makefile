@@ -598,7 +598,8 @@ signoff_ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_DIR)/$(SIGNOFF_NAME).ci
 
 ci:
-	$(MAKE) -k signoff_ci model_vectors flow_check vt_share floorplan_check fourstate scan_shift equivalence early
+	$(MAKE) -k signoff_ci model_vectors flow_check vt_share floorplan_check fourstate scan_shift equivalence early \
+	  grade_equivalence grade_bench
 
 # the whole sign-off of one revision; it needs the routed database, which the later stages build
 # The own checks and the sign-off command both run when one of them fails, so that a run gives the verdict.
