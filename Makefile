@@ -329,7 +329,7 @@ handoff: $(HANDOFF_LAYOUT)
 # the committed picture is the routed layout reduced to 640 pixels and 64 colours
 picture: final
 	PICTURE_STAGE=10_final $(picture)
-	convert $(BUILD_DIR)/reports/10_final.png -resize 640x -colors 64 doc/images/$(DESIGN)_routed.png
+	convert $(BUILD_DIR)/reports/10_final.png -resize 640x -colors 64 doc/images/$(SIGNOFF_NAME)_routed.png
 
 # the metal fix against the ECO's routed layout: shapes added and removed on each layer, and whether the M1 mask
 # is as it was, by the V1 vias that it adds or removes and by the XOR of M1 in the merged layouts

@@ -22,7 +22,7 @@ file mkdir $build_dir/reports
 set hidden {-display_option {Nets/Power 0} -display_option {Nets/Ground 0}}
 if {![info exists ::env(PICTURE_NETS)]} {
   save_image -width 1200 {*}$hidden $build_dir/reports/$stage.png
-  return
+  exit
 }
 
 # Nets to mark, one a line: the whole layout with them highlighted, and the area that holds them with only them

@@ -144,3 +144,31 @@ early clock arrival for the required time, where OpenROAD takes its late one (27
 319.9 ps on eg_data[52]); the two timers also pick different registers nearest the mean. At the
 SRAM inputs, one cell of the path differs by 9.8 ps (an OA332x1 driving an inverter, 106.8 ps
 against 97.0 ps). Neither is a setting of the project's flow.
+
+Trials t10 to t12 ran the whole flow. t10 and t12 ran in the working tree on top of commits
+3bdbf41 and 1f52e0a, t11 in a clean work tree of commit fb2da31, with the spare groups.
+
+=====  ==============================================  ==============================================
+trial  change                                          result
+=====  ==============================================  ==============================================
+t10    one RVT buffer stage allowed before the         after the tree: hold -4.4 ps, only the outputs
+       selects' buffer, feeds up to 120 ps early       short in the flow's timer; hold stage stopped
+                                                       after four rounds: eg_ready to hide_b[2] +1.6
+                                                       ps of hold at FF, -25.8 ps of setup
+t11    t10's settings with the spare groups            after the tree: hold +0.1 ps; hold stage done
+       (commit fb2da31)                                in three rounds: +4.2 ps at FF, +13.8 ps at
+                                                       SS, 805 hold buffers, 14,875 registers on RVT
+t12    RVT delay cells allowed as that stage, selects  after the tree: hold +0.3 ps; hold stage
+       aimed 15 ps late at SS and 6 ps early at FF     stopped after four rounds, eg_ready to
+                                                       hide_a[1] -7.2 ps of hold at FF
+=====  ==============================================  ==============================================
+
+In t12 the selects' buffers missed both aims by up to 8.8 ps, and after routing their hold at FF fell
+by about 8 ps, so the grade keeps t11's settings (commit 059cb74 reverts t12's). The flow's worst
+setup after routing, -26.9 ps in t11, is at the eg_data outputs, which the router's timer reads
+about 37 ps worse than sign-off (section Flow and sign-off timers). Sign-off on t11's layout is run
+r18.
+
+The metal-fix revision's pending frozen item was run again with the sign-off command as installed
+(1.6d) on release 1.2's metal-fix layout: it still counts 37 V1 vias as changes of M1, so the
+'tool:' row stays.
