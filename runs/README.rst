@@ -4,8 +4,9 @@ Runs
 One row for each run that reached a stage worth recording. Setup and hold figures are the
 worst slack at the slow (SS) and fast (FF) corners: for r01 as the flow reports them at
 placement, with ideal clocks and estimated wires, for r02 as the sign-off command reports
-them on extracted parasitics, for r03, r10 and r12 as the flow reports them after routing, and for the other runs from r04 on
-as the sign-off command reports them. A commit with a plus is the working tree on top of it, as
+them on extracted parasitics, for r03, r10, r12 and r17 as the flow reports them after routing (r17: trial
+t11, the best of the grade's trials, whose flow reads the eg_data outputs about 37 ps worse than sign-off), and
+for the other runs from r04 on as the sign-off command reports them. A commit with a plus is the working tree on top of it, as
 the record says. Overflow is the global router's remaining overflow and DRC the
 detailed router's violation count. Area is standard-cell area
 without taps and fill. Each run has its record beside this table.
@@ -33,4 +34,6 @@ r15  d365646+  metal fix       +35.6 ps   0    +3.7 ps   n/a       0    10,181 u
 r16  7d0d6dd   release, base   +53.7 ps   0    +3.7 ps   2 tracks  0    10,173 um2  `r16_release.rst`
 r16  7d0d6dd   release, ECO    +35.9 ps   0    +3.7 ps   n/a       0    10,181 um2  `r16_release.rst`
 r16  7d0d6dd   metal fix       +35.6 ps   0    +3.7 ps   n/a       0    10,181 um2  `r16_release.rst`
+r17  88c434e+  1g2 trials      -26.9 ps   n/a  +4.2 ps   1 track   0    n/a         `r17_grade_trials.rst`
+r18  fb2da31   1g2 sign-off    -23.1 ps   -164 +3.7 ps   n/a       0    10,285 um2  `r18_grade_signoff.rst`
 ===  ========  ==============  =========  ===  ========  ========  ===  ==========  ==========================

@@ -172,3 +172,16 @@ r18.
 The metal-fix revision's pending frozen item was run again with the sign-off command as installed
 (1.6d) on release 1.2's metal-fix layout: it still counts 37 V1 vias as changes of M1, so the
 'tool:' row stays.
+
+Released layouts
+----------------
+
+The grade changed stage scripts that the 1.0 GHz revisions run too (the floorplan, the tree, the
+chain reorder, global placement and detailed routing, each behind a setting that only the grade
+makes). The base, the ECO and the metal-fix revision were laid out again, with ``THREADS=8``, in
+clean work trees of commit 3bdbf41 and again of commit fb2da31, after the spare groups came in::
+
+   build/camera_bridge/10_final.def: OK
+   build/camera_bridge_eco/10_final.def: OK
+   build/camera_bridge_mfix/10_final.def: OK
+
