@@ -813,9 +813,9 @@ A reset flop takes D from an AND2 of its clock's synchronized active-low reset
 and a tied input, so a new register that clears with its domain takes one
 re-tied input. Every spare pin is reached by a V1 via and M2. Inputs have their
 routed tie nets, and each output gets a net of its own with a V1 via inside its
-M1 pin and an M2 stub one M1 pitch long, placed after routing where the
-router's rules hold and checked by the router. A metal fix then changes M2 and
-the layers above only. make spare_check counts the spares of the routed layout
+M1 pin and an M2 stub of 36 nm (18 nm where the track is crowded), written
+before detailed routing, which the router keeps and routes around. A metal fix
+then changes M2 and the layers above only. make spare_check counts the spares of the routed layout
 by group, type and clock and fails on a group short of its plan or a spare pin
 without M2 access.
 
