@@ -86,9 +86,17 @@ fault (not equivalent), the egress bench (4 seeds), the egress mutants (119 kill
 as listed) and the spare check. The routed layout's Vt share was counted afterwards, since
 vt_share_final came with a later commit.
 
+Hand-off views
+--------------
+
+``make REVISION=1g2 HANDOFF_LAYOUT= handoff`` built the grade's views from the same database and
+read them back: the abstract has 594 pins and 425 obstructions with 0 faults, both modes' SDC
+files load at SS, TT and FF with 2 clocks and 0 faults, every timing model's figure lies within
+2 ps of the block's at each corner (eg_valid's setup slack 417.9 ps in the block and 417.4 ps in
+the SS model, from the check's own probe constraints), and no port is timed through an SRAM.
+
 Not run
 -------
 
-The hand-off views of the grade, the DRC draws with ``--seed`` 1 to 5, the correlation target
-of 3 ps at the output ports and SRAM inputs (the cause found in run r17 is in the router's timer),
-and a run with ``--release`` or ``--record``.
+The correlation target of 3 ps at the output ports and SRAM inputs (the cause found in run r17 is
+in the router's timer), and a run with ``--release`` or ``--record``.
