@@ -95,6 +95,16 @@ files load at SS, TT and FF with 2 clocks and 0 faults, every timing model's fig
 2 ps of the block's at each corner (eg_valid's setup slack 417.9 ps in the block and 417.4 ps in
 the SS model, from the check's own probe constraints), and no port is timed through an SRAM.
 
+DRC draws
+---------
+
+The drc check ran five more times on the same GDS, each with its own ``--seed`` (1 to 5) and
+output folder, at three threads each: every run passed, 85 windows each, 3 of 3 items::
+
+   PASS  drc          3 of 3 items passed, 2038 s      (seed 1; seeds 2 to 5: 2022, 2017, 2112, 2135 s)
+
+How many distinct windows the six draws covered together was not counted.
+
 Not run
 -------
 
