@@ -113,7 +113,7 @@ LAYOUT_SETTINGS = THREADS=$(THREADS) HOLD_REPAIR_OPTIONS=$(HOLD_REPAIR_OPTIONS)
 
 .PHONY: mfix_tree mfix_layout mfix signoff_mfix picture_mfix layer_changes m1_mask mfix_mutants
 .PHONY: grade_equivalence grade_equivalence_fault grade_bench grade_mutants released_layouts spare_check vt_share_final
-.PHONY: all tools synth $(STAGES) gds clock_check equivalence_final model_vectors picture model bench fourstate fourstate_rtl fourstate_netlist scan_shift scan_shift_final scan_shift_faults \
+.PHONY: all tools synth $(STAGES) port_eco gds clock_check equivalence_final model_vectors picture model bench fourstate fourstate_rtl fourstate_netlist scan_shift scan_shift_final scan_shift_faults \
 	vt_share flow_check equivalence early drop_maps cell_counts hold_buffers correlation floorplan_check signoff_ci ci signoff signoff_revision handoff clean eco_tree eco_layout eco signoff_eco
 
 all: place
@@ -198,8 +198,14 @@ detail_route: global_route
 route_hold: detail_route
 	$(call stage,route_hold,$(BUILD_DIR)/9_detail_route.odb $(FLOW_SHARED) flow/route_hold.tcl flow/extract.tcl $(SDC),$(BUILD_DIR)/9_route_hold.odb,$(LAYOUT_SETTINGS),$(call router,route_hold))
 
-final: route_hold
-	$(call stage,final,$(BUILD_DIR)/9_route_hold.odb $(FLOW_SHARED) flow/final.tcl flow/extract.tcl $(SDC),$(BUILD_DIR)/10_final.odb,$(LAYOUT_SETTINGS),$(call router,final))
+# The grade builds eg_ready's capture again on the routed database (flow/grade_port_eco.tcl), and its final stage
+# starts from that.
+port_eco: route_hold
+	$(call stage,port_eco,$(BUILD_DIR)/9_route_hold.odb $(FLOW_SHARED) flow/grade_port_eco.tcl flow/extract.tcl $(SDC),$(BUILD_DIR)/9_port_eco.odb,$(LAYOUT_SETTINGS),$(call router,grade_port_eco))
+
+FINAL_FROM = $(if $(FLOW_GRADE),9_port_eco,9_route_hold)
+final: $(if $(FLOW_GRADE),port_eco,route_hold)
+	$(call stage,final,$(BUILD_DIR)/$(FINAL_FROM).odb $(FLOW_SHARED) flow/final.tcl flow/extract.tcl $(SDC),$(BUILD_DIR)/10_final.odb,$(LAYOUT_SETTINGS),FINAL_FROM=$(FINAL_FROM) $(call router,final))
 
 # ECO revision
 # The tree is a copy of the committed files with the patches of eco/ applied, and the ECO's RTL, constraints and
@@ -431,7 +437,8 @@ DROP_LIMIT_MV = 21.0
 # hold buffers of the final layout by class and by the stage that placed them
 hold_buffers: $(ROUTED_TARGET)
 	python3 scripts/hold_buffers.py $(BUILD_DIR)/10_final.def --stages place=$(BUILD_DIR)/6_place.def cts=$(BUILD_DIR)/7_cts.def \
-	  global_route=$(BUILD_DIR)/8_global_route.def route_hold=$(BUILD_DIR)/9_route_hold.def | tee $(BUILD_DIR)/reports/hold_buffers.rpt
+	  global_route=$(BUILD_DIR)/8_global_route.def route_hold=$(BUILD_DIR)/9_route_hold.def \
+	  $(if $(FLOW_GRADE),port_eco=$(BUILD_DIR)/9_port_eco.def) | tee $(BUILD_DIR)/reports/hold_buffers.rpt
 
 # the flow's slack after routing against the last sign-off run's, by endpoint class
 # The flow's side is the router on the final extraction with both corners loaded, as in the stages; the sign-off

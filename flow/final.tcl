@@ -1,4 +1,5 @@
-set previous_stage 9_route_hold
+# the hold rounds' database, or the ECO stage's that follows them in a grade
+set previous_stage [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "9_route_hold"}]
 source [file join [file dirname [info script]] common.tcl]
 
 set reports $build_dir/reports

@@ -6,6 +6,8 @@ import re
 import sys
 
 HOLD = re.compile(r"^hold\d+$")
+# the pads that the grade's ECO puts before the data inputs that eg_ready reaches (flow/grade_port_eco.tcl)
+CAPTURE_PAD = re.compile(r"^capture_pad_\w+$")
 PORT_BUFFER = re.compile(r"^input\d+$")
 # A chain of hold buffers takes the first class that fits: it ends on a scan flop's SI pin, it ends on a memory's
 # pin, it is fed by an input port (directly or through the port's own buffer), or none of these.
@@ -83,7 +85,7 @@ def classify(masters, inputs, nets):
                 loads[net].append((inst, pin))
 
     def through(inst):
-        return HOLD.match(inst) is not None
+        return HOLD.match(inst) is not None or CAPTURE_PAD.match(inst) is not None
 
     def ends(inst):
         """The pins that the chain of hold buffers through inst ends on."""
@@ -127,7 +129,7 @@ def classify(masters, inputs, nets):
             kind = CLASSES[0]
         elif any(masters.get(load, "").startswith("fakeram") for load, _pin in pins):
             kind = CLASSES[1]
-        elif (source(inst) or ("", ""))[0] == "PIN":
+        elif CAPTURE_PAD.match(inst) or (source(inst) or ("", ""))[0] == "PIN":
             kind = CLASSES[2]
         else:
             kind = CLASSES[3]
