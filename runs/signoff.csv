@@ -13,6 +13,20 @@ camera_bridge,setup_slack_ns,0.05373
 camera_bridge,synth_cells,55040
 camera_bridge,timed_endpoints,63930
 camera_bridge,wire_length_um,523201
+camera_bridge_1g2,bench_cycles,11672
+camera_bridge_1g2,bench_hashed_gbps,38.402
+camera_bridge_1g2,cell_area_um2,10287.2
+camera_bridge_1g2,core_area_um2,36532.1
+camera_bridge_1g2,die_area_um2,38582.6
+camera_bridge_1g2,excepted_endpoints,0
+camera_bridge_1g2,exceptions,2
+camera_bridge_1g2,hold_slack_ns,0.003558
+camera_bridge_1g2,period_ns,0.8333
+camera_bridge_1g2,power_mw,102.559
+camera_bridge_1g2,setup_slack_ns,0.001098
+camera_bridge_1g2,synth_cells,55818
+camera_bridge_1g2,timed_endpoints,64292
+camera_bridge_1g2,wire_length_um,511587
 camera_bridge_eco,bench_cycles,11672
 camera_bridge_eco,bench_hashed_gbps,32
 camera_bridge_eco,cell_area_um2,10181.3
