@@ -111,7 +111,7 @@ FLOW_SHARED = $(filter-out $(foreach name,$(STAGES) picture scan_reorder extract
 LAYOUT_SETTINGS = THREADS=$(THREADS) HOLD_REPAIR_OPTIONS=$(HOLD_REPAIR_OPTIONS)
 
 
-.PHONY: mfix_tree mfix_layout mfix signoff_mfix picture_mfix layer_changes m1_mask mfix_mutants
+.PHONY: mfix_tree mfix_layout mfix signoff_mfix picture_mfix picture_capture layer_changes m1_mask mfix_mutants
 .PHONY: grade_equivalence grade_equivalence_fault grade_bench grade_mutants released_layouts spare_check vt_share_final
 .PHONY: all tools synth $(STAGES) port_eco gds clock_check equivalence_final model_vectors picture model bench fourstate fourstate_rtl fourstate_netlist scan_shift scan_shift_final scan_shift_faults \
 	vt_share flow_check equivalence early drop_maps cell_counts hold_buffers correlation floorplan_check signoff_ci ci signoff signoff_revision handoff clean eco_tree eco_layout eco signoff_eco
@@ -336,6 +336,15 @@ handoff: $(HANDOFF_LAYOUT)
 picture: final
 	PICTURE_STAGE=10_final $(picture)
 	convert $(BUILD_DIR)/reports/10_final.png -resize 640x -colors 64 doc/images/$(SIGNOFF_NAME)_routed.png
+
+# the grade's eg_ready capture (flow/grade_port_eco.tcl): the nets that its ECO stage built, marked at the east edge
+CAPTURE_PICTURE_AREA = 215 45 241 105
+picture_capture: final
+	awk '/^NETS/,/^END NETS/' $(BUILD_DIR)/10_final.def | grep -oE '^ *- eg_ready(_[a-z]+_net[0-9]+)? ' | sed 's/^ *- //; s/ $$//' \
+	  > $(BUILD_DIR)/reports/capture_nets.txt
+	test -s $(BUILD_DIR)/reports/capture_nets.txt
+	PICTURE_STAGE=10_final PICTURE_NETS=$(BUILD_DIR)/reports/capture_nets.txt PICTURE_AREA="$(CAPTURE_PICTURE_AREA)" $(picture_marked)
+	convert $(BUILD_DIR)/reports/10_final_marked.png -resize 480x -colors 64 doc/images/$(SIGNOFF_NAME)_capture_nets.png
 
 # the metal fix against the ECO's routed layout: shapes added and removed on each layer, and whether the M1 mask
 # is as it was, by the V1 vias that it adds or removes and by the XOR of M1 in the merged layouts

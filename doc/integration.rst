@@ -214,7 +214,8 @@ below; everything else in these notes applies unchanged.
 
 No pin moved. The port budgets in ns are the 1.0 GHz part's, so the egress paths keep 153 ps
 inside the block less uncertainty; the grade's egress output stage is built for that (speed-grade
-document, section Egress output stage) and behaves at the ports exactly as the base's. Its views
+document, section Egress output stage) and behaves at the ports exactly as the base's. In the grade
+eg_ready enters one cell, a BUFx12f (SLVT) beside its pin. Its views
 are built by ``make REVISION=1g2 handoff`` into ``build/camera_bridge_1g2/handoff/``, with the
 same names as the base's, the grade's functional SDC and Liberty at the grade's period.
 

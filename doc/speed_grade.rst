@@ -198,6 +198,26 @@ eg_ready paths may take 47 to 104 ps at SS; they take about 94 ps at SS and 37 p
 edge of the tree comes 15 to 30 ps later at FF than its place at SS gives, which closes the window,
 and the RVT stage before the selects' buffer is what moves them back.
 
+eg_ready's capture after routing
+--------------------------------
+
+Within that window a path fits only if it is at most about 2.2 to 2.6 times slower at SS than at
+FF, by register, and the layout that the hold rounds leave is slower than that: logic of four to
+six stages with hold buffers between them (run record r19). The grade's flow therefore builds the
+select registers' inputs again on the routed database, in a stage of its own between the hold
+rounds and the final stage (``flow/grade_port_eco.tcl``):
+
+* each register's data input is found as g(eg_ready, s1) xor s2 from the nets that the old logic
+  reads, by evaluating that logic over every value of its inputs, and built again as an SLVT
+  buffer at the port, then a NOR2x2 and an XOR2x2 beside each register;
+* the buffers that only the selects' clocks pass take the threshold voltage that leaves the most
+  setup once hold is padded, without costing the paths that the selects launch;
+* SLVT pads from a menu bring hold at FF to 4 ps on extracted wires. A pad costs about twice its
+  hold at FF in setup at SS, so the menu's steps are chosen to overshoot little.
+
+The function is unchanged, which the equivalence checks of the routed netlist show, and the
+stage stops if a data input has another form.
+
 Hold
 ----
 
