@@ -37,4 +37,5 @@ r16  7d0d6dd   metal fix       +35.6 ps   0    +3.7 ps   n/a       0    10,181 u
 r17  88c434e+  1g2 trials      -26.9 ps   n/a  +4.2 ps   1 track   0    n/a         `r17_grade_trials.rst`
 r18  fb2da31   1g2 sign-off    -23.1 ps   -164 +3.7 ps   n/a       0    10,285 um2  `r18_grade_signoff.rst`
 r19  e939e38   1g2 ECO, pass   +1.1 ps    0    +3.6 ps   n/a       0    10,287 um2  `r19_grade_capture.rst`
+r20  f4eac3e   release, 1g2    +1.1 ps    0    +3.6 ps   n/a       0    10,287 um2  `r20_release.rst`
 ===  ========  ==============  =========  ===  ========  ========  ===  ==========  ==========================
