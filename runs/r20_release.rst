@@ -47,6 +47,29 @@ Release 1.2's layouts, rebuilt in step 1 from the same tree, are byte for byte a
    build/camera_bridge_eco/10_final.def: OK
    build/camera_bridge_mfix/10_final.def: OK
 
+DRC draws
+---------
+
+After step 3 the drc check ran five more times on the same GDS, each with its own ``--seed`` (1 to 5)
+and output folder, three threads each; every run passed, and ``scripts/drc_windows.py`` counted the
+windows of all six runs and those that the 43 nets of the ECO stage cross
+(``make REVISION=1g2 picture_capture`` lists them)::
+
+   build/signoff/camera_bridge_1g2: 85 windows, 85 not checked by the runs before, DRC pass, 0 violations
+   ../drc1g2_seed1: 85 windows, 58 not checked by the runs before, DRC pass, 0 violations
+   ../drc1g2_seed2: 85 windows, 40 not checked by the runs before, DRC pass, 0 violations
+   ../drc1g2_seed3: 85 windows, 25 not checked by the runs before, DRC pass, 0 violations
+   ../drc1g2_seed4: 85 windows, 21 not checked by the runs before, DRC pass, 0 violations
+   ../drc1g2_seed5: 85 windows, 18 not checked by the runs before, DRC pass, 0 violations
+   distinct windows checked: 247
+   windows that the listed nets cross: 6, checked: 4
+   checked: (23,5) (23,6) (23,7) (23,8)
+   not checked: (23,9) (24,5)
+
+Two of the six windows (column and row of 10 um) that the stage's wires cross were never checked by
+the deck; the router reported no violation after the stage's routing, and the sign-off command's
+routing check passed on the whole layout.
+
 Targets of release 1.3
 ----------------------
 
