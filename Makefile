@@ -7,10 +7,12 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 # revisions: the base, built from this tree, the ECO, a patched copy of it laid out from the base's routed database,
 # and the metal fix, the ECO's copy patched again and wired from the ECO's routed database with spare cells;
 # and the 1.2 GHz grade (REVISION=1g2), the base's function laid out anew from this tree at a shorter period, with
-# its own design description, constraints and flow settings
+# its own design description, constraints and flow settings; and the portrait derivative (REVISION=tall), a new
+# layout at 1.0 GHz of the RTL with the ECO's and the metal fix's function written in, on a 2:3 outline
 REVISION ?= base
 DESIGN_JSON = $(SOURCE_DIR)design.json
 FLOW_GRADE =
+FLOW_LEVEL =
 UNGATED_REGISTERS =
 BASE_BUILD_DIR = build/$(DESIGN)
 ECO_BUILD_DIR = build/$(DESIGN)_eco
@@ -54,6 +56,17 @@ ROUTED_TARGET = final
 CHECK_STAGE = 6_place
 FOUR_STATE_NETLIST = $(SYNTH_NETLIST)
 FOUR_STATE_TARGET = synth
+else ifeq ($(REVISION),tall)
+BUILD_DIR = build/$(DESIGN)_tall
+SOURCE_DIR =
+DESIGN_JSON = tall/$(DESIGN)_tall.json
+FLOW_LEVEL = tall
+SIGNOFF_NAME = $(DESIGN)_tall
+SOURCES_TARGET =
+ROUTED_TARGET = final
+CHECK_STAGE = 6_place
+FOUR_STATE_NETLIST = $(SYNTH_NETLIST)
+FOUR_STATE_TARGET = synth
 else ifeq ($(REVISION),base)
 BUILD_DIR = $(BASE_BUILD_DIR)
 SOURCE_DIR =
@@ -64,7 +77,7 @@ CHECK_STAGE = 6_place
 FOUR_STATE_NETLIST = $(SYNTH_NETLIST)
 FOUR_STATE_TARGET = synth
 else
-$(error REVISION is base, eco, mfix or 1g2)
+$(error REVISION is base, eco, mfix, 1g2 or tall)
 endif
 CHECK_TARGET = $(if $(filter 6_place,$(CHECK_STAGE)),place,$(ROUTED_TARGET))
 
@@ -81,7 +94,7 @@ RTL_FILES = $(shell python3 -c 'import json, os; root = "$(SOURCE_DIR)"; \
   design = "$(DESIGN_JSON)" if os.path.exists("$(DESIGN_JSON)") else "design.json"; \
   print(" ".join(root + name for name in json.load(open(design))["files"]))')
 
-export DESIGN THREADS GHASH_DIGIT FLOW_HOME PLATFORM_DIR BUILD_DIR SDC RTL_FILES CHECK_STAGE FLOW_GRADE UNGATED_REGISTERS
+export DESIGN THREADS GHASH_DIGIT FLOW_HOME PLATFORM_DIR BUILD_DIR SDC RTL_FILES CHECK_STAGE FLOW_GRADE FLOW_LEVEL UNGATED_REGISTERS
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -106,8 +119,12 @@ define stage
 endef
 
 STAGES = floorplan scan_swap pdn global_place scan_stitch place cts global_route detail_route route_hold final
-FLOW_SHARED = $(filter-out $(foreach name,$(STAGES) picture scan_reorder extract,flow/$(name).tcl) flow/eco% flow/mfix% flow/grade_%,$(wildcard flow/*.tcl)) \
-  $(if $(FLOW_GRADE),flow/grade_$(FLOW_GRADE).tcl)
+# A level with settings of its own over the base's reads flow/grade_NAME.tcl (the speed grade) or flow/NAME.tcl (the
+# derivative), and the derivative has its own floorplan script.
+LEVEL_SETTINGS = $(if $(FLOW_GRADE),flow/grade_$(FLOW_GRADE).tcl)$(if $(FLOW_LEVEL),flow/$(FLOW_LEVEL).tcl)
+FLOORPLAN_SCRIPT = $(if $(FLOW_LEVEL),$(FLOW_LEVEL)_floorplan,floorplan)
+FLOW_SHARED = $(filter-out $(foreach name,$(STAGES) picture scan_reorder extract,flow/$(name).tcl) flow/eco% flow/mfix% flow/grade_% \
+  flow/tall%,$(wildcard flow/*.tcl)) $(LEVEL_SETTINGS)
 LAYOUT_SETTINGS = THREADS=$(THREADS) HOLD_REPAIR_OPTIONS=$(HOLD_REPAIR_OPTIONS)
 
 
@@ -168,7 +185,7 @@ endif
 
 # layout, one database per stage
 floorplan: synth
-	$(call stage,floorplan,$(SYNTH_NETLIST) $(FLOW_SHARED) flow/floorplan.tcl $(SDC),$(BUILD_DIR)/1_floorplan.odb,$(LAYOUT_SETTINGS),$(call router,floorplan))
+	$(call stage,floorplan,$(SYNTH_NETLIST) $(FLOW_SHARED) flow/$(FLOORPLAN_SCRIPT).tcl $(SDC),$(BUILD_DIR)/1_floorplan.odb,$(LAYOUT_SETTINGS),$(call router,$(FLOORPLAN_SCRIPT)))
 
 scan_swap: floorplan
 	$(call stage,scan_swap,$(BUILD_DIR)/1_floorplan.odb $(FLOW_SHARED) flow/scan_swap.tcl,$(BUILD_DIR)/2_scan_swap.odb,$(LAYOUT_SETTINGS),$(call router,scan_swap))
@@ -193,7 +210,7 @@ global_route: cts
 
 detail_route: global_route
 	$(call stage,detail_route,$(BUILD_DIR)/8_global_route.odb $(FLOW_SHARED) flow/detail_route.tcl $(SDC) \
-	  $(if $(FLOW_GRADE),flow/spare_stubs.py),$(BUILD_DIR)/9_detail_route.odb,$(LAYOUT_SETTINGS),$(call router,detail_route))
+	  $(if $(LEVEL_SETTINGS),flow/spare_stubs.py),$(BUILD_DIR)/9_detail_route.odb,$(LAYOUT_SETTINGS),$(call router,detail_route))
 
 route_hold: detail_route
 	$(call stage,route_hold,$(BUILD_DIR)/9_detail_route.odb $(FLOW_SHARED) flow/route_hold.tcl flow/extract.tcl $(SDC),$(BUILD_DIR)/9_route_hold.odb,$(LAYOUT_SETTINGS),$(call router,route_hold))
@@ -425,16 +442,16 @@ grade_mutants: $(GRADE_DIR)/bench/files.f
 	  --files $< --work $(GRADE_DIR)/mutants --jobs 4 --equivalent tests/grade_1g2/equivalent_mutants.txt > $(GRADE_DIR)/mutants.log 2>&1 || { tail -20 $(GRADE_DIR)/mutants.log; exit 1; }
 	@tail -1 $(GRADE_DIR)/mutants.log
 
-# the final layouts of release 1.2's three revisions, which later work must leave byte for byte as released
+# the final layouts of the released levels, which later work must leave byte for byte as released
 released_layouts:
 	sha256sum --check tests/released_layouts.sha256
 
 # the grade's spare cells in its routed layout, by group, type and clock, and every spare pin's M2 access
 spare_check: $(ROUTED_TARGET)
-	@test -n "$(FLOW_GRADE)" || { echo "spare_check: REVISION=$(REVISION) plans no spare groups"; exit 1; }
+	@test -n "$(LEVEL_SETTINGS)" || { echo "spare_check: REVISION=$(REVISION) plans no spare groups"; exit 1; }
 	python3 scripts/check_spares.py $(BUILD_DIR)/10_final.def --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	  $(foreach flavour,$(CELL_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
-	  --settings flow/settings.tcl flow/grade_$(FLOW_GRADE).tcl | tee $(BUILD_DIR)/reports/spare_check.rpt
+	  --settings flow/settings.tcl $(LEVEL_SETTINGS) | tee $(BUILD_DIR)/reports/spare_check.rpt
 
 # cells of the final layout by what placed them
 cell_counts: final
@@ -491,9 +508,9 @@ vt_share: $(CHECK_TARGET)
 vt_share_final: $(ROUTED_TARGET)
 	python3 scripts/check_vt_share.py $(BUILD_DIR)/10_final.def
 
-# the grade keeps its own floorplan and reads its settings over the base's
-FLOORPLAN_DEF = $(if $(FLOW_GRADE),$(BUILD_DIR),$(BASE_BUILD_DIR))/1_floorplan.def
-FLOORPLAN_SETTINGS = $(addprefix --settings ,flow/settings.tcl $(if $(FLOW_GRADE),flow/grade_$(FLOW_GRADE).tcl))
+# the grade and the derivative keep their own floorplans and read their settings over the base's
+FLOORPLAN_DEF = $(if $(LEVEL_SETTINGS),$(BUILD_DIR),$(BASE_BUILD_DIR))/1_floorplan.def
+FLOORPLAN_SETTINGS = $(addprefix --settings ,flow/settings.tcl $(LEVEL_SETTINGS))
 floorplan_check: $(CHECK_TARGET)
 	python3 scripts/check_floorplan.py $(PLACED_DEF) --floorplan $(FLOORPLAN_DEF) $(FLOORPLAN_SETTINGS)
 

@@ -7,6 +7,10 @@ source $flow_dir/settings.tcl
 if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
   source $flow_dir/grade_$::env(FLOW_GRADE).tcl
 }
+# the derivative's settings, where they differ from the base's
+if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) ne ""} {
+  source $flow_dir/$::env(FLOW_LEVEL).tcl
+}
 set_thread_count $::env(THREADS)
 
 # liberty for the slow and fast corners

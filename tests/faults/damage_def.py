@@ -50,6 +50,11 @@ def move_pin(lines, arguments):
         box = [int(value) for value in re.search(r"LAYER \S+ \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
         for index in range(first, last + 1):
             match = re.search(r"(FIXED|PLACED) \( (-?\d+) (-?\d+) \)", lines[index])
+            if match and arguments.fault == "east_pin":
+                y = int(match.group(3))
+                lines[index] = lines[index].replace(match.group(0), "%s ( %d %d )" % (match.group(1), die[2] - box[2], y))
+                print("%s moved to the east edge at y = %.3f um" % (arguments.pin, y / 1000))
+                return
             if match:
                 x = int(match.group(2))
                 lines[index] = lines[index].replace(match.group(0), "%s ( %d %d )" % (match.group(1), x, die[3] - box[3]))
@@ -197,6 +202,8 @@ def main():
     turn.add_argument("orient", help="DEF orientation, such as S or FN")
     pin = faults.add_parser("north_pin", help="move a pin to the north edge")
     pin.add_argument("pin")
+    east = faults.add_parser("east_pin", help="move a pin to the east edge")
+    east.add_argument("pin")
     faults.add_parser("slvt", help="make every second standard cell SLVT")
     faults.add_parser("cross_chain", help="move an axi_clk flop into a clk chain")
     tree = faults.add_parser("tree_flavour", help="change the threshold flavour of clock trees")
@@ -212,7 +219,7 @@ def main():
         lines = stream.readlines()
     if arguments.fault == "turn_macro":
         turn_macro(lines, arguments)
-    elif arguments.fault == "north_pin":
+    elif arguments.fault in ("north_pin", "east_pin"):
         move_pin(lines, arguments)
     elif arguments.fault == "slvt":
         raise_slvt(lines, arguments)
