@@ -22,7 +22,13 @@ foreach inst [$block getInsts] {
 }
 
 # trees for clk and axi_clk, gated branches balanced against free ones
-clock_tree_synthesis -buf_list $clock_buffers -balance_levels
+if {[info exists clock_trunk_taps]} {
+  source $flow_dir/clock_trunk.tcl
+  clock_tree_synthesis -buf_list $clock_buffers -balance_levels \
+    -clk_nets [concat $trunk_nets [[[$block findBTerm axi_clk] getNet] getName]]
+} else {
+  clock_tree_synthesis -buf_list $clock_buffers -balance_levels
+}
 repair_clock_nets
 estimate_parasitics -placement
 

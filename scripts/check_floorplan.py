@@ -262,6 +262,7 @@ class Checker:
                  "south": self.settings.get("pins_south", []), "north": self.settings.get("pins_north", [])}
         wrong = []
         heights = defaultdict(list)
+        places = defaultdict(list)
         for name, pin in design.pins.items():
             if pin["direction"] is None or name in ("VDD", "VSS") or pin["location"] is None:
                 continue
@@ -274,13 +275,41 @@ class Checker:
                        if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)]
             if planned[:1] != [edge]:
                 wrong.append("%s on the %s edge, planned %s" % (name, edge, planned[0] if planned else "nowhere"))
+            along = x if edge in ("south", "north") else y
+            places[edge].append((along, name))
             port = re.match(r"(csi\d)_", name)
             if port:
-                heights[port.group(1)].append(y)
+                heights[port.group(1)].append((edge, along))
         self.result("pins", not wrong, "%d pins off their planned edge%s" % (len(wrong), ": " + "; ".join(wrong[:5]) if wrong else ""))
         if heights:
-            order = sorted(heights, key=lambda port: -sum(heights[port]) / len(heights[port]))
-            self.result("pins", order == sorted(heights), "csi ports north to south: %s" % " ".join(order))
+            # camera ports run north to south on a side edge, and west to east on the south or north edge
+            across = all(edge in ("south", "north") for entries in heights.values() for edge, _ in entries)
+            sign = 1 if across else -1
+            order = sorted(heights, key=lambda port: sign * sum(along for _, along in heights[port]) / len(heights[port]))
+            self.result("pins", order == sorted(heights), "csi ports %s: %s" % ("west to east" if across else "north to south",
+                                                                                " ".join(order)))
+        broken = []
+        for edge, entries in places.items():
+            names = [name for _, name in sorted(entries)]
+            buses = defaultdict(list)
+            for position, name in enumerate(names):
+                bit = re.fullmatch(r"(.+)\[(\d+)\]", name)
+                if bit:
+                    buses[bit.group(1)].append((position, int(bit.group(2))))
+            for bus, bits in buses.items():
+                positions = [position for position, _ in bits]
+                values = [value for _, value in bits]
+                if max(positions) - min(positions) + 1 != len(bits):
+                    broken.append("%s is split on the %s edge" % (bus, edge))
+                elif values not in (sorted(values), sorted(values, reverse=True)):
+                    broken.append("%s is out of bit order on the %s edge" % (bus, edge))
+        text = "%d buses split or out of order%s" % (len(broken), ": " + "; ".join(broken[:5]) if broken else "")
+        # the released levels' pins interleave their buses bit by bit, and only a plan that sets bus_pins_in_order
+        # is held to it
+        if self.settings.get("bus_pins_in_order") == "1":
+            self.result("pins", not broken, text)
+        else:
+            print("%-11s note  %s, not required by this plan" % ("pins", text))
 
     def check_macros(self, design):
         plan = self.settings["macro_orientations"]
