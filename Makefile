@@ -646,20 +646,47 @@ signoff_revision: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(if $(SIGNOFF_RELEASE),--release) $(if $(SIGNOFF_RECORD),--record) || status=1; \
 	exit $$status
 
-# every revision to its verdict: the ECO from the base's routed database, the metal fix from the ECO's, and the
-# 1.2 GHz grade; SIGNOFF_RELEASE=1 gives each run the command's release bars, as for a release
-# make goes on past a revision that fails, and its status is not zero while any revision is not signed off.
-SIGNOFF_REVISIONS = base eco mfix 1g2
+# every level to its verdict: the ECO from the base's routed database, the metal fix from the ECO's, the 1.2 GHz grade,
+# whose frozen check reads the base's final layout, and the derivative; SIGNOFF_RELEASE=1 gives each run the
+# command's release bars, as for a release. make goes on past a level that fails, and its status is not zero while
+# any level is not signed off. Under make -j2 the ECO's chain runs beside the grade and the derivative, each level at
+# its pinned THREADS, so that every layout is the same as in a serial run.
+SIGNOFF_REVISIONS = base eco mfix 1g2 tall
+SIGNOFF_LEVELS = $(SIGNOFF_DIR)/levels
+signoff_folder = $(SIGNOFF_DIR)/$(DESIGN)$(if $(filter-out base,$(1)),_$(1))
+# $(call level_run,REVISION,TARGET): one level's make, whose failure is noted and does not stop the others
+level_run = $(MAKE) REVISION=$(1) $(2) || echo "$(1) $(2)" >> $(SIGNOFF_LEVELS)/failed
+
 ifeq ($(REVISION),base)
-signoff:
-	@failed=""; \
-	rm -f $(foreach revision,$(SIGNOFF_REVISIONS),$(SIGNOFF_DIR)/$(DESIGN)$(if $(filter-out base,$(revision)),_$(revision))/report.json); \
-	for revision in $(SIGNOFF_REVISIONS); do \
-	  $(MAKE) REVISION=$$revision signoff_revision || failed="$$failed $$revision"; \
-	done; \
-	$(MAKE) released_layouts || failed="$$failed released_layouts"; \
-	python3 scripts/verdicts.py $(foreach revision,$(SIGNOFF_REVISIONS),$(SIGNOFF_DIR)/$(DESIGN)$(if $(filter-out base,$(revision)),_$(revision))); \
-	test -z "$$failed" || { echo "signoff: not signed off:$$failed"; exit 1; }
+.PHONY: signoff_start layout_base layout_1g2 layout_tall $(addprefix level_,$(SIGNOFF_REVISIONS))
+signoff_start:
+	@rm -rf $(SIGNOFF_LEVELS) $(foreach revision,$(SIGNOFF_REVISIONS),$(call signoff_folder,$(revision))/report.json)
+	@mkdir -p $(SIGNOFF_LEVELS)
+	@date +%s > $(SIGNOFF_LEVELS)/start
+
+layout_base layout_1g2 layout_tall: signoff_start
+	@$(call level_run,$(subst layout_,,$@),gds)
+
+level_base: layout_base
+	@$(call level_run,base,signoff_revision)
+
+level_eco: level_base
+	@$(call level_run,eco,signoff_revision)
+
+level_mfix: level_eco
+	@$(call level_run,mfix,signoff_revision)
+
+level_1g2: layout_base layout_1g2
+	@$(call level_run,1g2,signoff_revision)
+
+level_tall: layout_tall
+	@$(call level_run,tall,signoff_revision)
+
+signoff: level_mfix level_1g2 level_tall
+	@$(call level_run,base,released_layouts)
+	@python3 scripts/verdicts.py $(foreach revision,$(SIGNOFF_REVISIONS),$(call signoff_folder,$(revision)))
+	@echo "signoff: $$(( ($$(date +%s) - $$(cat $(SIGNOFF_LEVELS)/start)) / 60 )) minutes"
+	@test ! -s $(SIGNOFF_LEVELS)/failed || { echo "signoff: not signed off:"; sed 's/^/  /' $(SIGNOFF_LEVELS)/failed; exit 1; }
 else
 signoff: signoff_revision
 endif

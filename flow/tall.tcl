@@ -9,6 +9,8 @@ set core_margin_y 3.24
 set die_area_limit 38600.0
 # Each port's buffers stand in a column at the east side of the port's quarter of the core, above the ingress strip.
 set ingress_strip 30.0
+# share of a column channel's vertical tracks that the buses crossing it may take; the port's logic keeps the rest
+set channel_track_share 0.5
 set macro_orientations {
   u_buf_even R0
   u_buf_odd R0
@@ -21,13 +23,14 @@ set macro_orientations {
 # pins
 # Rows and M2 run east to west, so the camera and egress buses leave through the south and north edges on M5, and
 # the west edge takes the register bus, time, clocks, resets and scan on M4. The scan pins stand southmost, since
-# every chain starts and ends at the south end of its strip.
+# every chain starts and ends at the south end of its strip, and the clocks come just south of the descriptor
+# memory, about halfway up the die, so that no register is more than about 160 um from the clock root.
 set pin_layer_west M4
 set pin_layer_south M5
 set pin_layer_north M5
 set pins_south {csi0_* csi1_* csi2_* csi3_*}
 set pins_north {eg_*}
-set pins_west {scan_en scan_in* scan_out* ptp_time* rst_n clk axi_clk axi_rst_n s_axil_* irq}
+set pins_west {scan_en scan_in* scan_out* ptp_time* rst_n axi_rst_n s_axil_aw* s_axil_w* clk axi_clk s_axil_b* s_axil_ar* s_axil_r* irq}
 set pins_east {}
 set bus_pins_in_order 1
 

@@ -101,9 +101,38 @@ proc place_at {inst x y} {
 # gap between two memories, halo to halo, on the track pitch
 set gap [expr {ceil(2 * $macro_halo / 0.048) * 0.048}]
 
+# vertical tracks that a micron of channel gives the buses crossing it, after the routing adjustments
+proc adjustment {layer_name} {
+  set level [string range $layer_name 1 end]
+  foreach {range share} $::routing_adjustments {
+    lassign [split $range -] low high
+    if {$level >= [string range $low 1 end] && $level <= [string range $high 1 end]} { return $share }
+  }
+  return 0.0
+}
+set channel_tracks 0.0
+foreach layer [[$db getTech] getLayers] {
+  if {[$layer getType] ne "ROUTING" || [$layer getDirection] ne "VERTICAL" || [$layer getName] in {M1}} continue
+  set grid [$block findTrackGrid $layer]
+  if {$grid eq "NULL"} continue
+  set pitch [microns [lindex [$grid getGridPatternX 0] 2]]
+  set channel_tracks [expr {$channel_tracks + (1 - [adjustment [$layer getName]]) / $pitch}]
+}
+
+# signal pins of memories, and the outputs among them
+proc signal_pins {inst {direction ""}} {
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
+    if {$direction eq "" || [[$iterm getMTerm] getIoType] eq $direction} { incr count }
+  }
+  return $count
+}
+
 # reassembly buffers
 # Each port takes a quarter of the core's width, its pins on the south edge below it. Its two buffers stand in a
 # column at the east side of the quarter, even below odd, with their pins facing west into the port's own logic.
+# That channel carries every pin of both buffers and the read data that goes on north, on a share of its tracks.
 set quarter [expr {$core_width / 4}]
 set column_bottom [expr {$core_bottom + $ingress_strip}]
 for {set port 0} {$port < 4} {incr port} {
@@ -112,6 +141,13 @@ for {set port 0} {$port < 4} {incr port} {
   set x [expr {$core_left + ($port + 1) * $quarter - [width_of $even]}]
   if {$port < 3} {
     set x [expr {$x - $macro_halo}]
+  }
+  set crossing [expr {[signal_pins $even] + [signal_pins $odd] + [signal_pins $even OUTPUT]}]
+  set needed [expr {$crossing / $channel_tracks / $channel_track_share}]
+  set channel [expr {$x - $macro_halo - $pin_escape - ($core_left + $port * $quarter)}]
+  puts [format "port %d channel %.1f um, %d nets crossing it need %.1f um" $port $channel $crossing $needed]
+  if {$channel < $needed} {
+    error "port $port's channel is narrower than its buses need"
   }
   place_at $even $x $column_bottom
   place_at $odd $x [expr {$column_bottom + [height_of $even] + $gap}]

@@ -288,6 +288,15 @@ class Checker:
             order = sorted(heights, key=lambda port: sign * sum(along for _, along in heights[port]) / len(heights[port]))
             self.result("pins", order == sorted(heights), "csi ports %s: %s" % ("west to east" if across else "north to south",
                                                                                 " ".join(order)))
+            if across:
+                # each camera port within its own quarter of the core, below its buffer column
+                left, _, right, _ = self.core(design)
+                quarter = (right - left) / 4
+                strays = ["%s outside %.1f to %.1f um" % (port, left + index * quarter, left + (index + 1) * quarter)
+                          for index, port in enumerate(sorted(heights))
+                          if any(not left + index * quarter <= along <= left + (index + 1) * quarter
+                                 for _, along in heights[port])]
+                self.result("pins", not strays, "csi ports in their quarters%s" % (": " + "; ".join(strays) if strays else ""))
         broken = []
         for edge, entries in places.items():
             names = [name for _, name in sorted(entries)]
