@@ -129,7 +129,7 @@ LAYOUT_SETTINGS = THREADS=$(THREADS) HOLD_REPAIR_OPTIONS=$(HOLD_REPAIR_OPTIONS)
 
 
 .PHONY: mfix_tree mfix_layout mfix signoff_mfix picture_mfix picture_capture layer_changes m1_mask mfix_mutants
-.PHONY: grade_equivalence grade_equivalence_fault grade_bench grade_mutants released_layouts spare_check vt_share_final
+.PHONY: grade_equivalence grade_equivalence_fault grade_bench grade_mutants released_layouts spare_check vt_share_final capture_form_fault
 .PHONY: all tools synth $(STAGES) port_eco gds clock_check equivalence_final model_vectors picture model bench fourstate fourstate_rtl fourstate_netlist scan_shift scan_shift_final scan_shift_faults \
 	vt_share flow_check equivalence early drop_maps cell_counts hold_buffers correlation floorplan_check signoff_ci ci signoff signoff_revision handoff clean eco_tree eco_layout eco signoff_eco
 
@@ -219,6 +219,10 @@ route_hold: detail_route
 # starts from that.
 port_eco: route_hold
 	$(call stage,port_eco,$(BUILD_DIR)/9_route_hold.odb $(FLOW_SHARED) flow/grade_port_eco.tcl flow/extract.tcl $(SDC),$(BUILD_DIR)/9_port_eco.odb,$(LAYOUT_SETTINGS),$(call router,grade_port_eco))
+
+# the stage's stop, tried in a copy of the build: one select register's data input of another form
+capture_form_fault:
+	$(call router_script,tests/faults/capture_other_form.tcl,$(BUILD_DIR)/logs/capture_form_fault.log)
 
 FINAL_FROM = $(if $(FLOW_GRADE),9_port_eco,9_route_hold)
 final: $(if $(FLOW_GRADE),port_eco,route_hold)

@@ -218,6 +218,33 @@ rounds and the final stage (``flow/grade_port_eco.tcl``):
 The function is unchanged, which the equivalence checks of the routed netlist show, and the
 stage stops if a data input has another form.
 
+The stop is tried by the fault capture_other_form of the grade's sign-off configuration. Its build
+(``make REVISION=1g2 capture_form_fault``, ``tests/faults/capture_other_form.tcl``) edits the
+copy's ``9_route_hold.odb``: an AND2 is placed between the old logic and the data input of
+u_egress.hide_a[0], with s_axil_wvalid on its other input. The input's change with eg_ready then
+depends on two side nets, which no gate and exclusive-OR of the form can give. The fault's command
+runs the stage again from that database and must print the form's error. Without the fault the same
+command runs the stage to its end. scan_en was tried first as the other input and does not serve:
+the functional constraints hold it at 0, so the data input has no timed path and the stage stops
+earlier, on its slack report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - outcome
+   * - ``signoff run signoff/camera_bridge_1g2.toml --only faults``
+     - faults 2 of 2 items passed in 200 s. capture_other_form: the command exited with 1 and
+       printed 'is no two-input gate of eg_ready and a side net'. The stage's log ends with
+       ``u_egress.hide_a\[0\]$_DFF_P_/D is no two-input gate of eg_ready and a side net, then an
+       exclusive-OR with a side net``
+   * - the same command on a clean copy
+     - the stage ran to its end (exit 0)
+   * - ``make REVISION=1g2 THREADS=8 -o route_hold final`` on the released grade's databases, after
+       the stage's opening comment was shortened
+     - both stages ran again. ``9_port_eco.odb``, ``9_port_eco.def``, ``10_final.odb`` and
+       ``10_final.def`` are byte-identical to the release's (``10_final.def`` sha256 e9c34e42...)
+
 Hold
 ----
 

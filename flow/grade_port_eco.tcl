@@ -1,21 +1,6 @@
-# ECO of the 1.2 GHz grade on its routed database: the capture of eg_ready
-#
-# eg_ready comes 650 ps after the edge and must reach the egress select registers inside a window that the
-# outside delay, the uncertainty and the derates of both clock paths leave: at most about 100 to 120 ps at SS and at
-# least about 35 to 50 ps at FF, by register. A path meets both only if it is about 2.2 to 2.6 times slower at SS
-# than at FF. The hold rounds left four to six stages there: exclusive-OR gates whose worst arc at SS and best arc
-# at FF differ in edge, delay cells whose slow output edge at SS slows the next gate, and inverter chains that fan
-# the net out; those paths were 2.4 to 2.9 times slower at SS than at FF, and setup missed by up to 23 ps.
-#
-# This stage builds the select registers' inputs again from the same nets:
-# - each register's data input is found as g(eg_ready, s1) xor s2, where s1 and s2 are nets that the old logic read
-#   beside eg_ready, by evaluating the old logic over every value of its inputs (an error if no such form exists);
-# - a strong buffer at the port, one two-input gate and one exclusive-OR beside each register, all SLVT;
-# - the clock buffers that only these registers' clocks pass take the threshold voltage that leaves the most setup
-#   once hold is padded, where the paths that the registers launch keep their setup;
-# - SLVT pads before each data input, as many as its hold at FF needs on extracted wires. A pad costs about twice
-#   its hold at FF in setup at SS.
-# The old logic goes. Every other cell and wire stays; the changed nets are routed again, as the hold rounds do.
+# eg_ready must reach the select registers within about 100 to 120 ps at SS and no sooner than 35 to 50 ps at FF, so
+# a path fits only if it is 2.2 to 2.6 times slower at SS than at FF, which the hold rounds' gates and delay cells
+# are not. The select inputs are therefore built again here, from the function that the old logic computes.
 
 set previous_stage 9_route_hold
 source [file join [file dirname [info script]] common.tcl]

@@ -80,3 +80,11 @@ build = "python3 tests/faults/damage_def.py build/camera_bridge_1g2/10_final.def
 command = "make REVISION=1g2 -o final spare_check"
 says = "has no M2 access"
 needs = ["build/camera_bridge_1g2/10_final.def"]
+
+# the capture stage's stop: a select register's data input that reads a net outside its cone
+[[fault]]
+name = "capture_other_form"
+build = "make REVISION=1g2 capture_form_fault"
+command = "rm -f build/camera_bridge_1g2/stamps/port_eco && make REVISION=1g2 THREADS=8 -o route_hold port_eco || { tail -n 3 build/camera_bridge_1g2/logs/grade_port_eco.log; exit 1; }"
+says = "is no two-input gate of eg_ready and a side net"
+needs = ["build/camera_bridge_1g2/9_route_hold.odb"]
