@@ -129,7 +129,7 @@ LAYOUT_SETTINGS = THREADS=$(THREADS) HOLD_REPAIR_OPTIONS=$(HOLD_REPAIR_OPTIONS)
 
 
 .PHONY: mfix_tree mfix_layout mfix signoff_mfix picture_mfix picture_capture layer_changes m1_mask mfix_mutants
-.PHONY: grade_equivalence grade_equivalence_fault grade_bench grade_mutants released_layouts spare_check vt_share_final capture_form_fault
+.PHONY: grade_equivalence grade_equivalence_fault grade_equivalence_gated grade_equivalence_gated_fault grade_bench grade_mutants released_layouts spare_check vt_share_final capture_form_fault
 .PHONY: all tools synth $(STAGES) port_eco gds clock_check equivalence_final model_vectors picture model bench fourstate fourstate_rtl fourstate_netlist scan_shift scan_shift_final scan_shift_faults \
 	vt_share flow_check equivalence early drop_maps cell_counts hold_buffers correlation floorplan_check signoff_ci ci signoff signoff_revision handoff clean eco_tree eco_layout eco signoff_eco
 
@@ -426,6 +426,29 @@ grade_equivalence_fault:
 	@grep -q '^Networks are not equivalent' $(GRADE_DIR)/fault/proof/proof.log || { tail -5 $(GRADE_DIR)/fault/proof/proof.log; echo "grade_equivalence_fault: the fault was not found"; exit 1; }
 	@grep -E 'asserted in frame|^Networks are' $(GRADE_DIR)/fault/proof/proof.log
 
+# $(call grade_induction,GRADE,FOLDER): both ports behind the top's clock gate, which opens and closes freely, and
+# Yosys's induction over every signal of one name in both, from any state in which they agree for four cycles
+define grade_induction
+	@rm -rf $(2) && mkdir -p $(2)
+	@$(call grade_base,$(2)/egress_port_base.sv)
+	@cp $(GRADE_SOURCES) rtl/clock_gate.sv sim/ICGx1_ASAP7_75t_R.sv tests/grade_1g2/egress_gated.v $(2)/
+	@cp $(1) $(2)/egress_port.sv
+	@cd $(2) && timeout 1800 yosys -q -l induction.log -s $(abspath tests/grade_1g2/egress_induction.ys) > /dev/null 2>&1 || true
+endef
+
+grade_equivalence_gated:
+	$(call grade_induction,$(GRADE_EGRESS),$(GRADE_DIR)/induction)
+	@grep -q 'are proven and 0 are unproven' $(GRADE_DIR)/induction/induction.log || { tail -5 $(GRADE_DIR)/induction/induction.log; echo "grade_equivalence_gated: not proved"; exit 1; }
+	@grep -E 'Of those cells' $(GRADE_DIR)/induction/induction.log | tail -1
+
+# the induction must leave the eg_ outputs unproven with a select that never flips
+grade_equivalence_gated_fault:
+	@rm -rf $(GRADE_DIR)/gated_fault && mkdir -p $(GRADE_DIR)/gated_fault
+	patch -p1 --batch --fuzz=0 -o $(GRADE_DIR)/gated_fault/egress_port.sv $(GRADE_EGRESS) tests/grade_1g2/stuck_select.patch > /dev/null
+	$(call grade_induction,$(GRADE_DIR)/gated_fault/egress_port.sv,$(GRADE_DIR)/gated_fault/induction)
+	@grep -q 'Unproven .*\\eg_valid_gold' $(GRADE_DIR)/gated_fault/induction/induction.log || { tail -5 $(GRADE_DIR)/gated_fault/induction/induction.log; echo "grade_equivalence_gated_fault: the fault was not found"; exit 1; }
+	@grep -E 'Of those cells|Unproven .*\\eg_valid_gold' $(GRADE_DIR)/gated_fault/induction/induction.log | tail -2
+
 # the file list of the grade's bench
 $(GRADE_DIR)/bench/files.f: $(GRADE_BENCH_FILES) $(GRADE_EGRESS) rtl/egress_port.sv tests/grade_1g2/egress_bench.sv
 	@mkdir -p $(GRADE_DIR)/bench
@@ -641,7 +664,8 @@ ci:
 # the whole sign-off of one revision; it needs the routed database, which the later stages build
 # The own checks and the sign-off command both run when one of them fails, so that a run gives the verdict.
 REVISION_CHECKS = $(if $(filter mfix,$(REVISION)),layer_changes m1_mask mfix_mutants) \
-  $(if $(filter 1g2,$(REVISION)),grade_equivalence grade_equivalence_fault grade_bench grade_mutants spare_check)
+  $(if $(filter 1g2,$(REVISION)),grade_equivalence grade_equivalence_fault grade_equivalence_gated \
+  grade_equivalence_gated_fault grade_bench grade_mutants spare_check)
 OWN_CHECKS = clock_check flow_check vt_share vt_share_final floorplan_check fourstate equivalence_final scan_shift scan_shift_final \
   $(REVISION_CHECKS)
 signoff_revision: gds

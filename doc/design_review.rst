@@ -429,10 +429,12 @@ work trees.
      - Grade: the proof of the egress port starts from registers at zero and
        ties the gated clock to the free one.
      - minor
-     - Not closed. A proof from any state with the gate free was undecided
-       after 492 s; the bench runs the gate as the top does, and the document
-       argues the power-up case.
-     - make grade_bench, make grade_equivalence
+     - A proof by induction, behind the top's clock gate with its enable
+       free, holds from every state in which the two ports agree for four
+       cycles. That they come to agree from a power-up state other than
+       zero is argued, not proved.
+     - make grade_bench, make grade_equivalence, make
+       grade_equivalence_gated
    * - 47
      - Grade: two versions of the scan-link change to the chain reorder, one on
        main and one with the spares.

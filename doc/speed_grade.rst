@@ -121,6 +121,13 @@ as the base would from the state in which its eg_ registers hold the shown slot.
    * - the same with a select that never flips (``tests/grade_1g2/stuck_select.patch``)
      - ``make grade_equivalence_fault``
      - difference found at frame 2
+   * - both ports behind the top level's clock gate, opened and closed at will, every signal of
+       one name in both compared, by induction from any state in which they agree for four cycles
+     - ``make grade_equivalence_gated``
+     - proved in 358 s and 397 s in two runs, 3,514 of 3,514 compared bits
+   * - the same with a select that never flips
+     - ``make grade_equivalence_gated_fault``
+     - 153 bits left unproven, eg_valid and eg_data among them, in 452 s
    * - random bench, both ports compared in every cycle, four seeds of 40,000 cycles with record
        traffic, random eg_ready, clock gating and core resets in mid-frame
      - ``make grade_bench``
@@ -133,10 +140,40 @@ as the base would from the state in which its eg_ registers hold the shown slot.
      - ``make REVISION=1g2 bench``
      - 16 of 16 runs pass, 38.402 Gb/s hashed
 
-The proof ties the gated core clock of the egress port to the free clock and starts from registers
-at zero. The bench runs the clock gate as the top level does, requested by the port's busy output.
-A proof with the gate free and from any state was not decided within 492 s, so the gated clock and
-other power-up states rest on the bench and on the argument above.
+The first proof ties the gated core clock of the egress port to the free clock and starts from
+registers at zero. The second (``tests/grade_1g2/egress_induction.ys``) puts each port behind the
+clock_gate wrapper and its cell model, as the top level does, with a free clock that rises every
+second step of one global clock and a gate enable that is free in every step. Yosys pairs every
+signal that has one name in both ports (equiv_make), the shared registers and the outputs among
+them, and proves by induction that pairs which agree for eight steps agree in the next one
+(equiv_induct). No start state is given, so the result holds from every state in which the two
+agree for four cycles of the free clock, whatever the gate does. It does not show that the two
+come to agree from a power-up state other than zero, which rests on the argument above. The bench
+runs the clock gate as the top level does, requested by the port's busy output.
+
+The memories of both ports are mapped to registers without their read registers merged into the
+read ports. With them merged, the merged address registers have no common name, and because the
+gate can stay closed for a whole window, the toggles of frame_sent_toggle were left unproven.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - result
+     - time
+   * - equivalence checker, from any state with the gate free
+     - no verdict
+     - 492 s
+   * - induction over 4 steps, the two clocks as free inputs
+     - 91 bits unproven (every eg_ output and frame_sent_toggle), because a window may hold no
+       clock edge
+     - 97 s
+   * - induction over 8 steps behind the clock gate, read registers merged
+     - 32 bits unproven (frame_sent_toggle)
+     - 507 s
+   * - induction over 8 steps behind the clock gate, read registers kept
+     - proved
+     - 358 s
 
 Threshold voltages
 ------------------
