@@ -1341,14 +1341,15 @@ reference model, not from the RTL. It has these runs.
        PN, INSTALL and INVALIDATE with frames in flight, both buffers of a port
        closed at once (oldest first), same-cycle register write and read, W1C
        against an event, early and late csiN_last, the latency of frames sent
-       from idle in even and odd cycles, and scan_en high during a descriptor
-       write
+       from idle in even and odd cycles, scan_en high during a descriptor
+       write, and two fragments on every port taken into its two buffers at
+       full rate while the MAC is stopped
 
 Known mutant survivors
 ----------------------
 
-Three mutants of the mutant check's draw survive the testbench and stay known
-survivors. The first two change nothing that the ports can show. The third
+Four mutants of the mutant check's draw survive the testbench and stay known
+survivors. The first three change nothing that the ports can show. The fourth
 breaks only the ICV latency bound, which the RTL assertion checks and the mutant
 check leaves out, and otherwise moves port timing within what this
 specification leaves open. The testbench has no run for any of them.
@@ -1384,6 +1385,16 @@ specification leaves open. The testbench has no run for any of them.
        while the clock is stopped, and the first edge after the clock restarts
        loads both stages again. With the mutant in all four ingress units, every
        port signal of the twelve runs was the same in every cycle.
+   * - rtl/sa_context.sv, the core reset taken out of aes_for_command, so the
+       flag keeps its value through a core reset
+     - The flag is read only through the AES key and block, which the AES
+       samples only in a cycle in which aes_start is high, and in the end of a
+       mask job (job_state at JOB_MASK). The core reset clears aes_start and
+       job_state, and after it each is set only by an edge that also writes the
+       flag: a frame's handover sets it to 0 as it starts the AES and enters
+       JOB_MASK, and an install's AES start sets it to 1. The value kept through
+       the reset is therefore written again before it is read. Only a scan
+       shift after the reset shows it, and the RTL has no scan chain.
    * - rtl/encapsulator.sv, pace_wait never loaded with the gap, so blocks are
        issued as fast as the two credits allow instead of one every 4 cycles
      - GHASH still takes one block every 4 cycles, and for the same contexts it

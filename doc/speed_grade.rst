@@ -293,3 +293,50 @@ Spare cells
 
 The grade carries the spare set that the metal-fix plan asks of a next base (section Spare cells
 for the next base).
+
+Mutant survivors
+----------------
+
+The mutant check of the grade's last sign-off run left six survivors. The GHASH final_step, the
+ingress settle_count and the encapsulator's pace_wait are the base's known survivors, and
+drop_pending enabled during a core reset is argued with the metal fix's draw (specification,
+sections Known mutant survivors and Verification of the revision). The other two are settled as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - verdict
+   * - 7: u_reasm.open_hit[4] stuck at 1 (``rtl/reassembly_manager.sv``, line 73)
+     - Caught by the corner_cases run, which now ends with buffer_pair_cases. Buffer 4, the even
+       buffer of port 2, reads as filling in every cycle, so port 2 has its odd buffer alone. With
+       the MAC stopped and two fragments sent on every port, port 2 holds its second line for
+       want of a buffer: ``port 2 did not take its second fragment while the MAC waited``.
+   * - 91: the core reset taken as 0 in the reset branch of aes_for_command
+       (``rtl/sa_context.sv``, line 289)
+     - No port can show it. It is listed with the known survivors, with its reason
+       (specification, section Known mutant survivors).
+
+Survivor 7 was applied by hand to a copy of the RTL, with the reassembly manager's assertions taken
+out since the mutant check's netlist has none, and the testbench was built as the sign-off command
+builds it. Survivor 91 was not simulated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - outcome
+   * - corner_cases, survivor 7 in the RTL, base and grade
+     - BENCH FAIL at cycle 102,880 in both, on port 2's second fragment
+   * - corner_cases, unmutated RTL, base and grade
+     - BENCH PASS, 97,828 cycles each
+   * - ``signoff run signoff/camera_bridge.toml -j 4 --only design,bench``
+     - design 14 of 14 and bench 16 of 16 items passed
+   * - ``signoff run signoff/camera_bridge_1g2.toml -j 4 --only design,bench``
+     - design 14 of 14 and bench 16 of 16 items passed, 38.402 Gb/s hashed
+   * - the same for the ECO and metal-fix revisions, whose corner_cases run the cases too
+     - design 14 of 14 and bench 16 of 16 items passed in each
+
+The sign-off command allows at most twelve runs, so the cases are part of corner_cases and not a
+run of their own. The derivative's bench was not run, because its RTL is not in this tree.

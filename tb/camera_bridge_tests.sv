@@ -1700,6 +1700,44 @@ package camera_bridge_tests_pkg;
       if (board.sent[13] != 1) fail("the frame after the DESC_WRITE in scan shift did not leave");
     endtask
 
+    // every port takes a second fragment into its other buffer at full rate while the first waits for the MAC
+    task automatic buffer_pair_cases();
+      int stalls [4];
+      int frames;
+
+      for (int p = 0; p < 4; p++) begin
+        configure_stream(4 * p + 3, 960);
+        install_random_sa(4 * p + 3, 0, random32());
+      end
+      enable_ports(4'hf);
+      rebase_counters();
+      frames = board.frames.size();
+      while (sources_busy()) wait_cycles(1);
+
+      mac_mode = MAC_STOPPED;
+      for (int p = 0; p < 4; p++) begin
+        stalls[p] = 0;
+        send_frame_start(p, 3, 16'(16'h0b00 + p));
+        send_line(p, 3, 960);
+        send_line(p, 3, 960);
+      end
+      // the sources show their queues from the next falling edge
+      repeat (2) @(negedge vif.clk);
+      for (int waited = 0; waited < 2000 && sources_busy(); waited++) begin
+        @(negedge vif.clk);
+        for (int p = 0; p < 4; p++) if (csi_busy[p] && csi_ready_level[p] !== 1'b1) stalls[p]++;
+      end
+      for (int p = 0; p < 4; p++) begin
+        if (csi_busy[p]) fail($sformatf("port %0d did not take its second fragment while the MAC waited", p));
+        else if (stalls[p] != 0) fail($sformatf("csi%0d_ready was low for %0d cycles with a buffer free", p, stalls[p]));
+      end
+
+      mac_mode = MAC_ALWAYS;
+      for (int p = 0; p < 4; p++) send_frame_end(p, 3);
+      drain();
+      if (board.frames.size() != frames + 8) fail($sformatf("%0d frames left, not 8", board.frames.size() - frames));
+    endtask
+
     task automatic test_corner_cases();
       bring_up();
       protocol_cases();
@@ -1708,6 +1746,7 @@ package camera_bridge_tests_pkg;
       packet_length_cases();
       latency_cases();
       scan_shift_descriptor();
+      buffer_pair_cases();
     endtask
 
 
