@@ -121,6 +121,13 @@ as the base would from the state in which its eg_ registers hold the shown slot.
    * - the same with a select that never flips (``tests/grade_1g2/stuck_select.patch``)
      - ``make grade_equivalence_fault``
      - difference found at frame 2
+   * - both ports behind the top level's clock gate, opened and closed at will, every signal of
+       one name in both compared, by induction from any state in which they agree for four cycles
+     - ``make grade_equivalence_gated``
+     - proved in 358 s and 397 s in two runs, 3,514 of 3,514 compared bits
+   * - the same with a select that never flips
+     - ``make grade_equivalence_gated_fault``
+     - 153 bits left unproven, eg_valid and eg_data among them, in 452 s
    * - random bench, both ports compared in every cycle, four seeds of 40,000 cycles with record
        traffic, random eg_ready, clock gating and core resets in mid-frame
      - ``make grade_bench``
@@ -133,10 +140,40 @@ as the base would from the state in which its eg_ registers hold the shown slot.
      - ``make REVISION=1g2 bench``
      - 16 of 16 runs pass, 38.402 Gb/s hashed
 
-The proof ties the gated core clock of the egress port to the free clock and starts from registers
-at zero. The bench runs the clock gate as the top level does, requested by the port's busy output.
-A proof with the gate free and from any state was not decided within 492 s, so the gated clock and
-other power-up states rest on the bench and on the argument above.
+The first proof ties the gated core clock of the egress port to the free clock and starts from
+registers at zero. The second (``tests/grade_1g2/egress_induction.ys``) puts each port behind the
+clock_gate wrapper and its cell model, as the top level does, with a free clock that rises every
+second step of one global clock and a gate enable that is free in every step. Yosys pairs every
+signal that has one name in both ports (equiv_make), the shared registers and the outputs among
+them, and proves by induction that pairs which agree for eight steps agree in the next one
+(equiv_induct). No start state is given, so the result holds from every state in which the two
+agree for four cycles of the free clock, whatever the gate does. It does not show that the two
+come to agree from a power-up state other than zero, which rests on the argument above. The bench
+runs the clock gate as the top level does, requested by the port's busy output.
+
+The memories of both ports are mapped to registers without their read registers merged into the
+read ports. With them merged, the merged address registers have no common name, and because the
+gate can stay closed for a whole window, the toggles of frame_sent_toggle were left unproven.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - result
+     - time
+   * - equivalence checker, from any state with the gate free
+     - no verdict
+     - 492 s
+   * - induction over 4 steps, the two clocks as free inputs
+     - 91 bits unproven (every eg_ output and frame_sent_toggle), because a window may hold no
+       clock edge
+     - 97 s
+   * - induction over 8 steps behind the clock gate, read registers merged
+     - 32 bits unproven (frame_sent_toggle)
+     - 507 s
+   * - induction over 8 steps behind the clock gate, read registers kept
+     - proved
+     - 358 s
 
 Threshold voltages
 ------------------
@@ -218,6 +255,33 @@ rounds and the final stage (``flow/grade_port_eco.tcl``):
 The function is unchanged, which the equivalence checks of the routed netlist show, and the
 stage stops if a data input has another form.
 
+The stop is tried by the fault capture_other_form of the grade's sign-off configuration. Its build
+(``make REVISION=1g2 capture_form_fault``, ``tests/faults/capture_other_form.tcl``) edits the
+copy's ``9_route_hold.odb``: an AND2 is placed between the old logic and the data input of
+u_egress.hide_a[0], with s_axil_wvalid on its other input. The input's change with eg_ready then
+depends on two side nets, which no gate and exclusive-OR of the form can give. The fault's command
+runs the stage again from that database and must print the form's error. Without the fault the same
+command runs the stage to its end. scan_en was tried first as the other input and does not serve:
+the functional constraints hold it at 0, so the data input has no timed path and the stage stops
+earlier, on its slack report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - outcome
+   * - ``signoff run signoff/camera_bridge_1g2.toml --only faults``
+     - faults 2 of 2 items passed in 200 s. capture_other_form: the command exited with 1 and
+       printed 'is no two-input gate of eg_ready and a side net'. The stage's log ends with
+       ``u_egress.hide_a\[0\]$_DFF_P_/D is no two-input gate of eg_ready and a side net, then an
+       exclusive-OR with a side net``
+   * - the same command on a clean copy
+     - the stage ran to its end (exit 0)
+   * - ``make REVISION=1g2 THREADS=8 -o route_hold final`` on the released grade's databases, after
+       the stage's opening comment was shortened
+     - both stages ran again. ``9_port_eco.odb``, ``9_port_eco.def``, ``10_final.odb`` and
+       ``10_final.def`` are byte-identical to the release's (``10_final.def`` sha256 e9c34e42...)
+
 Hold
 ----
 
@@ -229,3 +293,50 @@ Spare cells
 
 The grade carries the spare set that the metal-fix plan asks of a next base (section Spare cells
 for the next base).
+
+Mutant survivors
+----------------
+
+The mutant check of the grade's last sign-off run left six survivors. The GHASH final_step, the
+ingress settle_count and the encapsulator's pace_wait are the base's known survivors, and
+drop_pending enabled during a core reset is argued with the metal fix's draw (specification,
+sections Known mutant survivors and Verification of the revision). The other two are settled as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - verdict
+   * - 7: u_reasm.open_hit[4] stuck at 1 (``rtl/reassembly_manager.sv``, line 73)
+     - Caught by the corner_cases run, which now ends with buffer_pair_cases. Buffer 4, the even
+       buffer of port 2, reads as filling in every cycle, so port 2 has its odd buffer alone. With
+       the MAC stopped and two fragments sent on every port, port 2 holds its second line for
+       want of a buffer: ``port 2 did not take its second fragment while the MAC waited``.
+   * - 91: the core reset taken as 0 in the reset branch of aes_for_command
+       (``rtl/sa_context.sv``, line 289)
+     - No port can show it. It is listed with the known survivors, with its reason
+       (specification, section Known mutant survivors).
+
+Survivor 7 was applied by hand to a copy of the RTL, with the reassembly manager's assertions taken
+out since the mutant check's netlist has none, and the testbench was built as the sign-off command
+builds it. Survivor 91 was not simulated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - outcome
+   * - corner_cases, survivor 7 in the RTL, base and grade
+     - BENCH FAIL at cycle 102,880 in both, on port 2's second fragment
+   * - corner_cases, unmutated RTL, base and grade
+     - BENCH PASS, 97,828 cycles each
+   * - ``signoff run signoff/camera_bridge.toml -j 4 --only design,bench``
+     - design 14 of 14 and bench 16 of 16 items passed
+   * - ``signoff run signoff/camera_bridge_1g2.toml -j 4 --only design,bench``
+     - design 14 of 14 and bench 16 of 16 items passed, 38.402 Gb/s hashed
+   * - the same for the ECO and metal-fix revisions, whose corner_cases run the cases too
+     - design 14 of 14 and bench 16 of 16 items passed in each
+
+The sign-off command allows at most twelve runs, so the cases are part of corner_cases and not a
+run of their own. The derivative's bench was not run, because its RTL is not in this tree.
