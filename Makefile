@@ -658,14 +658,18 @@ signoff_ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_DIR)/$(SIGNOFF_NAME).ci
 
 ci:
+	@status=0; \
 	$(MAKE) -k signoff_ci model_vectors flow_check vt_share floorplan_check fourstate scan_shift equivalence early \
-	  grade_equivalence grade_bench
+	  grade_equivalence grade_bench || status=1; \
+	$(MAKE) -k REVISION=tall signoff_ci fourstate_rtl || status=1; \
+	exit $$status
 
 # the whole sign-off of one revision; it needs the routed database, which the later stages build
 # The own checks and the sign-off command both run when one of them fails, so that a run gives the verdict.
 REVISION_CHECKS = $(if $(filter mfix,$(REVISION)),layer_changes m1_mask mfix_mutants) \
   $(if $(filter 1g2,$(REVISION)),grade_equivalence grade_equivalence_fault grade_equivalence_gated \
-  grade_equivalence_gated_fault grade_bench grade_mutants spare_check)
+  grade_equivalence_gated_fault grade_bench grade_mutants spare_check) \
+  $(if $(filter tall,$(REVISION)),spare_check)
 OWN_CHECKS = clock_check flow_check vt_share vt_share_final floorplan_check fourstate equivalence_final scan_shift scan_shift_final \
   $(REVISION_CHECKS)
 signoff_revision: gds

@@ -50,8 +50,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 # feed points: the chip's bumps over the M9 straps, as printed by scripts/bump_sources.py from the final DEF
 [power]
-sources.VDD = []
-sources.VSS = []
+sources.VDD = [["M9", 21.060, 25.000], ["M9", 31.860, 25.000], ["M9", 75.060, 25.000], ["M9", 118.260, 25.000], ["M9", 129.060, 25.000], ["M9", 21.060, 75.000], ["M9", 31.860, 75.000], ["M9", 75.060, 75.000], ["M9", 118.260, 75.000], ["M9", 129.060, 75.000], ["M9", 21.060, 125.000], ["M9", 31.860, 125.000], ["M9", 75.060, 125.000], ["M9", 118.260, 125.000], ["M9", 129.060, 125.000], ["M9", 21.060, 175.000], ["M9", 31.860, 175.000], ["M9", 75.060, 175.000], ["M9", 118.260, 175.000], ["M9", 129.060, 175.000], ["M9", 21.060, 225.000], ["M9", 31.860, 225.000], ["M9", 75.060, 225.000], ["M9", 118.260, 225.000], ["M9", 129.060, 225.000]]
+sources.VSS = [["M9", 48.060, 50.000], ["M9", 102.060, 50.000], ["M9", 145.260, 50.000], ["M9", 156.060, 50.000], ["M9", 48.060, 100.000], ["M9", 102.060, 100.000], ["M9", 145.260, 100.000], ["M9", 156.060, 100.000], ["M9", 48.060, 150.000], ["M9", 102.060, 150.000], ["M9", 145.260, 150.000], ["M9", 156.060, 150.000], ["M9", 48.060, 200.000], ["M9", 102.060, 200.000], ["M9", 145.260, 200.000], ["M9", 156.060, 200.000]]
 
 [[allow]]
 what = "constant_output"
