@@ -18,7 +18,10 @@ a review of the 1.2 GHz grade's plan (Vt plan, floorplan and pins, clock tree,
 RTL change and spare set), given the requirements, the plan, the flow settings
 and scripts and trials t1 to t3 (run r17); one further finding, two layouts
 running into one build folder, did not hold, since the two ran in separate
-work trees.
+work trees. Rows 48 to 55 come from a review of the portrait derivative's plan (RTL roll-up,
+floorplan, macros and pins, supply grid, clock tree and spare set), given the requirements, the
+settings and scripts, a first floorplan and its placement (run r21); it found no behaviour of the
+roll-up that differs from the released patches but for the ID.
 
 .. list-table::
    :header-rows: 1
@@ -441,3 +444,70 @@ work trees.
      - minor
      - Main's version is kept and the spare set was taken without its own.
      - base rebuilt to a byte-identical DEF (r17)
+   * - 48
+     - Derivative: its design description ran the base's testbench and model,
+       which expect the base's ID and CONTROL value and know no automatic
+       switch, so every bench run would fail.
+     - blocks sign-off
+     - The testbench and model take the ECO's and the metal fix's changes and
+       select them with +revision=eco, mfix or tall; the derivative's runs
+       give +revision=tall.
+     - sign-off bench, coverage, mutants and gatesim (r22)
+   * - 49
+     - Derivative: its sign-off configuration listed no feed points, so the
+       drop could not be judged.
+     - blocks sign-off
+     - The bumps' feed points are printed by scripts/bump_sources.py from the
+       final layout, 25 on VDD and 16 on VSS.
+     - sign-off ir (r22)
+   * - 50
+     - Derivative: on the 160 um width the bump columns fall at 25, 75 and
+       125 um for VDD and 50, 100 and 150 um for VSS, so the 29 um east strip,
+       with both SA memories, has no VDD bump and the 48 um west strip no VSS
+       bump.
+     - moderate
+     - The grid's M8 straps carry the current across the strips; the drop is
+       judged by the sign-off command and mapped per rail.
+     - sign-off ir and make drop_maps (r22)
+   * - 51
+     - Derivative: the shared scan stitch cuts vertical strips whose ends come
+       back to the south edge, while the scan pins stand on the west edge, so
+       the 32 pin links ran up to 149 um long.
+     - minor
+     - The scan pins stand southmost on the west edge, beside the chains'
+       south ends. Horizontal bands were not taken, since scan_in and scan_out
+       must each stay together and in bit order, which would gather 16 band
+       ends from the whole height.
+     - floorplan check, 69 hold buffers on scan inputs (r21)
+   * - 52
+     - Derivative: the trunk's root stood at the south end, 153 um of the
+       port's net unbuffered, and the trunk was one net of about 230 um,
+       about 90 ps end to end.
+     - moderate
+     - The clock pins stand halfway up the west edge and the trunk runs from
+       the pin's band outwards, a buffer a band. The trunk lost to the
+       default tree and is not used.
+     - trials t2 and t3 (r21)
+   * - 53
+     - Derivative: the floorplan check held only the order of the camera
+       ports' mean places, so a port could leave its quarter.
+     - minor
+     - The check holds each port's pins to its quarter of the core and every
+       bus to its bit order; it fails on a pin moved out of its quarter and,
+       as a sign-off fault, on a pin moved to the east edge.
+     - floorplan check, fault east_pin
+   * - 54
+     - Derivative: the interface specification's ID and CONTROL rows did not
+       name the derivative or 32'hCB1D_0200.
+     - minor
+     - Both rows give the derivative, with the metal fix's AUTO_SWITCH rules.
+     - bench, register reads of ID and CONTROL (r22)
+   * - 55
+     - Derivative: the roll-up loads the PN compare only in the capture state
+       and compares with a plain relation, so an enable stands on the path
+       from the SA memory where the ECO kept a ripple compare loaded in every
+       cycle.
+     - moderate
+     - Kept, as ordinary RTL with the same behaviour; the path was the worst
+       after the tree (+12.6 ps) and the repair after global routing mended it.
+     - trial t1 by stage (r21), sign-off slack (r22)

@@ -55,5 +55,20 @@ foreach direction {-1 1} {
       [llength $members]]
   }
 }
+
+# The builder builds trees only on the nets that it is given, so axi_clk and the nets behind the clock gates go with
+# the bands.
+lappend trunk_nets [[[$block findBTerm axi_clk] getNet] getName]
+set pending $trunk_nets
+while {[llength $pending]} {
+  set pending [lassign $pending name]
+  foreach iterm [[$block findNet $name] getITerms] {
+    set gated [[$iterm getInst] findITerm GCLK]
+    if {[$iterm isInputSignal] && $gated ne "NULL" && [$gated getNet] ne "NULL"} {
+      lappend trunk_nets [[$gated getNet] getName]
+      lappend pending [[$gated getNet] getName]
+    }
+  }
+}
 detailed_placement
 set_dont_touch [get_cells clock_trunk*]
