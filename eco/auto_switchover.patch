@@ -33,446 +33,6 @@ index 921196d..c144f3e 100644
      ]
    },
    "spec": "doc/specification.rst",
-diff --git a/model/camera_bridge_model.sv b/model/camera_bridge_model.sv
-index ac0b75c..5649c7e 100644
---- a/model/camera_bridge_model.sv
-+++ b/model/camera_bridge_model.sv
-@@ -331,6 +331,32 @@ package camera_bridge_model;
-     return record;
-   endfunction
- 
-+  // revision under test: the base unless +revision=eco
-+  bit eco_revision;
-+
-+  function automatic void read_revision();
-+    string name;
-+    eco_revision = $value$plusargs("revision=%s", name) && name == "eco";
-+  endfunction
-+
-+  // ECO revision: an active SA at or past PN_THRESHOLD hands its stream to a ready standby (AN xor 1).
-+  // a standby at its last PN is not ready, whatever the threshold.
-+  function automatic bit sa_at_threshold(sa_record sa, logic [31:0] threshold);
-+    return sa.valid && sa.next_pn >= threshold;
-+  endfunction
-+
-+  function automatic bit standby_ready(sa_record sa, logic [31:0] threshold);
-+    return sa.valid && sa.next_pn < threshold && sa.next_pn < 32'hffff_fffe;
-+  endfunction
-+
-+  // the SA that a frame uses, and whether its stream switches: the frame takes its PN from the
-+  // standby when it switches, else from the active SA by the base rules
-+  function automatic sa_record frame_sa(sa_record active, sa_record standby, logic [31:0] threshold,
-+                                        output bit switched);
-+    switched = eco_revision && sa_at_threshold(active, threshold) && standby_ready(standby, threshold);
-+    return switched ? standby : active;
-+  endfunction
-+
-   // one ingress port, with frame tracking per virtual channel, cutting and sequence numbers
-   class ingress_model;
-     int port;
-diff --git a/model/murphi/run.sh b/model/murphi/run.sh
-index 938f525..2e4f5dc 100755
---- a/model/murphi/run.sh
-+++ b/model/murphi/run.sh
-@@ -49,4 +49,5 @@ check() {
- 
- check buffer_ownership stuck || status=1
- check sa_pipeline stuttering || status=1
-+check sa_switchover stuttering || status=1
- exit $status
-diff --git a/model/murphi/sa_switchover.m b/model/murphi/sa_switchover.m
-new file mode 100644
-index 0000000..205a3bb
---- /dev/null
-+++ b/model/murphi/sa_switchover.m
-@@ -0,0 +1,387 @@
-+const
-+  PN_LAST: 2;
-+  PN_EXHAUSTED: 3;
-+  QUEUE_DEPTH: 1;
-+  NO_WRITE: 4;
-+
-+type
-+  an_t: 0..1;
-+  pn_t: 0..PN_EXHAUSTED;
-+  generation_t: 0..1;
-+  threshold_argument_t: 0..NO_WRITE;
-+
-+  -- u_sa_state word, with the generation of the key it was installed with
-+  word_t: record
-+    valid: boolean;
-+    pn: pn_t;
-+    generation: generation_t;
-+  end;
-+
-+  lookup_phase_t: enum { LOOKUP_IDLE, LOOKUP_WAIT, LOOKUP_ACCESS, LOOKUP_CAPTURE, LOOKUP_EVALUATE, LOOKUP_DONE };
-+  read_kind_t: enum { READ_ACTIVE, READ_STANDBY, READ_AGAIN };
-+
-+  opcode_t: enum { NO_COMMAND, INSTALL_SA, SWITCH_AN, INVALIDATE_SA };
-+  command_phase_t: enum { COMMAND_IDLE, COMMAND_DRAIN, COMMAND_AES, COMMAND_READ, COMMAND_READ_ACCESS,
-+                          COMMAND_CAPTURE, COMMAND_WRITE };
-+
-+var
-+  -- macros, with the key generation standing for key and hash key together
-+  state_table: array [an_t] of word_t;
-+  key_table: array [an_t] of generation_t;
-+
-+  -- registers of the register file and the core
-+  threshold: pn_t;
-+  active_an: an_t;
-+  exhausted: boolean;
-+  switch_pulse: 0..2;
-+
-+  -- lookup of one frame
-+  lookup_phase: lookup_phase_t;
-+  lookup_read: read_kind_t;
-+  lookup_an: an_t;
-+  read_data: word_t;
-+  read_key: generation_t;
-+  state_read: word_t;
-+  key_read: generation_t;
-+  read_at_threshold: boolean;
-+  used_word: word_t;
-+
-+  -- frames past the lookup, in flight until hashed
-+  queue: array [0..QUEUE_DEPTH-1] of an_t;
-+  queue_count: 0..QUEUE_DEPTH;
-+
-+  -- command in progress
-+  command_phase: command_phase_t;
-+  command: opcode_t;
-+  command_an: an_t;
-+  command_pn: pn_t;
-+
-+  -- deadlock check
-+  draining: boolean;
-+
-+
-+function in_flight(an: an_t): boolean;
-+begin
-+  if lookup_phase != LOOKUP_IDLE & lookup_phase != LOOKUP_WAIT & lookup_an = an then return true; end;
-+  for i: 0..QUEUE_DEPTH-1 do
-+    if i < queue_count & queue[i] = an then return true; end;
-+  end;
-+  return false;
-+end;
-+
-+function other(an: an_t): an_t;
-+begin
-+  return 1 - an;
-+end;
-+
-+startstate "after the SA-state sweep"
-+begin
-+  for an: an_t do
-+    state_table[an].valid := false;
-+    state_table[an].pn := 0;
-+    state_table[an].generation := 0;
-+    key_table[an] := 0;
-+  end;
-+  threshold := 0;
-+  active_an := 0;
-+  exhausted := false;
-+  switch_pulse := 0;
-+  lookup_phase := LOOKUP_IDLE;
-+  undefine lookup_read;
-+  undefine lookup_an;
-+  undefine read_data;
-+  undefine read_key;
-+  undefine state_read;
-+  undefine key_read;
-+  undefine read_at_threshold;
-+  undefine used_word;
-+  undefine queue;
-+  queue_count := 0;
-+  command_phase := COMMAND_IDLE;
-+  command := NO_COMMAND;
-+  undefine command_an;
-+  undefine command_pn;
-+  draining := false;
-+end;
-+
-+procedure clock(arrive: boolean; consume: boolean; opcode: opcode_t; an_argument: an_t; pn_argument: pn_t;
-+                threshold_argument: threshold_argument_t);
-+  var accesses: 0..3;
-+  var software_switch: boolean;
-+  var command_waiting: boolean;
-+  var command_port_busy: boolean;
-+  var port_grant: boolean;
-+  var waited_on: boolean;
-+  var candidate: an_t;
-+  var lookup_issue: boolean;
-+  var read_standby: boolean;
-+  var read_again: boolean;
-+  var switch_now: boolean;
-+  var final: boolean;
-+  var drop_now: boolean;
-+  var exhausted_now: boolean;
-+  var word: word_t;
-+  var start_active: an_t;
-+  var took_last: boolean;
-+  var next_phase: lookup_phase_t;
-+  begin
-+    -- values of the cycle's start
-+    accesses := 0;
-+    start_active := active_an;
-+    software_switch := command_phase = COMMAND_IDLE & opcode = SWITCH_AN;
-+    command_waiting := command_phase != COMMAND_IDLE;
-+    command_port_busy := command_phase = COMMAND_READ | command_phase = COMMAND_READ_ACCESS
-+                       | command_phase = COMMAND_CAPTURE | command_phase = COMMAND_WRITE;
-+    port_grant := (command_phase = COMMAND_READ & (lookup_phase = LOOKUP_IDLE | lookup_phase = LOOKUP_WAIT))
-+                | (command_phase = COMMAND_WRITE & lookup_phase != LOOKUP_EVALUATE);
-+    waited_on := false;
-+    if command_phase = COMMAND_DRAIN then
-+      waited_on := in_flight(command_an);
-+    end;
-+
-+    -- a read of the SA that a command waits on is held
-+    lookup_issue := false;
-+    undefine candidate;
-+    if lookup_phase = LOOKUP_WAIT then
-+      if lookup_read = READ_ACTIVE then
-+        candidate := active_an;
-+      else
-+        candidate := other(lookup_an);
-+      end;
-+      lookup_issue := !command_port_busy;
-+      if command_waiting then
-+        if candidate = command_an then
-+          lookup_issue := false;
-+        end;
-+      end;
-+    end;
-+    read_standby := false;
-+    read_again := false;
-+    switch_now := false;
-+    final := false;
-+    took_last := false;
-+    next_phase := lookup_phase;
-+
-+    -- integrity pass
-+    if consume & queue_count > 0 then
-+      for i: 0..QUEUE_DEPTH-1 do
-+        if i + 1 < queue_count then
-+          queue[i] := queue[i + 1];
-+        end;
-+      end;
-+      queue_count := queue_count - 1;
-+      undefine queue[queue_count];
-+    end;
-+
-+    -- switch event, two cycles long
-+    if switch_pulse > 0 then
-+      switch_pulse := switch_pulse - 1;
-+    end;
-+
-+    -- lookup
-+    switch lookup_phase
-+    case LOOKUP_IDLE:
-+      if arrive then
-+        next_phase := LOOKUP_WAIT;
-+        lookup_read := READ_ACTIVE;
-+      end;
-+    case LOOKUP_WAIT:
-+      if lookup_issue then
-+        lookup_an := candidate;
-+        read_data := state_table[candidate];
-+        read_key := key_table[candidate];
-+        accesses := accesses + 1;
-+        next_phase := LOOKUP_ACCESS;
-+      end;
-+    case LOOKUP_ACCESS:
-+      next_phase := LOOKUP_CAPTURE;
-+    case LOOKUP_CAPTURE:
-+      state_read := read_data;
-+      key_read := read_key;
-+      read_at_threshold := read_data.pn >= threshold;
-+      undefine read_data;
-+      undefine read_key;
-+      next_phase := LOOKUP_EVALUATE;
-+    case LOOKUP_EVALUATE:
-+      word := state_read;
-+      drop_now := !word.valid | word.pn = PN_EXHAUSTED;
-+      if lookup_read = READ_ACTIVE then
-+        read_standby := word.valid & read_at_threshold;
-+      elsif lookup_read = READ_STANDBY then
-+        switch_now := word.valid & !read_at_threshold & word.pn != PN_LAST
-+                    & active_an = other(lookup_an) & !software_switch;
-+        read_again := !switch_now;
-+      end;
-+      final := !read_standby & !read_again;
-+      if read_standby then
-+        lookup_read := READ_STANDBY;
-+        next_phase := LOOKUP_WAIT;
-+      elsif read_again then
-+        lookup_read := READ_AGAIN;
-+        next_phase := LOOKUP_WAIT;
-+      else
-+        exhausted_now := word.valid & (word.pn = PN_EXHAUSTED | word.pn = PN_LAST) & lookup_an = active_an;
-+        if !drop_now then
-+          assert word = state_table[lookup_an] "frame used a stale packet number";
-+          assert key_read = word.generation "packet number and key from different installs";
-+          took_last := word.pn = PN_LAST;
-+          state_table[lookup_an].pn := word.pn + 1;
-+          accesses := accesses + 1;
-+        end;
-+        if switch_now then
-+          switch_pulse := 2;
-+        end;
-+        if exhausted_now then
-+          exhausted := true;
-+        end;
-+        used_word := word;
-+        next_phase := LOOKUP_DONE;
-+      end;
-+      undefine read_at_threshold;
-+      undefine key_read;
-+      if !final then
-+        undefine state_read;
-+      end;
-+    case LOOKUP_DONE:
-+      assert state_read = used_word "lookup registers changed before the handover";
-+      if queue_count < QUEUE_DEPTH then
-+        queue[queue_count] := lookup_an;
-+        queue_count := queue_count + 1;
-+        next_phase := LOOKUP_IDLE;
-+        undefine lookup_read;
-+        undefine lookup_an;
-+        undefine state_read;
-+        undefine used_word;
-+      end;
-+    end;
-+
-+    -- active AN, by a SWITCH or by the automatic switch
-+    if switch_now then
-+      active_an := lookup_an;
-+      exhausted := false;
-+    end;
-+    if software_switch then
-+      active_an := an_argument;
-+      exhausted := false;
-+    end;
-+
-+    -- commands
-+    switch command_phase
-+    case COMMAND_IDLE:
-+      if opcode = INSTALL_SA | opcode = INVALIDATE_SA then
-+        command := opcode;
-+        command_an := an_argument;
-+        if opcode = INSTALL_SA then
-+          command_pn := pn_argument;
-+        end;
-+        command_phase := COMMAND_DRAIN;
-+      end;
-+    case COMMAND_DRAIN:
-+      if !waited_on then
-+        if command = INSTALL_SA then
-+          command_phase := COMMAND_AES;
-+        else
-+          command_phase := COMMAND_READ;
-+        end;
-+      end;
-+    case COMMAND_AES:
-+      command_phase := COMMAND_WRITE;
-+    case COMMAND_READ:
-+      if port_grant then
-+        read_data := state_table[command_an];
-+        accesses := accesses + 1;
-+        command_phase := COMMAND_READ_ACCESS;
-+      end;
-+    case COMMAND_READ_ACCESS:
-+      command_phase := COMMAND_CAPTURE;
-+    case COMMAND_CAPTURE:
-+      -- the read of an invalidate lands in the lookup's state register
-+      state_read := read_data;
-+      undefine read_data;
-+      command_phase := COMMAND_WRITE;
-+    case COMMAND_WRITE:
-+      if port_grant then
-+        if command = INSTALL_SA then
-+          key_table[command_an] := 1 - key_table[command_an];
-+          state_table[command_an].valid := true;
-+          state_table[command_an].pn := command_pn;
-+          state_table[command_an].generation := key_table[command_an];
-+          if command_an = start_active then
-+            exhausted := false;
-+          end;
-+        else
-+          assert state_read = state_table[command_an] "SA state changed during its read-modify-write";
-+          state_table[command_an].valid := false;
-+          undefine state_read;
-+        end;
-+        accesses := accesses + 1;
-+        command_phase := COMMAND_IDLE;
-+        command := NO_COMMAND;
-+        undefine command_an;
-+        undefine command_pn;
-+      end;
-+    end;
-+
-+    lookup_phase := next_phase;
-+    if threshold_argument != NO_WRITE then
-+      threshold := threshold_argument;
-+    end;
-+
-+    assert accesses <= 1 "two accesses to the SA memories in one cycle";
-+
-+    -- a frame that takes the last packet number of the active SA leaves EXHAUSTED set, unless a SWITCH
-+    -- in the same cycle clears it
-+    if took_last & !software_switch & lookup_an = active_an then
-+      assert exhausted "last packet number taken without EXHAUSTED";
-+    end;
-+  end;
-+
-+function quiet(): boolean;
-+begin
-+  return command_phase = COMMAND_IDLE & lookup_phase = LOOKUP_IDLE & queue_count = 0 & switch_pulse = 0;
-+end;
-+
-+ruleset arrive: boolean; consume: boolean; opcode: opcode_t; an_argument: an_t; pn_argument: pn_t;
-+        threshold_argument: threshold_argument_t do
-+  rule "cycle"
-+    !draining
-+    & (opcode != INSTALL_SA -> pn_argument = 0)
-+    & (opcode = NO_COMMAND -> an_argument = 0)
-+    & (opcode != NO_COMMAND -> command_phase = COMMAND_IDLE)
-+    & (arrive -> lookup_phase = LOOKUP_IDLE)
-+    & (consume -> queue_count > 0)
-+    & threshold_argument != threshold
-+  ==>
-+  begin
-+    clock(arrive, consume, opcode, an_argument, pn_argument, threshold_argument);
-+  end;
-+end;
-+
-+-- with no new frame, command or threshold write and the integrity pass always ready, every state
-+-- must drain, and a cycle that changes nothing on the way is a deadlock
-+rule "start draining"
-+  !draining & !quiet()
-+==>
-+begin
-+  draining := true;
-+end;
-+
-+rule "drain"
-+  draining & !quiet()
-+==>
-+begin
-+  clock(false, true, NO_COMMAND, 0, 0, NO_WRITE);
-+end;
-+
-+rule "drained"
-+  draining & quiet()
-+==>
-+begin
-+  draining := false;
-+end;
-+
-+invariant "exhausted status follows the active SA"
-+  exhausted -> state_table[active_an].pn = PN_EXHAUSTED;
-+
-+invariant "a switch never lands the stream on an exhausted SA"
-+  switch_pulse = 2 -> state_table[active_an].pn < PN_EXHAUSTED;
 diff --git a/rtl/axil_regs.sv b/rtl/axil_regs.sv
 index 1c3a2ab..1157826 100644
 --- a/rtl/axil_regs.sv
@@ -740,796 +300,3 @@ index f6b4448..e1cf231 100644
          sa_state_enable <= 1'b1;
          sa_state_write_enable <= 1'b1;
          sa_state_address <= lookup_sa;
-diff --git a/tb/camera_bridge_tb.sv b/tb/camera_bridge_tb.sv
-index 9e6f2bf..020f183 100644
---- a/tb/camera_bridge_tb.sv
-+++ b/tb/camera_bridge_tb.sv
-@@ -169,6 +169,7 @@ module camera_bridge_tb;
-     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-     void'($urandom(seed));
- 
-+    read_revision();
-     errors = 0;
-     cycle = 0;
-     checking = 1'b0;
-diff --git a/tb/camera_bridge_tb_pkg.sv b/tb/camera_bridge_tb_pkg.sv
-index 996f84b..700ac6c 100644
---- a/tb/camera_bridge_tb_pkg.sv
-+++ b/tb/camera_bridge_tb_pkg.sv
-@@ -23,7 +23,9 @@ package camera_bridge_tb_pkg;
-   localparam logic [15:0] REG_CRC_ERRORS = 16'h0180;
-   localparam logic [15:0] REG_STREAM_CFG = 16'h0200;
- 
--  localparam logic [31:0] ID_VALUE = 32'hcb1d_0100;
-+  function automatic logic [31:0] id_value();
-+    return eco_revision ? 32'hcb1d_0101 : 32'hcb1d_0100;
-+  endfunction
- 
-   localparam logic [2:0] OP_INSTALL = 3'd1;
-   localparam logic [2:0] OP_SWITCH = 3'd2;
-@@ -109,6 +111,12 @@ package camera_bridge_tb_pkg;
-     int an_candidates [16][$];
-     bit reset_window;
- 
-+    // ECO revision: the PN_THRESHOLD values that a lookup may have seen, the automatic switches seen, and
-+    // whether every frame must switch where the rules say so (no command or reset can meet it)
-+    logic [31:0] thresholds [$];
-+    int switches [16];
-+    bit switch_strict;
-+
-     int sent [16];
-     int dropped [16];
-     int generated [16];
-@@ -119,6 +127,9 @@ package camera_bridge_tb_pkg;
-     function new();
-       for (int port = 0; port < 4; port++) ingress[port] = new(port);
-       for (int stream = 0; stream < 16; stream++) descriptor[stream] = '0;
-+      for (int stream = 0; stream < 16; stream++) switches[stream] = 0;
-+      thresholds.push_back(32'hc000_0000);
-+      switch_strict = 1'b0;
-       core_reset();
-       clear_counts();
-     endfunction
-@@ -159,8 +170,35 @@ package camera_bridge_tb_pkg;
-       sa[index].push_back(sa_invalid());
-     endfunction
- 
-+    // in the ECO revision a SWITCH to the active AN still counts, since it can follow an automatic switch
-     function void switch_an(int stream, int an);
--      if (an_candidates[stream][an_candidates[stream].size() - 1] != an) an_candidates[stream].push_back(an);
-+      if (eco_revision || an_candidates[stream][an_candidates[stream].size() - 1] != an) an_candidates[stream].push_back(an);
-+    endfunction
-+
-+    function void threshold_write(logic [31:0] value);
-+      thresholds.push_back(value);
-+    endfunction
-+
-+    function void forget_old_thresholds();
-+      while (thresholds.size() > 1) void'(thresholds.pop_front());
-+    endfunction
-+
-+    // whether some state of the SA under AN an, of its standby and of PN_THRESHOLD gives the outcome
-+    function bit may_switch(int stream, int an, bit outcome);
-+      int active;
-+      int standby;
-+      active = 4 * stream + an;
-+      standby = 4 * stream + (an ^ 1);
-+      foreach (sa[active][i]) begin
-+        foreach (sa[standby][j]) begin
-+          foreach (thresholds[k]) begin
-+            bit switched;
-+            void'(frame_sa(sa[active][i], sa[standby][j], thresholds[k], switched));
-+            if (switched == outcome) return 1'b1;
-+          end
-+        end
-+      end
-+      return 1'b0;
-     endfunction
- 
-     function int active_an(int stream);
-@@ -195,8 +233,10 @@ package camera_bridge_tb_pkg;
-       allowed = item.crc_error;
-       foreach (an_candidates[item.stream][i]) begin
-         int index;
-+        bit may_stay;
-         index = 4 * item.stream + an_candidates[item.stream][i];
--        foreach (sa[index][j]) allowed |= sa[index][j].drops();
-+        may_stay = !switch_strict || may_switch(item.stream, an_candidates[item.stream][i], 1'b0);
-+        foreach (sa[index][j]) allowed |= sa[index][j].drops() && (!sa[index][j].valid || may_stay);
-       end
-       if (!allowed) begin
-         fail($sformatf("stream %0d: fragment with sequence number %0d (line %0d, fragment %0d) was not sent, and no rule drops it",
-@@ -255,6 +295,21 @@ package camera_bridge_tb_pkg;
-       foreach (an_candidates[stream][i]) begin
-         if (candidate < 0 && an_candidates[stream][i] == an) candidate = i;
-       end
-+      if (candidate >= 0 && switch_strict && !may_switch(stream, an, 1'b0)) begin
-+        fail($sformatf("stream %0d: frame under AN %0d, whose SA was at the threshold with its standby ready", stream, an));
-+        return;
-+      end
-+      if (candidate < 0 && eco_revision) begin
-+        foreach (an_candidates[stream][i]) begin
-+          if (candidate < 0 && (an_candidates[stream][i] ^ 1) == an && may_switch(stream, an_candidates[stream][i], 1'b1)) begin
-+            candidate = i;
-+          end
-+        end
-+        if (candidate >= 0) begin
-+          an_candidates[stream][candidate] = an;
-+          switches[stream]++;
-+        end
-+      end
-       if (candidate < 0) begin
-         fail($sformatf("stream %0d: frame under AN %0d, expected AN %0d", stream, an, active_an(stream)));
-         return;
-diff --git a/tb/camera_bridge_tests.sv b/tb/camera_bridge_tests.sv
-index b981717..8c519e1 100644
---- a/tb/camera_bridge_tests.sv
-+++ b/tb/camera_bridge_tests.sv
-@@ -38,6 +38,7 @@ package camera_bridge_tests_pkg;
-       register_value.delete();
-       register_value[REG_CONTROL] = 32'd0;
-       register_value[REG_PN_THRESHOLD] = 32'hc000_0000;
-+      board.threshold_write(32'hc000_0000);
-       for (int s = 0; s < 16; s++) register_value[REG_STREAM_CFG + 16'(4 * s)] = 32'd1440;
-       for (int k = 0; k < 4; k++) key_register[k] = 'x;
-     endfunction
-@@ -67,6 +68,7 @@ package camera_bridge_tests_pkg;
-         key_register[address[3:2]] = merge(key_register[address[3:2]], value, strobe);
-       end
-       if (address == REG_IRQ_ENABLE) irq_enable = register_value[address][4:0];
-+      if (address == REG_PN_THRESHOLD) board.threshold_write(register_value[address]);
-     endtask
- 
-     task automatic read_register(logic [15:0] address, output logic [31:0] value, input bit now = 1'b0);
-@@ -85,7 +87,7 @@ package camera_bridge_tests_pkg;
- 
-     // expected read value of a register whose contents the bench knows
-     task automatic check_known_register(logic [15:0] address);
--      if (address == REG_ID) check_register(address, ID_VALUE);
-+      if (address == REG_ID) check_register(address, id_value());
-       else if (address >= REG_KEY0 && address < REG_KEY0 + 16'd16) check_register(address, 32'd0, '1, " (key)");
-       else if (address == REG_SWITCHED) check_register(address, 32'd0);
-       else if (unmapped(address)) check_register(address, 32'd0, '1, " (unmapped)");
-@@ -375,7 +377,7 @@ package camera_bridge_tests_pkg;
-       read_register(REG_IRQ_STATUS, status);
-       axil.step();
-       axil.step();
--      if (vif.irq !== |(status[4:0] & irq_enable & 5'b10111)) begin
-+      if (vif.irq !== |(status[4:0] & irq_enable & (eco_revision ? 5'b11111 : 5'b10111))) begin
-         fail($sformatf("irq is %b with IRQ_STATUS %h and IRQ_ENABLE %h", vif.irq, status, irq_enable));
-       end
-     endtask
-@@ -419,7 +421,7 @@ package camera_bridge_tests_pkg;
-       checking = 1'b1;
-       registers_reset();
-       irq_enable = 5'd0;
--      check_register(REG_ID, ID_VALUE);
-+      check_register(REG_ID, id_value());
-       wait_core_ready();
-       check_register(REG_STATUS, 32'h0000_0002);
-       check_register(REG_CONTROL, 32'd0);
-@@ -728,7 +730,7 @@ package camera_bridge_tests_pkg;
-         else axil.write(REG_COMMAND, {17'd0, 7'h33, 5'd0, OP_SWITCH}, 4'hf, response, 1'b1);
-         read_register(REG_ID, id, 1'b1);
-       join
--      if (id !== ID_VALUE) fail($sformatf("ID reads %h in the first cycle after a reset", id));
-+      if (id !== id_value()) fail($sformatf("ID reads %h in the first cycle after a reset", id));
-     endtask
- 
-     task automatic resend_traffic(int lines, int line_bytes);
-@@ -1435,9 +1437,10 @@ package camera_bridge_tests_pkg;
-       drain();
- 
-       // a SWITCH while a frame of the old AN, at its SA's last PN, is in the SA context unit: whichever
--      // AN the frame takes, EXHAUSTED stays clear once the SWITCH is done
-+      // AN the frame takes, EXHAUSTED stays clear once the SWITCH is done. the new AN is 2, so the
-+      // standby of AN 0 is never installed and no automatic switch takes part in the race
-       configure_stream(5, 96);
--      install_random_sa(5, 1, 32'h0000_1000);
-+      install_random_sa(5, 2, 32'h0000_1000);
-       send_frame_start(1, 1, 16'h0055);
-       rebase_counters();
-       under_old = 0;
-@@ -1456,7 +1459,7 @@ package camera_bridge_tests_pkg;
-           end
-           begin
-             wait_cycles(24);
--            switch_an(5, 1);
-+            switch_an(5, 2);
-           end
-         join
-         for (int waited = 0; board.frames.size() == frames_before && waited < 2000; waited += 10) wait_cycles(10);
-@@ -1671,10 +1674,584 @@ package camera_bridge_tests_pkg;
-     endtask
- 
- 
--    task automatic run(string test);
-+    // automatic switch of the ECO revision
-+
-+    localparam logic [31:0] SWITCH_THRESHOLD = 32'h0000_1000;
-+
-+    int expected_an [$];
-+    logic [31:0] expected_pn [$];
-+
-+    function automatic void expect_frames(int an, logic [31:0] first_pn, int count);
-+      for (int k = 0; k < count; k++) begin
-+        expected_an.push_back(an);
-+        expected_pn.push_back(first_pn + 32'(k));
-+      end
-+    endfunction
-+
-+    // the frames of one stream that left since mark, against the expected ANs and PNs
-+    function automatic void check_stream_frames(int stream, int mark, string part);
-+      int seen;
-+      seen = 0;
-+      for (int i = mark; i < board.frames.size(); i++) begin
-+        if (board.frames[i].stream != stream) continue;
-+        if (seen < expected_an.size()
-+            && (board.frames[i].an != expected_an[seen] || board.frames[i].pn != expected_pn[seen])) begin
-+          fail($sformatf("%s: frame %0d of stream %0d under AN %0d with PN %h, expected AN %0d with PN %h", part, seen,
-+                         stream, board.frames[i].an, board.frames[i].pn, expected_an[seen], expected_pn[seen]));
-+        end
-+        seen++;
-+      end
-+      if (seen != expected_an.size()) begin
-+        fail($sformatf("%s: stream %0d sent %0d frames, expected %0d", part, stream, seen, expected_an.size()));
-+      end
-+      expected_an.delete();
-+      expected_pn.delete();
-+    endfunction
-+
-+    // only while no lookup is in progress, so that no frame can see the old value
-+    task automatic set_threshold(logic [31:0] value);
-+      write_register(REG_PN_THRESHOLD, value);
-+      board.forget_old_thresholds();
-+    endtask
-+
-+    task automatic check_switched(bit expected, string part);
-+      logic [31:0] status;
-+      read_register(REG_IRQ_STATUS, status);
-+      if (status[3] !== expected) fail($sformatf("%s: SA_SWITCHED is %b, expected %b", part, status[3], expected));
-+    endtask
-+
-+    function automatic void send_lines(int stream, int count);
-+      for (int k = 0; k < count; k++) send_line(stream / 4, stream % 4, 88);
-+    endfunction
-+
-+    // the active SA reaches the threshold with its standby ready
-+    task automatic switch_with_ready_standby();
-+      int mark;
-+
-+      set_threshold(SWITCH_THRESHOLD);
-+      configure_stream(1, 88);
-+      install_random_sa(1, 0, SWITCH_THRESHOLD - 32'd8);
-+      install_random_sa(1, 1, 32'h0000_0020);
-+      write_register(REG_IRQ_ENABLE, 32'h0000_0008);
-+      rebase_counters();
-+      send_frame_start(0, 1, 16'h0a01);
-+      mark = board.frames.size();
-+      send_lines(1, 12);
-+      drain();
-+      expect_frames(0, SWITCH_THRESHOLD - 32'd8, 8);
-+      expect_frames(1, 32'h0000_0020, 4);
-+      check_stream_frames(1, mark, "ready standby");
-+      check_register(REG_ACTIVE_AN, 32'h0000_0004, 32'h0000_000c);
-+      check_register(REG_EXHAUSTED, 32'd0);
-+      check_switched(1'b1, "ready standby");
-+      check_irq_pin();
-+      if (vif.irq !== 1'b1) fail("irq is low with SA_SWITCHED set and enabled");
-+      write_register(REG_IRQ_STATUS, 32'h0000_0008);
-+      check_switched(1'b0, "after its W1C");
-+      check_irq_pin();
-+      if (vif.irq !== 1'b0) fail("irq stays high after SA_SWITCHED was cleared");
-+
-+      // the old SA keeps its next_pn, so with the threshold raised a SWITCH back uses it from there
-+      set_threshold(32'h0000_2000);
-+      switch_an(1, 0);
-+      mark = board.frames.size();
-+      send_lines(1, 2);
-+      drain();
-+      expect_frames(0, SWITCH_THRESHOLD, 2);
-+      check_stream_frames(1, mark, "old SA after a SWITCH back");
-+      check_switched(1'b0, "old SA below a raised threshold");
-+
-+      // with the threshold back, the next frame switches again
-+      set_threshold(SWITCH_THRESHOLD);
-+      mark = board.frames.size();
-+      send_lines(1, 2);
-+      drain();
-+      expect_frames(1, 32'h0000_0024, 2);
-+      check_stream_frames(1, mark, "second switch");
-+      check_switched(1'b1, "second switch");
-+      write_register(REG_IRQ_STATUS, 32'h0000_0008);
-+      write_register(REG_IRQ_ENABLE, 32'h0000_0000);
-+    endtask
-+
-+    // standbys that are not ready (never installed, invalidated, at the threshold), and an exhausted SA left
-+    // once its standby is installed
-+    task automatic standby_not_ready();
-+      int mark;
-+
-+      configure_stream(2, 88);
-+      install_random_sa(2, 0, SWITCH_THRESHOLD - 32'd2);
-+      rebase_counters();
-+      send_frame_start(0, 2, 16'h0b01);
-+      mark = board.frames.size();
-+      send_lines(2, 5);
-+      drain();
-+      expect_frames(0, SWITCH_THRESHOLD - 32'd2, 5);
-+      check_stream_frames(2, mark, "standby never installed");
-+
-+      install_random_sa(2, 1, 32'h0000_0030);
-+      board.invalidate(4 * 2 + 1);
-+      run_command(OP_INVALIDATE, 7'(4 * 2 + 1));
-+      mark = board.frames.size();
-+      send_lines(2, 2);
-+      drain();
-+      expect_frames(0, SWITCH_THRESHOLD + 32'd3, 2);
-+      check_stream_frames(2, mark, "standby invalidated");
-+
-+      install_random_sa(2, 1, SWITCH_THRESHOLD);
-+      mark = board.frames.size();
-+      send_lines(2, 2);
-+      drain();
-+      expect_frames(0, SWITCH_THRESHOLD + 32'd5, 2);
-+      check_stream_frames(2, mark, "standby at the threshold");
-+
-+      check_switched(1'b0, "standby not ready");
-+
-+      // a ready standby takes the stream at the next frame
-+      install_random_sa(2, 1, 32'h0000_0040);
-+      mark = board.frames.size();
-+      send_lines(2, 2);
-+      drain();
-+      expect_frames(1, 32'h0000_0040, 2);
-+      check_stream_frames(2, mark, "standby installed below the threshold");
-+      check_register(REG_ACTIVE_AN, 32'h0000_0010, 32'h0000_0030);
-+      check_switched(1'b1, "standby installed below the threshold");
-+      write_register(REG_IRQ_STATUS, 32'h0000_001f);
-+
-+      // an SA exhausted for want of a standby is left once one is installed
-+      configure_stream(3, 88);
-+      install_random_sa(3, 0, 32'hffff_fffc);
-+      rebase_counters();
-+      send_frame_start(0, 3, 16'h0b02);
-+      mark = board.frames.size();
-+      send_lines(3, 5);
-+      drain();
-+      expect_frames(0, 32'hffff_fffc, 3);
-+      check_stream_frames(3, mark, "no standby to exhaustion");
-+      if (board.dropped[3] != 2) fail($sformatf("no standby to exhaustion: %0d frames dropped, not 2", board.dropped[3]));
-+      check_register(REG_EXHAUSTED, 32'h0000_0008);
-+      check_register(REG_IRQ_STATUS, 32'h0000_0001, 32'h0000_0009);
-+      install_random_sa(3, 1, 32'h0000_0050);
-+      mark = board.frames.size();
-+      send_lines(3, 2);
-+      drain();
-+      expect_frames(1, 32'h0000_0050, 2);
-+      check_stream_frames(3, mark, "standby installed after exhaustion");
-+      check_register(REG_EXHAUSTED, 32'h0000_0000);
-+      check_register(REG_ACTIVE_AN, 32'h0000_0040, 32'h0000_00c0);
-+      check_switched(1'b1, "standby installed after exhaustion");
-+      write_register(REG_IRQ_STATUS, 32'h0000_001f);
-+    endtask
-+
-+    // thresholds of 0 (three reads a frame, at full rate) and of all ones (the switch at exhaustion)
-+    task automatic threshold_extremes();
-+      int mark;
-+      longint unsigned window;
-+      longint blocks;
-+      longint unsigned shortest;
-+      longint unsigned longest;
-+      real gbps;
-+
-+      set_threshold(32'h0000_0000);
-+      for (int p = 0; p < 4; p++) begin
-+        configure_stream(4 * p + 1, 88);
-+        install_random_sa(4 * p + 1, 0, 32'h0000_0100);
-+        install_random_sa(4 * p + 1, 1, 32'h0000_0010);
-+        switch_an(4 * p + 1, 0);
-+        if (p > 0) send_frame_start(p, 1, 16'h0c01);
-+      end
-+      rebase_counters();
-+      mark = board.frames.size();
-+      for (int p = 0; p < 4; p++) send_lines(4 * p + 1, 16);
-+      drain();
-+      for (int p = 0; p < 4; p++) begin
-+        expect_frames(0, 32'h0000_0100, 16);
-+        check_stream_frames(4 * p + 1, mark, "threshold 0");
-+      end
-+      gbps = hashed_gbps(mark + 2, board.frames.size() - 1, window, blocks, shortest, longest);
-+      $display("auto_switch: %.3f Gb/s hashed at threshold 0 with three reads a frame, %0d to %0d cycles between frames",
-+               gbps, shortest, longest);
-+      if (gbps < 32.0) fail($sformatf("%.3f Gb/s hashed at threshold 0, below 32", gbps));
-+      check_switched(1'b0, "threshold 0");
-+
-+      set_threshold(32'hffff_ffff);
-+      install_random_sa(1, 0, 32'hffff_fffc);
-+      install_random_sa(1, 1, 32'hffff_fffe);
-+      rebase_counters();
-+      mark = board.frames.size();
-+      send_lines(1, 4);
-+      drain();
-+      expect_frames(0, 32'hffff_fffc, 3);
-+      check_stream_frames(1, mark, "threshold all ones");
-+      if (board.dropped[1] != 1) fail($sformatf("threshold all ones: %0d frames dropped, not 1", board.dropped[1]));
-+      check_register(REG_EXHAUSTED, 32'h0000_0002);
-+      check_switched(1'b0, "threshold all ones, standby at its last PN");
-+      install_random_sa(1, 1, 32'h0000_0060);
-+      mark = board.frames.size();
-+      send_lines(1, 2);
-+      drain();
-+      expect_frames(1, 32'h0000_0060, 2);
-+      check_stream_frames(1, mark, "threshold all ones, standby installed");
-+      check_register(REG_EXHAUSTED, 32'h0000_0000);
-+      check_switched(1'b1, "threshold all ones, standby installed");
-+      write_register(REG_IRQ_STATUS, 32'h0000_001f);
-+    endtask
-+
-+    // four streams switching within a few frames of each other, back to back at the minimum payload
-+    task automatic switch_at_full_rate();
-+      int mark;
-+      longint unsigned window;
-+      longint blocks;
-+      longint unsigned shortest;
-+      longint unsigned longest;
-+      real gbps;
-+      int switches_before [4];
-+
-+      set_threshold(SWITCH_THRESHOLD);
-+      for (int p = 0; p < 4; p++) begin
-+        switches_before[p] = board.switches[4 * p + 1];
-+        install_random_sa(4 * p + 1, 0, SWITCH_THRESHOLD - 32'(3 + 2 * p));
-+        install_random_sa(4 * p + 1, 1, 32'h0000_0020);
-+        switch_an(4 * p + 1, 0);
-+      end
-+      rebase_counters();
-+      mark = board.frames.size();
-+      for (int p = 0; p < 4; p++) send_lines(4 * p + 1, 16);
-+      drain();
-+      for (int p = 0; p < 4; p++) begin
-+        expect_frames(0, SWITCH_THRESHOLD - 32'(3 + 2 * p), 3 + 2 * p);
-+        expect_frames(1, 32'h0000_0020, 13 - 2 * p);
-+        check_stream_frames(4 * p + 1, mark, "switch at full rate");
-+        if (board.switches[4 * p + 1] != switches_before[p] + 1) begin
-+          fail($sformatf("switch at full rate: stream %0d switched %0d times", 4 * p + 1,
-+                         board.switches[4 * p + 1] - switches_before[p]));
-+        end
-+      end
-+      gbps = hashed_gbps(mark + 2, board.frames.size() - 1, window, blocks, shortest, longest);
-+      $display("auto_switch: %0d to %0d cycles between frames across four switches", shortest, longest);
-+      $display("FIGURE hashed_gbps %.3f", gbps);
-+      if (gbps < 32.0) fail($sformatf("%.3f Gb/s hashed across the switches, below 32", gbps));
-+      check_register(REG_ACTIVE_AN, 32'h0404_0404, 32'h0c0c_0c0c);
-+      check_switched(1'b1, "switch at full rate");
-+      write_register(REG_IRQ_STATUS, 32'h0000_0008);
-+    endtask
-+
-+    // requests that meet a switching frame of stream 1
-+    localparam int MEET_SWITCH_STANDBY = 0;
-+    localparam int MEET_SWITCH_SAME = 1;
-+    localparam int MEET_SWITCH_THIRD = 2;
-+    localparam int MEET_SWITCH_OTHER_STREAM = 3;
-+    localparam int MEET_INSTALL_ACTIVE = 4;
-+    localparam int MEET_INSTALL_STANDBY = 5;
-+    localparam int MEET_INVALIDATE_ACTIVE = 6;
-+    localparam int MEET_INVALIDATE_STANDBY = 7;
-+    localparam int MEET_THRESHOLD_RAISE = 8;
-+    localparam int MEET_THRESHOLD_ALL_ONES = 9;
-+    localparam int MEET_CLEAR = 10;
-+    localparam int MEETINGS = 11;
-+    localparam int MEET_OFFSETS = 16;
-+
-+    // outcomes: the frame under AN 0, 1 or 2, or dropped
-+    localparam int OUTCOME_DROPPED = 3;
-+
-+    function automatic string meeting_name(int kind);
-+      case (kind)
-+        MEET_SWITCH_STANDBY: return "SWITCH to the standby";
-+        MEET_SWITCH_SAME: return "SWITCH to the active AN";
-+        MEET_SWITCH_THIRD: return "SWITCH to AN 2";
-+        MEET_SWITCH_OTHER_STREAM: return "SWITCH of another stream";
-+        MEET_INSTALL_ACTIVE: return "INSTALL of the active SA";
-+        MEET_INSTALL_STANDBY: return "INSTALL of the standby";
-+        MEET_INVALIDATE_ACTIVE: return "INVALIDATE of the active SA";
-+        MEET_INVALIDATE_STANDBY: return "INVALIDATE of the standby";
-+        MEET_THRESHOLD_RAISE: return "PN_THRESHOLD raised";
-+        MEET_THRESHOLD_ALL_ONES: return "PN_THRESHOLD to all ones";
-+        default: return "W1C of SA_SWITCHED";
-+      endcase
-+    endfunction
-+
-+    function automatic string outcome_name(int outcome);
-+      return outcome == OUTCOME_DROPPED ? "dropped" : $sformatf("AN %0d", outcome);
-+    endfunction
-+
-+    // at the first offset the frame is sent this many cycles before the request starts (after it, when
-+    // negative). the offsets then take the request from before the frame's first read to after its switch event.
-+    function automatic int meeting_first(int kind);
-+      case (kind)
-+        MEET_INSTALL_ACTIVE: return 0;
-+        MEET_INSTALL_STANDBY: return 8;
-+        MEET_INVALIDATE_ACTIVE, MEET_INVALIDATE_STANDBY: return 4;
-+        MEET_THRESHOLD_RAISE, MEET_THRESHOLD_ALL_ONES: return 12;
-+        MEET_CLEAR: return 20;
-+        default: return 6;
-+      endcase
-+    endfunction
-+
-+    // outcomes that the sweep must show, by bit 2 * outcome + SA_SWITCHED
-+    function automatic logic [7:0] meeting_outcomes(int kind);
-+      case (kind)
-+        MEET_SWITCH_STANDBY: return 8'h0d;
-+        MEET_SWITCH_THIRD: return 8'h19;
-+        MEET_INSTALL_STANDBY: return 8'h08;
-+        MEET_INVALIDATE_ACTIVE: return 8'h48;
-+        MEET_THRESHOLD_ALL_ONES: return 8'h01;
-+        MEET_CLEAR: return 8'h0c;
-+        default: return 8'h09;
-+      endcase
-+    endfunction
-+
-+    task automatic start_request(int kind, int offset);
-+      case (kind)
-+        MEET_SWITCH_STANDBY: switch_an(1, 1);
-+        MEET_SWITCH_SAME: switch_an(1, 0);
-+        MEET_SWITCH_THIRD: switch_an(1, 2);
-+        MEET_SWITCH_OTHER_STREAM: switch_an(6, offset % 2);
-+        MEET_INSTALL_ACTIVE, MEET_INSTALL_STANDBY: run_command(OP_INSTALL, 7'(4 + int'(kind == MEET_INSTALL_STANDBY)));
-+        MEET_INVALIDATE_ACTIVE, MEET_INVALIDATE_STANDBY: begin
-+          board.invalidate(4 + int'(kind == MEET_INVALIDATE_STANDBY));
-+          run_command(OP_INVALIDATE, 7'(4 + int'(kind == MEET_INVALIDATE_STANDBY)));
-+        end
-+        MEET_THRESHOLD_RAISE: write_register(REG_PN_THRESHOLD, 32'h8000_0000);
-+        MEET_THRESHOLD_ALL_ONES: write_register(REG_PN_THRESHOLD, 32'hffff_ffff);
-+        default: write_register(REG_IRQ_STATUS, 32'h0000_0008);
-+      endcase
-+    endtask
-+
-+    // stream 1: AN 0 at the threshold, AN 1 ready (at its last PN for the all-ones write), active AN 0
-+    task automatic arm_switch(int kind, bit renew_active, bit renew_standby);
-+      set_threshold(SWITCH_THRESHOLD);
-+      if (renew_active) install_random_sa(1, 0, SWITCH_THRESHOLD + 32'h0000_0100);
-+      if (renew_standby) install_random_sa(1, 1, kind == MEET_THRESHOLD_ALL_ONES ? 32'hffff_fffe : 32'h0000_0200);
-+      switch_an(1, 0);
-+      write_register(REG_IRQ_STATUS, 32'h0000_0008);
-+      board.forget_old_an(1);
-+      board.forget_old_sa(4);
-+      board.forget_old_sa(5);
-+    endtask
-+
-+    task automatic requests_meet_switch();
-+      int seen [MEETINGS][4][2];
-+      int standby_renewed;
-+      bit renew_active;
-+      bit renew_standby;
-+
-+      install_random_sa(1, 2, 32'h0000_0300);
-+      write_register(REG_IRQ_ENABLE, 32'h0000_0008);
-+      rebase_counters();
-+      renew_active = 1'b1;
-+      renew_standby = 1'b1;
-+      standby_renewed = 0;
-+      foreach (seen[kind, outcome, flag]) seen[kind][outcome][flag] = 0;
-+
-+      for (int kind = 0; kind < MEETINGS; kind++) begin
-+        for (int offset = 0; offset < MEET_OFFSETS; offset++) begin
-+          int mark;
-+          int early;
-+          int outcome;
-+          logic [31:0] pn;
-+          logic [31:0] status;
-+          logic [31:0] active;
-+          logic [31:0] exhausted;
-+          string where;
-+
-+          arm_switch(kind, renew_active, renew_standby);
-+          if (kind == MEET_INSTALL_ACTIVE || kind == MEET_INSTALL_STANDBY) begin
-+            load_sa_registers(random128(), random64(), 32'h0000_0400 + 32'(16 * offset));
-+            board.install(kind == MEET_INSTALL_ACTIVE ? 4 : 5, key_register_value(),
-+                          {register_value[REG_SCI_HI], register_value[REG_SCI_LO]}, register_value[REG_PN_INIT]);
-+          end
-+          mark = board.frames.size();
-+          early = meeting_first(kind) + offset;
-+          fork
-+            begin
-+              repeat (early) @(negedge vif.clk);
-+              start_request(kind, offset);
-+            end
-+            begin
-+              repeat (-early) @(negedge vif.clk);
-+              send_line(0, 1, 88);
-+            end
-+          join
-+          drain();
-+
-+          outcome = OUTCOME_DROPPED;
-+          pn = '0;
-+          for (int i = mark; i < board.frames.size(); i++) begin
-+            if (board.frames[i].stream == 1) begin
-+              outcome = board.frames[i].an;
-+              pn = board.frames[i].pn;
-+            end
-+          end
-+          read_register(REG_IRQ_STATUS, status);
-+          read_register(REG_ACTIVE_AN, active);
-+          read_register(REG_EXHAUSTED, exhausted);
-+          check_irq_pin();
-+          seen[kind][outcome][status[3]]++;
-+          if (kind == MEET_INSTALL_STANDBY && pn == 32'h0000_0400 + 32'(16 * offset)) standby_renewed++;
-+          where = $sformatf("%s %0d cycles after the frame: frame %s, SA_SWITCHED %b, ACTIVE_AN %h", meeting_name(kind),
-+                            early, outcome_name(outcome), status[3], active);
-+
-+          // a switch and its event go together, except where the W1C meets the event. after a SWITCH to
-+          // the standby a frame can take AN 1 without a switch
-+          if (kind != MEET_CLEAR && (status[3] ? outcome != 1 : outcome == 1 && kind != MEET_SWITCH_STANDBY)) fail(where);
-+          if (exhausted[1] !== 1'b0) fail({where, $sformatf(", EXHAUSTED %h", exhausted)});
-+          case (kind)
-+            MEET_SWITCH_STANDBY: if (active[3:2] != 2'd1) fail(where);
-+            MEET_SWITCH_SAME: if (outcome != 1 && active[3:2] != 2'd0) fail(where);
-+            MEET_SWITCH_THIRD: if (active[3:2] != 2'd2) fail(where);
-+            MEET_THRESHOLD_ALL_ONES: if (outcome != 0) fail(where);
-+            MEET_CLEAR, MEET_INSTALL_STANDBY: if (outcome != 1) fail(where);
-+            default: if (active[3:2] != 2'(outcome == 1)) fail(where);
-+          endcase
-+          renew_active = kind == MEET_INSTALL_ACTIVE || kind == MEET_INVALIDATE_ACTIVE;
-+          renew_standby = kind == MEET_INVALIDATE_STANDBY
-+                       || (offset == MEET_OFFSETS - 1 && (kind == MEET_THRESHOLD_ALL_ONES || kind + 1 == MEET_THRESHOLD_ALL_ONES));
-+        end
-+      end
-+
-+      // every request must have met the frame on each side of the switch
-+      for (int kind = 0; kind < MEETINGS; kind++) begin
-+        string line;
-+        logic [7:0] required;
-+        required = meeting_outcomes(kind);
-+        line = $sformatf("auto_switch: %s:", meeting_name(kind));
-+        foreach (seen[kind][outcome]) begin
-+          if (seen[kind][outcome][0] + seen[kind][outcome][1] > 0) begin
-+            line = {line, $sformatf(" %s %0d/%0d", outcome_name(outcome), seen[kind][outcome][0], seen[kind][outcome][1])};
-+          end
-+          for (int flag = 0; flag < 2; flag++) begin
-+            if (required[2 * outcome + flag] && seen[kind][outcome][flag] == 0) begin
-+              fail($sformatf("%s never left the frame %s with SA_SWITCHED %0d", meeting_name(kind), outcome_name(outcome), flag));
-+            end
-+          end
-+        end
-+        $display("%s (SA_SWITCHED clear/set)", line);
-+      end
-+      $display("auto_switch: the frame took the renewed standby %0d times of %0d", standby_renewed, MEET_OFFSETS);
-+      if (standby_renewed == 0 || standby_renewed == MEET_OFFSETS) fail("the INSTALL of the standby never met the frame");
-+      write_register(REG_IRQ_ENABLE, 32'h0000_0000);
-+    endtask
-+
-+    // resets at minimum length, started in each cycle of a switching lookup and its event, and of a lookup
-+    // of three reads. the threshold is written, and AN 0 stands above its reset value too.
-+    localparam int RESET_OFFSETS = 32;
-+
-+    task automatic resets_meet_switch();
-+      int switched [3][2];
-+
-+      foreach (switched[kind, flag]) switched[kind][flag] = 0;
-+      for (int kind = 0; kind < 3; kind++) begin
-+        for (int offset = 0; offset < 2 * RESET_OFFSETS; offset++) begin
-+          bit core;
-+          bit axi;
-+          bit three_reads;
-+          logic [31:0] value;
-+          logic [31:0] status;
-+
-+          core = kind != 1;
-+          axi = kind != 0;
-+          three_reads = offset >= RESET_OFFSETS;
-+          set_threshold(SWITCH_THRESHOLD);
-+          install_random_sa(1, 0, 32'hc000_1000);
-+          if (three_reads) begin
-+            board.invalidate(5);
-+            run_command(OP_INVALIDATE, 7'd5);
-+          end else begin
-+            install_random_sa(1, 1, 32'h0000_0080);
-+          end
-+          switch_an(1, 0);
-+          write_register(REG_IRQ_ENABLE, 32'h0000_0008);
-+          write_register(REG_IRQ_STATUS, 32'h0000_0008);
-+          board.forget_old_an(1);
-+
-+          send_line(0, 1, 88);
-+          while (csi_busy[0]) wait_cycles(1);
-+          board.reset_window = 1'b1;
-+          repeat (offset % RESET_OFFSETS) @(negedge vif.clk);
-+          reset_in_traffic(core, axi);
-+          if (core) wait_core_ready();
-+          wait_cycles(400);
-+          board.reset_window = 1'b0;
-+
-+          read_register(REG_IRQ_STATUS, status);
-+          read_register(REG_ACTIVE_AN, value);
-+          switched[kind][status[3]]++;
-+          if (core && value !== 32'd0) fail($sformatf("ACTIVE_AN %h after a core reset", value));
-+          if (!core && status[3] && value[3:2] != 2'd1) fail($sformatf("SA_SWITCHED set with ACTIVE_AN %h", value));
-+          if (three_reads && status[3]) fail("SA_SWITCHED set with no standby ready");
-+          if (axi && core && status[3]) fail("SA_SWITCHED set after both resets");
-+          check_register(REG_PN_THRESHOLD, axi ? 32'hc000_0000 : SWITCH_THRESHOLD);
-+
-+          // back to traffic
-+          if (core) begin
-+            board.core_reset();
-+            send_flush(0);
-+          end
-+          if (axi) begin
-+            set_stream(1, 88);
-+            enable_ports(4'hf);
-+          end
-+          send_frame_start(0, 1, 16'(offset));
-+          board.settle();
-+        end
-+      end
-+      $display("auto_switch: SA_SWITCHED clear/set after a core reset %0d/%0d, a register-file reset %0d/%0d, both %0d/%0d",
-+               switched[0][0], switched[0][1], switched[1][0], switched[1][1], switched[2][0], switched[2][1]);
-+      if (switched[0][0] == 0 || switched[0][1] == 0 || switched[1][0] == 0 || switched[1][1] == 0) begin
-+        fail("the resets never met the switch event on both sides");
-+      end
-+      rebase_counters();
-+    endtask
-+
-+    task automatic test_auto_switch();
-+      if (!eco_revision) begin
-+        fail("auto_switch needs the ECO revision (+revision=eco)");
-+        return;
-+      end
-+      bring_up();
-+      enable_ports(4'hf);
-+      board.switch_strict = 1'b1;
-+      switch_with_ready_standby();
-+      standby_not_ready();
-+      threshold_extremes();
-+      switch_at_full_rate();
-+      board.switch_strict = 1'b0;
-+      requests_meet_switch();
-+      resets_meet_switch();
-+    endtask
-+
-+
-+    // the bench state that a test leaves, cleared before the next test of one run
-+    function automatic void clear_bench();
-+      board = new;
-+      mac_mode = MAC_ALWAYS;
-+      mac_ready_percent = 100;
-+      for (int p = 0; p < 4; p++) csi_gap_percent[p] = 0;
-+      axil.gap_percent = 0;
-+      axil.ready_percent = 100;
-+    endfunction
-+
-+    // a run may name several tests, separated by commas, which follow each other
-+    task automatic run(string tests);
-+      string test;
-+      int count;
-       fork
-         axil.monitor();
-       join_none
-+      test = "";
-+      count = 0;
-+      for (int k = 0; k <= tests.len(); k++) begin
-+        if (k < tests.len() && tests[k] != ",") begin
-+          test = {test, tests[k]};
-+        end else begin
-+          if (count > 0) clear_bench();
-+          run_one(test);
-+          test = "";
-+          count++;
-+        end
-+      end
-+    endtask
-+
-+    task automatic run_one(string test);
-       case (test)
-         "workload": test_workload();
-         "min_payload": test_min_payload();
-@@ -1688,6 +2265,7 @@ package camera_bridge_tests_pkg;
-         "rekey": test_rekey();
-         "sa_init": test_sa_init();
-         "corner_cases": test_corner_cases();
-+        "auto_switch": test_auto_switch();
-         default: fail($sformatf("unknown test %s", test));
-       endcase
-     endtask

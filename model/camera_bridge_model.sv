@@ -331,6 +331,42 @@ package camera_bridge_model;
     return record;
   endfunction
 
+  // revision under test: the base unless +revision=eco, mfix or tall. the metal-fix revision is the
+  // ECO revision with the automatic switch under the control of CONTROL.AUTO_SWITCH, and the portrait
+  // derivative (tall) has the metal-fix revision's function with an ID of its own
+  bit eco_revision;
+  bit mfix_revision;
+  bit tall_revision;
+
+  function automatic void read_revision();
+    string name;
+    if (!$value$plusargs("revision=%s", name)) name = "base";
+    if (!(name inside {"base", "eco", "mfix", "tall"})) $fatal(1, "unknown revision %s", name);
+    tall_revision = name == "tall";
+    mfix_revision = name == "mfix" || tall_revision;
+    eco_revision = name == "eco" || mfix_revision;
+  endfunction
+
+  // ECO revision: an active SA at or past PN_THRESHOLD hands its stream to a ready standby (AN xor 1).
+  // a standby at its last PN is not ready, whatever the threshold.
+  function automatic bit sa_at_threshold(sa_record sa, logic [31:0] threshold);
+    return sa.valid && sa.next_pn >= threshold;
+  endfunction
+
+  function automatic bit standby_ready(sa_record sa, logic [31:0] threshold);
+    return sa.valid && sa.next_pn < threshold && sa.next_pn < 32'hffff_fffe;
+  endfunction
+
+  // the SA that a frame uses, and whether its stream switches: the frame takes its PN from the
+  // standby when it switches, else from the active SA by the base rules. auto_switch is AUTO_SWITCH,
+  // which is 1 in the ECO revision
+  function automatic sa_record frame_sa(sa_record active, sa_record standby, logic [31:0] threshold,
+                                        bit auto_switch, output bit switched);
+    switched = eco_revision && auto_switch && sa_at_threshold(active, threshold)
+            && standby_ready(standby, threshold);
+    return switched ? standby : active;
+  endfunction
+
   // one ingress port, with frame tracking per virtual channel, cutting and sequence numbers
   class ingress_model;
     int port;

@@ -169,6 +169,7 @@ module camera_bridge_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
 
+    read_revision();
     errors = 0;
     cycle = 0;
     checking = 1'b0;

@@ -23,7 +23,11 @@ package camera_bridge_tb_pkg;
   localparam logic [15:0] REG_CRC_ERRORS = 16'h0180;
   localparam logic [15:0] REG_STREAM_CFG = 16'h0200;
 
-  localparam logic [31:0] ID_VALUE = 32'hcb1d_0100;
+  function automatic logic [31:0] id_value();
+    if (tall_revision) return 32'hcb1d_0200;
+    if (mfix_revision) return 32'hcb1d_0102;
+    return eco_revision ? 32'hcb1d_0101 : 32'hcb1d_0100;
+  endfunction
 
   localparam logic [2:0] OP_INSTALL = 3'd1;
   localparam logic [2:0] OP_SWITCH = 3'd2;
@@ -109,6 +113,13 @@ package camera_bridge_tb_pkg;
     int an_candidates [16][$];
     bit reset_window;
 
+    // ECO revision: the PN_THRESHOLD values that a lookup may have seen, the automatic switches seen, and
+    // whether every frame must switch where the rules say so (no command or reset can meet it)
+    logic [31:0] thresholds [$];
+    bit auto_switch_settings [$];
+    int switches [16];
+    bit switch_strict;
+
     int sent [16];
     int dropped [16];
     int generated [16];
@@ -119,6 +130,10 @@ package camera_bridge_tb_pkg;
     function new();
       for (int port = 0; port < 4; port++) ingress[port] = new(port);
       for (int stream = 0; stream < 16; stream++) descriptor[stream] = '0;
+      for (int stream = 0; stream < 16; stream++) switches[stream] = 0;
+      thresholds.push_back(32'hc000_0000);
+      auto_switch_settings.push_back(1'b1);
+      switch_strict = 1'b0;
       core_reset();
       clear_counts();
     endfunction
@@ -159,8 +174,47 @@ package camera_bridge_tb_pkg;
       sa[index].push_back(sa_invalid());
     endfunction
 
+    // in the ECO revision a SWITCH to the active AN still counts, since it can follow an automatic switch
     function void switch_an(int stream, int an);
-      if (an_candidates[stream][an_candidates[stream].size() - 1] != an) an_candidates[stream].push_back(an);
+      if (eco_revision || an_candidates[stream][an_candidates[stream].size() - 1] != an) an_candidates[stream].push_back(an);
+    endfunction
+
+    function void threshold_write(logic [31:0] value);
+      thresholds.push_back(value);
+    endfunction
+
+    function void forget_old_thresholds();
+      while (thresholds.size() > 1) void'(thresholds.pop_front());
+    endfunction
+
+    // metal-fix revision: the AUTO_SWITCH values that a lookup may have seen
+    function void auto_switch_write(bit value);
+      if (auto_switch_settings[auto_switch_settings.size() - 1] != value) auto_switch_settings.push_back(value);
+    endfunction
+
+    function void forget_old_auto_switch();
+      while (auto_switch_settings.size() > 1) void'(auto_switch_settings.pop_front());
+    endfunction
+
+    // whether some state of the SA under AN an, of its standby, of PN_THRESHOLD and of AUTO_SWITCH gives
+    // the outcome
+    function bit may_switch(int stream, int an, bit outcome);
+      int active;
+      int standby;
+      active = 4 * stream + an;
+      standby = 4 * stream + (an ^ 1);
+      foreach (sa[active][i]) begin
+        foreach (sa[standby][j]) begin
+          foreach (thresholds[k]) begin
+            foreach (auto_switch_settings[m]) begin
+              bit switched;
+              void'(frame_sa(sa[active][i], sa[standby][j], thresholds[k], auto_switch_settings[m], switched));
+              if (switched == outcome) return 1'b1;
+            end
+          end
+        end
+      end
+      return 1'b0;
     endfunction
 
     function int active_an(int stream);
@@ -195,8 +249,10 @@ package camera_bridge_tb_pkg;
       allowed = item.crc_error;
       foreach (an_candidates[item.stream][i]) begin
         int index;
+        bit may_stay;
         index = 4 * item.stream + an_candidates[item.stream][i];
-        foreach (sa[index][j]) allowed |= sa[index][j].drops();
+        may_stay = !switch_strict || may_switch(item.stream, an_candidates[item.stream][i], 1'b0);
+        foreach (sa[index][j]) allowed |= sa[index][j].drops() && (!sa[index][j].valid || may_stay);
       end
       if (!allowed) begin
         fail($sformatf("stream %0d: fragment with sequence number %0d (line %0d, fragment %0d) was not sent, and no rule drops it",
@@ -254,6 +310,21 @@ package camera_bridge_tb_pkg;
       candidate = -1;
       foreach (an_candidates[stream][i]) begin
         if (candidate < 0 && an_candidates[stream][i] == an) candidate = i;
+      end
+      if (candidate >= 0 && switch_strict && !may_switch(stream, an, 1'b0)) begin
+        fail($sformatf("stream %0d: frame under AN %0d, whose SA was at the threshold with its standby ready", stream, an));
+        return;
+      end
+      if (candidate < 0 && eco_revision) begin
+        foreach (an_candidates[stream][i]) begin
+          if (candidate < 0 && (an_candidates[stream][i] ^ 1) == an && may_switch(stream, an_candidates[stream][i], 1'b1)) begin
+            candidate = i;
+          end
+        end
+        if (candidate >= 0) begin
+          an_candidates[stream][candidate] = an;
+          switches[stream]++;
+        end
       end
       if (candidate < 0) begin
         fail($sformatf("stream %0d: frame under AN %0d, expected AN %0d", stream, an, active_an(stream)));

@@ -21,7 +21,7 @@ package camera_bridge_tests_pkg;
     logic [4:0] irq_enable;
 
     function automatic logic [31:0] writable_bits(logic [15:0] address);
-      if (address == REG_CONTROL) return 32'h0000_000f;
+      if (address == REG_CONTROL) return mfix_revision ? 32'h0000_001f : 32'h0000_000f;
       if (address == REG_IRQ_ENABLE) return 32'h0000_001f;
       if (address inside {REG_PN_THRESHOLD, REG_SCI_LO, REG_SCI_HI, REG_PN_INIT, REG_DESC_LO, REG_DESC_HI}) return '1;
       if (address >= REG_STREAM_CFG && address < REG_STREAM_CFG + 16'd64 && address[1:0] == 2'd0) return 32'h0001_07ff;
@@ -36,8 +36,10 @@ package camera_bridge_tests_pkg;
 
     function automatic void registers_reset();
       register_value.delete();
-      register_value[REG_CONTROL] = 32'd0;
+      register_value[REG_CONTROL] = mfix_revision ? 32'h0000_0010 : 32'd0;
       register_value[REG_PN_THRESHOLD] = 32'hc000_0000;
+      board.threshold_write(32'hc000_0000);
+      board.auto_switch_write(1'b1);
       for (int s = 0; s < 16; s++) register_value[REG_STREAM_CFG + 16'(4 * s)] = 32'd1440;
       for (int k = 0; k < 4; k++) key_register[k] = 'x;
     endfunction
@@ -67,6 +69,8 @@ package camera_bridge_tests_pkg;
         key_register[address[3:2]] = merge(key_register[address[3:2]], value, strobe);
       end
       if (address == REG_IRQ_ENABLE) irq_enable = register_value[address][4:0];
+      if (address == REG_PN_THRESHOLD) board.threshold_write(register_value[address]);
+      if (address == REG_CONTROL && mfix_revision) board.auto_switch_write(register_value[address][4]);
     endtask
 
     task automatic read_register(logic [15:0] address, output logic [31:0] value, input bit now = 1'b0);
@@ -85,7 +89,7 @@ package camera_bridge_tests_pkg;
 
     // expected read value of a register whose contents the bench knows
     task automatic check_known_register(logic [15:0] address);
-      if (address == REG_ID) check_register(address, ID_VALUE);
+      if (address == REG_ID) check_register(address, id_value());
       else if (address >= REG_KEY0 && address < REG_KEY0 + 16'd16) check_register(address, 32'd0, '1, " (key)");
       else if (address == REG_SWITCHED) check_register(address, 32'd0);
       else if (unmapped(address)) check_register(address, 32'd0, '1, " (unmapped)");
@@ -200,8 +204,13 @@ package camera_bridge_tests_pkg;
       set_stream(stream, payload_size, high_priority);
     endtask
 
+    // CONTROL with new port enables, and AUTO_SWITCH as it stands
+    function automatic logic [31:0] control_value(logic [3:0] ports);
+      return {27'd0, mfix_revision && register_value[REG_CONTROL][4], ports};
+    endfunction
+
     task automatic enable_ports(logic [3:0] ports);
-      write_register(REG_CONTROL, {28'd0, ports});
+      write_register(REG_CONTROL, control_value(ports));
       for (int p = 0; p < 4; p++) begin
         if (ports[p]) begin
           board.ingress[p].resync();
@@ -375,7 +384,7 @@ package camera_bridge_tests_pkg;
       read_register(REG_IRQ_STATUS, status);
       axil.step();
       axil.step();
-      if (vif.irq !== |(status[4:0] & irq_enable & 5'b10111)) begin
+      if (vif.irq !== |(status[4:0] & irq_enable & (eco_revision ? 5'b11111 : 5'b10111))) begin
         fail($sformatf("irq is %b with IRQ_STATUS %h and IRQ_ENABLE %h", vif.irq, status, irq_enable));
       end
     endtask
@@ -419,10 +428,10 @@ package camera_bridge_tests_pkg;
       checking = 1'b1;
       registers_reset();
       irq_enable = 5'd0;
-      check_register(REG_ID, ID_VALUE);
+      check_register(REG_ID, id_value());
       wait_core_ready();
       check_register(REG_STATUS, 32'h0000_0002);
-      check_register(REG_CONTROL, 32'd0);
+      check_register(REG_CONTROL, control_value(4'h0));
       check_register(REG_PN_THRESHOLD, 32'hc000_0000);
       check_register(REG_STREAM_CFG, 32'd1440);
       check_register(REG_EXHAUSTED, 32'd0);
@@ -554,7 +563,7 @@ package camera_bridge_tests_pkg;
         if (chance(50) && address != REG_CONTROL && !(address >= REG_KEY0 && address < REG_KEY0 + 16'd16)) begin
           write_register(address, random32(), 4'($urandom_range(15)));
         end else if (address == REG_CONTROL) begin
-          write_register(address, 32'h0000_000f, 4'($urandom_range(15)) | 4'h1);
+          write_register(address, control_value(4'hf), 4'($urandom_range(15)) | 4'h1);
         end
         check_known_register(address);
       end
@@ -724,11 +733,11 @@ package camera_bridge_tests_pkg;
       else if (core) core_reset();
       else axi_reset();
       fork
-        if (axi) write_register(REG_CONTROL, 32'h0000_000f, 4'hf, 1'b1);
+        if (axi) write_register(REG_CONTROL, control_value(4'hf), 4'hf, 1'b1);
         else axil.write(REG_COMMAND, {17'd0, 7'h33, 5'd0, OP_SWITCH}, 4'hf, response, 1'b1);
         read_register(REG_ID, id, 1'b1);
       join
-      if (id !== ID_VALUE) fail($sformatf("ID reads %h in the first cycle after a reset", id));
+      if (id !== id_value()) fail($sformatf("ID reads %h in the first cycle after a reset", id));
     endtask
 
     task automatic resend_traffic(int lines, int line_bytes);
@@ -766,7 +775,7 @@ package camera_bridge_tests_pkg;
       if (mac_in_frame) fail("the MAC port is still inside a frame after the core reset");
       if (board.error_frames == cut) fail("the frame on the MAC port at the core reset did not end with eg_error");
       check_register(REG_ACTIVE_AN, 32'd0);
-      check_register(REG_CONTROL, 32'h0000_000f);
+      check_register(REG_CONTROL, control_value(4'hf));
       if (axi) begin
         for (int p = 0; p < 4; p++) set_stream(4 * p, 512);
         write_register(REG_IRQ_ENABLE, 32'h0000_0010);
@@ -1096,7 +1105,7 @@ package camera_bridge_tests_pkg;
         send_line(s / 4, s % 4, 100);
       end
       drain();
-      write_register(REG_CONTROL, 32'd0);
+      write_register(REG_CONTROL, control_value(4'h0));
       enable_ports(4'hf);
       for (int s = 0; s < 16; s++) send_line(s / 4, s % 4, 100);
       for (int s = 0; s < 16; s++) send_frame(s / 4, s % 4, 1, 100, 16'(s + 16));
@@ -1315,6 +1324,7 @@ package camera_bridge_tests_pkg;
       int short_lines [$];
       int under_old;
       int under_new;
+      int new_an;
 
       short_lines = '{1, 7, 8, 9, 17, 24, 40, 56};
       for (int p = 0; p < 4; p++) begin
@@ -1435,9 +1445,11 @@ package camera_bridge_tests_pkg;
       drain();
 
       // a SWITCH while a frame of the old AN, at its SA's last PN, is in the SA context unit: whichever
-      // AN the frame takes, EXHAUSTED stays clear once the SWITCH is done
+      // AN the frame takes, EXHAUSTED stays clear once the SWITCH is done. with the automatic switch the
+      // new AN is 2, so the standby of AN 0 is never installed and no automatic switch takes part in the race
+      new_an = eco_revision ? 2 : 1;
       configure_stream(5, 96);
-      install_random_sa(5, 1, 32'h0000_1000);
+      install_random_sa(5, new_an, 32'h0000_1000);
       send_frame_start(1, 1, 16'h0055);
       rebase_counters();
       under_old = 0;
@@ -1456,7 +1468,7 @@ package camera_bridge_tests_pkg;
           end
           begin
             wait_cycles(24);
-            switch_an(5, 1);
+            switch_an(5, new_an);
           end
         join
         for (int waited = 0; board.frames.size() == frames_before && waited < 2000; waited += 10) wait_cycles(10);
@@ -1590,7 +1602,7 @@ package camera_bridge_tests_pkg;
       for (int offset = 0; offset < 12; offset++) begin
         for (int k = 0; k < 40; k++) send_short(3, 0, DT_GENERIC_SHORT, 16'(random32()));
         wait_cycles(4 + offset);
-        write_register(REG_CONTROL, 32'h0000_0007);
+        write_register(REG_CONTROL, control_value(4'h7));
         wait_cycles(60);
         if (csi_ready_level[3] !== 1'b1) fail("csi3_ready is low while port 3 is disabled");
         enable_ports(4'hf);
@@ -1711,10 +1723,1016 @@ package camera_bridge_tests_pkg;
     endtask
 
 
-    task automatic run(string test);
+    // automatic switch of the ECO revision
+
+    localparam logic [31:0] SWITCH_THRESHOLD = 32'h0000_1000;
+
+    int expected_an [$];
+    logic [31:0] expected_pn [$];
+
+    function automatic void expect_frames(int an, logic [31:0] first_pn, int count);
+      for (int k = 0; k < count; k++) begin
+        expected_an.push_back(an);
+        expected_pn.push_back(first_pn + 32'(k));
+      end
+    endfunction
+
+    // the frames of one stream that left since mark, against the expected ANs and PNs
+    function automatic void check_stream_frames(int stream, int mark, string part);
+      int seen;
+      seen = 0;
+      for (int i = mark; i < board.frames.size(); i++) begin
+        if (board.frames[i].stream != stream) continue;
+        if (seen < expected_an.size()
+            && (board.frames[i].an != expected_an[seen] || board.frames[i].pn != expected_pn[seen])) begin
+          fail($sformatf("%s: frame %0d of stream %0d under AN %0d with PN %h, expected AN %0d with PN %h", part, seen,
+                         stream, board.frames[i].an, board.frames[i].pn, expected_an[seen], expected_pn[seen]));
+        end
+        seen++;
+      end
+      if (seen != expected_an.size()) begin
+        fail($sformatf("%s: stream %0d sent %0d frames, expected %0d", part, stream, seen, expected_an.size()));
+      end
+      expected_an.delete();
+      expected_pn.delete();
+    endfunction
+
+    // only while no lookup is in progress, so that no frame can see the old value
+    task automatic set_threshold(logic [31:0] value);
+      write_register(REG_PN_THRESHOLD, value);
+      board.forget_old_thresholds();
+    endtask
+
+    task automatic check_switched(bit expected, string part);
+      logic [31:0] status;
+      read_register(REG_IRQ_STATUS, status);
+      if (status[3] !== expected) fail($sformatf("%s: SA_SWITCHED is %b, expected %b", part, status[3], expected));
+    endtask
+
+    function automatic void send_lines(int stream, int count);
+      for (int k = 0; k < count; k++) send_line(stream / 4, stream % 4, 88);
+    endfunction
+
+    // the active SA reaches the threshold with its standby ready
+    task automatic switch_with_ready_standby();
+      int mark;
+
+      set_threshold(SWITCH_THRESHOLD);
+      configure_stream(1, 88);
+      install_random_sa(1, 0, SWITCH_THRESHOLD - 32'd8);
+      install_random_sa(1, 1, 32'h0000_0020);
+      write_register(REG_IRQ_ENABLE, 32'h0000_0008);
+      rebase_counters();
+      send_frame_start(0, 1, 16'h0a01);
+      mark = board.frames.size();
+      send_lines(1, 12);
+      drain();
+      expect_frames(0, SWITCH_THRESHOLD - 32'd8, 8);
+      expect_frames(1, 32'h0000_0020, 4);
+      check_stream_frames(1, mark, "ready standby");
+      check_register(REG_ACTIVE_AN, 32'h0000_0004, 32'h0000_000c);
+      check_register(REG_EXHAUSTED, 32'd0);
+      check_switched(1'b1, "ready standby");
+      check_irq_pin();
+      if (vif.irq !== 1'b1) fail("irq is low with SA_SWITCHED set and enabled");
+      write_register(REG_IRQ_STATUS, 32'h0000_0008);
+      check_switched(1'b0, "after its W1C");
+      check_irq_pin();
+      if (vif.irq !== 1'b0) fail("irq stays high after SA_SWITCHED was cleared");
+
+      // the old SA keeps its next_pn, so with the threshold raised a SWITCH back uses it from there
+      set_threshold(32'h0000_2000);
+      switch_an(1, 0);
+      mark = board.frames.size();
+      send_lines(1, 2);
+      drain();
+      expect_frames(0, SWITCH_THRESHOLD, 2);
+      check_stream_frames(1, mark, "old SA after a SWITCH back");
+      check_switched(1'b0, "old SA below a raised threshold");
+
+      // with the threshold back, the next frame switches again
+      set_threshold(SWITCH_THRESHOLD);
+      mark = board.frames.size();
+      send_lines(1, 2);
+      drain();
+      expect_frames(1, 32'h0000_0024, 2);
+      check_stream_frames(1, mark, "second switch");
+      check_switched(1'b1, "second switch");
+      write_register(REG_IRQ_STATUS, 32'h0000_0008);
+      write_register(REG_IRQ_ENABLE, 32'h0000_0000);
+    endtask
+
+    // standbys that are not ready (never installed, invalidated, at the threshold), and an exhausted SA left
+    // once its standby is installed
+    task automatic standby_not_ready();
+      int mark;
+
+      configure_stream(2, 88);
+      install_random_sa(2, 0, SWITCH_THRESHOLD - 32'd2);
+      rebase_counters();
+      send_frame_start(0, 2, 16'h0b01);
+      mark = board.frames.size();
+      send_lines(2, 5);
+      drain();
+      expect_frames(0, SWITCH_THRESHOLD - 32'd2, 5);
+      check_stream_frames(2, mark, "standby never installed");
+
+      install_random_sa(2, 1, 32'h0000_0030);
+      board.invalidate(4 * 2 + 1);
+      run_command(OP_INVALIDATE, 7'(4 * 2 + 1));
+      mark = board.frames.size();
+      send_lines(2, 2);
+      drain();
+      expect_frames(0, SWITCH_THRESHOLD + 32'd3, 2);
+      check_stream_frames(2, mark, "standby invalidated");
+
+      install_random_sa(2, 1, SWITCH_THRESHOLD);
+      mark = board.frames.size();
+      send_lines(2, 2);
+      drain();
+      expect_frames(0, SWITCH_THRESHOLD + 32'd5, 2);
+      check_stream_frames(2, mark, "standby at the threshold");
+
+      check_switched(1'b0, "standby not ready");
+
+      // a ready standby takes the stream at the next frame
+      install_random_sa(2, 1, 32'h0000_0040);
+      mark = board.frames.size();
+      send_lines(2, 2);
+      drain();
+      expect_frames(1, 32'h0000_0040, 2);
+      check_stream_frames(2, mark, "standby installed below the threshold");
+      check_register(REG_ACTIVE_AN, 32'h0000_0010, 32'h0000_0030);
+      check_switched(1'b1, "standby installed below the threshold");
+      write_register(REG_IRQ_STATUS, 32'h0000_001f);
+
+      // an SA exhausted for want of a standby is left once one is installed
+      configure_stream(3, 88);
+      install_random_sa(3, 0, 32'hffff_fffc);
+      rebase_counters();
+      send_frame_start(0, 3, 16'h0b02);
+      mark = board.frames.size();
+      send_lines(3, 5);
+      drain();
+      expect_frames(0, 32'hffff_fffc, 3);
+      check_stream_frames(3, mark, "no standby to exhaustion");
+      if (board.dropped[3] != 2) fail($sformatf("no standby to exhaustion: %0d frames dropped, not 2", board.dropped[3]));
+      check_register(REG_EXHAUSTED, 32'h0000_0008);
+      check_register(REG_IRQ_STATUS, 32'h0000_0001, 32'h0000_0009);
+      install_random_sa(3, 1, 32'h0000_0050);
+      mark = board.frames.size();
+      send_lines(3, 2);
+      drain();
+      expect_frames(1, 32'h0000_0050, 2);
+      check_stream_frames(3, mark, "standby installed after exhaustion");
+      check_register(REG_EXHAUSTED, 32'h0000_0000);
+      check_register(REG_ACTIVE_AN, 32'h0000_0040, 32'h0000_00c0);
+      check_switched(1'b1, "standby installed after exhaustion");
+      write_register(REG_IRQ_STATUS, 32'h0000_001f);
+    endtask
+
+    // thresholds of 0 (three reads a frame, at full rate) and of all ones (the switch at exhaustion)
+    task automatic threshold_extremes();
+      int mark;
+      longint unsigned window;
+      longint blocks;
+      longint unsigned shortest;
+      longint unsigned longest;
+      real gbps;
+
+      set_threshold(32'h0000_0000);
+      for (int p = 0; p < 4; p++) begin
+        configure_stream(4 * p + 1, 88);
+        install_random_sa(4 * p + 1, 0, 32'h0000_0100);
+        install_random_sa(4 * p + 1, 1, 32'h0000_0010);
+        switch_an(4 * p + 1, 0);
+        if (p > 0) send_frame_start(p, 1, 16'h0c01);
+      end
+      rebase_counters();
+      mark = board.frames.size();
+      for (int p = 0; p < 4; p++) send_lines(4 * p + 1, 16);
+      drain();
+      for (int p = 0; p < 4; p++) begin
+        expect_frames(0, 32'h0000_0100, 16);
+        check_stream_frames(4 * p + 1, mark, "threshold 0");
+      end
+      gbps = hashed_gbps(mark + 2, board.frames.size() - 1, window, blocks, shortest, longest);
+      $display("auto_switch: %.3f Gb/s hashed at threshold 0 with three reads a frame, %0d to %0d cycles between frames",
+               gbps, shortest, longest);
+      if (gbps < 32.0) fail($sformatf("%.3f Gb/s hashed at threshold 0, below 32", gbps));
+      check_switched(1'b0, "threshold 0");
+
+      set_threshold(32'hffff_ffff);
+      install_random_sa(1, 0, 32'hffff_fffc);
+      install_random_sa(1, 1, 32'hffff_fffe);
+      rebase_counters();
+      mark = board.frames.size();
+      send_lines(1, 4);
+      drain();
+      expect_frames(0, 32'hffff_fffc, 3);
+      check_stream_frames(1, mark, "threshold all ones");
+      if (board.dropped[1] != 1) fail($sformatf("threshold all ones: %0d frames dropped, not 1", board.dropped[1]));
+      check_register(REG_EXHAUSTED, 32'h0000_0002);
+      check_switched(1'b0, "threshold all ones, standby at its last PN");
+      install_random_sa(1, 1, 32'h0000_0060);
+      mark = board.frames.size();
+      send_lines(1, 2);
+      drain();
+      expect_frames(1, 32'h0000_0060, 2);
+      check_stream_frames(1, mark, "threshold all ones, standby installed");
+      check_register(REG_EXHAUSTED, 32'h0000_0000);
+      check_switched(1'b1, "threshold all ones, standby installed");
+      write_register(REG_IRQ_STATUS, 32'h0000_001f);
+    endtask
+
+    // four streams switching within a few frames of each other, back to back at the minimum payload
+    task automatic switch_at_full_rate();
+      int mark;
+      longint unsigned window;
+      longint blocks;
+      longint unsigned shortest;
+      longint unsigned longest;
+      real gbps;
+      int switches_before [4];
+
+      set_threshold(SWITCH_THRESHOLD);
+      for (int p = 0; p < 4; p++) begin
+        switches_before[p] = board.switches[4 * p + 1];
+        install_random_sa(4 * p + 1, 0, SWITCH_THRESHOLD - 32'(3 + 2 * p));
+        install_random_sa(4 * p + 1, 1, 32'h0000_0020);
+        switch_an(4 * p + 1, 0);
+      end
+      rebase_counters();
+      mark = board.frames.size();
+      for (int p = 0; p < 4; p++) send_lines(4 * p + 1, 16);
+      drain();
+      for (int p = 0; p < 4; p++) begin
+        expect_frames(0, SWITCH_THRESHOLD - 32'(3 + 2 * p), 3 + 2 * p);
+        expect_frames(1, 32'h0000_0020, 13 - 2 * p);
+        check_stream_frames(4 * p + 1, mark, "switch at full rate");
+        if (board.switches[4 * p + 1] != switches_before[p] + 1) begin
+          fail($sformatf("switch at full rate: stream %0d switched %0d times", 4 * p + 1,
+                         board.switches[4 * p + 1] - switches_before[p]));
+        end
+      end
+      gbps = hashed_gbps(mark + 2, board.frames.size() - 1, window, blocks, shortest, longest);
+      $display("auto_switch: %0d to %0d cycles between frames across four switches", shortest, longest);
+      $display("FIGURE hashed_gbps %.3f", gbps);
+      if (gbps < 32.0) fail($sformatf("%.3f Gb/s hashed across the switches, below 32", gbps));
+      check_register(REG_ACTIVE_AN, 32'h0404_0404, 32'h0c0c_0c0c);
+      check_switched(1'b1, "switch at full rate");
+      write_register(REG_IRQ_STATUS, 32'h0000_0008);
+    endtask
+
+    // requests that meet a switching frame of stream 1
+    localparam int MEET_SWITCH_STANDBY = 0;
+    localparam int MEET_SWITCH_SAME = 1;
+    localparam int MEET_SWITCH_THIRD = 2;
+    localparam int MEET_SWITCH_OTHER_STREAM = 3;
+    localparam int MEET_INSTALL_ACTIVE = 4;
+    localparam int MEET_INSTALL_STANDBY = 5;
+    localparam int MEET_INVALIDATE_ACTIVE = 6;
+    localparam int MEET_INVALIDATE_STANDBY = 7;
+    localparam int MEET_THRESHOLD_RAISE = 8;
+    localparam int MEET_THRESHOLD_ALL_ONES = 9;
+    localparam int MEET_CLEAR = 10;
+    localparam int MEETINGS = 11;
+    localparam int MEET_OFFSETS = 16;
+
+    // outcomes: the frame under AN 0, 1 or 2, or dropped
+    localparam int OUTCOME_DROPPED = 3;
+
+    function automatic string meeting_name(int kind);
+      case (kind)
+        MEET_SWITCH_STANDBY: return "SWITCH to the standby";
+        MEET_SWITCH_SAME: return "SWITCH to the active AN";
+        MEET_SWITCH_THIRD: return "SWITCH to AN 2";
+        MEET_SWITCH_OTHER_STREAM: return "SWITCH of another stream";
+        MEET_INSTALL_ACTIVE: return "INSTALL of the active SA";
+        MEET_INSTALL_STANDBY: return "INSTALL of the standby";
+        MEET_INVALIDATE_ACTIVE: return "INVALIDATE of the active SA";
+        MEET_INVALIDATE_STANDBY: return "INVALIDATE of the standby";
+        MEET_THRESHOLD_RAISE: return "PN_THRESHOLD raised";
+        MEET_THRESHOLD_ALL_ONES: return "PN_THRESHOLD to all ones";
+        default: return "W1C of SA_SWITCHED";
+      endcase
+    endfunction
+
+    function automatic string outcome_name(int outcome);
+      return outcome == OUTCOME_DROPPED ? "dropped" : $sformatf("AN %0d", outcome);
+    endfunction
+
+    // at the first offset the frame is sent this many cycles before the request starts (after it, when
+    // negative). the offsets then take the request from before the frame's first read to after its switch event.
+    function automatic int meeting_first(int kind);
+      case (kind)
+        MEET_INSTALL_ACTIVE: return 0;
+        MEET_INSTALL_STANDBY: return 8;
+        MEET_INVALIDATE_ACTIVE, MEET_INVALIDATE_STANDBY: return 4;
+        MEET_THRESHOLD_RAISE, MEET_THRESHOLD_ALL_ONES: return 12;
+        MEET_CLEAR: return 20;
+        default: return 6;
+      endcase
+    endfunction
+
+    // outcomes that the sweep must show, by bit 2 * outcome + SA_SWITCHED
+    function automatic logic [7:0] meeting_outcomes(int kind);
+      case (kind)
+        MEET_SWITCH_STANDBY: return 8'h0d;
+        MEET_SWITCH_THIRD: return 8'h19;
+        MEET_INSTALL_STANDBY: return 8'h08;
+        MEET_INVALIDATE_ACTIVE: return 8'h48;
+        MEET_THRESHOLD_ALL_ONES: return 8'h01;
+        MEET_CLEAR: return 8'h0c;
+        default: return 8'h09;
+      endcase
+    endfunction
+
+    task automatic start_request(int kind, int offset);
+      case (kind)
+        MEET_SWITCH_STANDBY: switch_an(1, 1);
+        MEET_SWITCH_SAME: switch_an(1, 0);
+        MEET_SWITCH_THIRD: switch_an(1, 2);
+        MEET_SWITCH_OTHER_STREAM: switch_an(6, offset % 2);
+        MEET_INSTALL_ACTIVE, MEET_INSTALL_STANDBY: run_command(OP_INSTALL, 7'(4 + int'(kind == MEET_INSTALL_STANDBY)));
+        MEET_INVALIDATE_ACTIVE, MEET_INVALIDATE_STANDBY: begin
+          board.invalidate(4 + int'(kind == MEET_INVALIDATE_STANDBY));
+          run_command(OP_INVALIDATE, 7'(4 + int'(kind == MEET_INVALIDATE_STANDBY)));
+        end
+        MEET_THRESHOLD_RAISE: write_register(REG_PN_THRESHOLD, 32'h8000_0000);
+        MEET_THRESHOLD_ALL_ONES: write_register(REG_PN_THRESHOLD, 32'hffff_ffff);
+        default: write_register(REG_IRQ_STATUS, 32'h0000_0008);
+      endcase
+    endtask
+
+    // stream 1: AN 0 at the threshold, AN 1 ready (at its last PN for the all-ones write), active AN 0
+    task automatic arm_switch(int kind, bit renew_active, bit renew_standby);
+      set_threshold(SWITCH_THRESHOLD);
+      if (renew_active) install_random_sa(1, 0, SWITCH_THRESHOLD + 32'h0000_0100);
+      if (renew_standby) install_random_sa(1, 1, kind == MEET_THRESHOLD_ALL_ONES ? 32'hffff_fffe : 32'h0000_0200);
+      switch_an(1, 0);
+      write_register(REG_IRQ_STATUS, 32'h0000_0008);
+      board.forget_old_an(1);
+      board.forget_old_sa(4);
+      board.forget_old_sa(5);
+    endtask
+
+    task automatic requests_meet_switch();
+      int seen [MEETINGS][4][2];
+      int standby_renewed;
+      bit renew_active;
+      bit renew_standby;
+
+      install_random_sa(1, 2, 32'h0000_0300);
+      write_register(REG_IRQ_ENABLE, 32'h0000_0008);
+      rebase_counters();
+      renew_active = 1'b1;
+      renew_standby = 1'b1;
+      standby_renewed = 0;
+      foreach (seen[kind, outcome, flag]) seen[kind][outcome][flag] = 0;
+
+      for (int kind = 0; kind < MEETINGS; kind++) begin
+        for (int offset = 0; offset < MEET_OFFSETS; offset++) begin
+          int mark;
+          int early;
+          int outcome;
+          logic [31:0] pn;
+          logic [31:0] status;
+          logic [31:0] active;
+          logic [31:0] exhausted;
+          string where;
+
+          arm_switch(kind, renew_active, renew_standby);
+          if (kind == MEET_INSTALL_ACTIVE || kind == MEET_INSTALL_STANDBY) begin
+            load_sa_registers(random128(), random64(), 32'h0000_0400 + 32'(16 * offset));
+            board.install(kind == MEET_INSTALL_ACTIVE ? 4 : 5, key_register_value(),
+                          {register_value[REG_SCI_HI], register_value[REG_SCI_LO]}, register_value[REG_PN_INIT]);
+          end
+          mark = board.frames.size();
+          early = meeting_first(kind) + offset;
+          fork
+            begin
+              repeat (early) @(negedge vif.clk);
+              start_request(kind, offset);
+            end
+            begin
+              repeat (-early) @(negedge vif.clk);
+              send_line(0, 1, 88);
+            end
+          join
+          drain();
+
+          outcome = OUTCOME_DROPPED;
+          pn = '0;
+          for (int i = mark; i < board.frames.size(); i++) begin
+            if (board.frames[i].stream == 1) begin
+              outcome = board.frames[i].an;
+              pn = board.frames[i].pn;
+            end
+          end
+          read_register(REG_IRQ_STATUS, status);
+          read_register(REG_ACTIVE_AN, active);
+          read_register(REG_EXHAUSTED, exhausted);
+          check_irq_pin();
+          seen[kind][outcome][status[3]]++;
+          if (kind == MEET_INSTALL_STANDBY && pn == 32'h0000_0400 + 32'(16 * offset)) standby_renewed++;
+          where = $sformatf("%s %0d cycles after the frame: frame %s, SA_SWITCHED %b, ACTIVE_AN %h", meeting_name(kind),
+                            early, outcome_name(outcome), status[3], active);
+
+          // a switch and its event go together, except where the W1C meets the event. after a SWITCH to
+          // the standby a frame can take AN 1 without a switch
+          if (kind != MEET_CLEAR && (status[3] ? outcome != 1 : outcome == 1 && kind != MEET_SWITCH_STANDBY)) fail(where);
+          if (exhausted[1] !== 1'b0) fail({where, $sformatf(", EXHAUSTED %h", exhausted)});
+          case (kind)
+            MEET_SWITCH_STANDBY: if (active[3:2] != 2'd1) fail(where);
+            MEET_SWITCH_SAME: if (outcome != 1 && active[3:2] != 2'd0) fail(where);
+            MEET_SWITCH_THIRD: if (active[3:2] != 2'd2) fail(where);
+            MEET_THRESHOLD_ALL_ONES: if (outcome != 0) fail(where);
+            MEET_CLEAR, MEET_INSTALL_STANDBY: if (outcome != 1) fail(where);
+            default: if (active[3:2] != 2'(outcome == 1)) fail(where);
+          endcase
+          renew_active = kind == MEET_INSTALL_ACTIVE || kind == MEET_INVALIDATE_ACTIVE;
+          renew_standby = kind == MEET_INVALIDATE_STANDBY
+                       || (offset == MEET_OFFSETS - 1 && (kind == MEET_THRESHOLD_ALL_ONES || kind + 1 == MEET_THRESHOLD_ALL_ONES));
+        end
+      end
+
+      // every request must have met the frame on each side of the switch
+      for (int kind = 0; kind < MEETINGS; kind++) begin
+        string line;
+        logic [7:0] required;
+        required = meeting_outcomes(kind);
+        line = $sformatf("auto_switch: %s:", meeting_name(kind));
+        foreach (seen[kind][outcome]) begin
+          if (seen[kind][outcome][0] + seen[kind][outcome][1] > 0) begin
+            line = {line, $sformatf(" %s %0d/%0d", outcome_name(outcome), seen[kind][outcome][0], seen[kind][outcome][1])};
+          end
+          for (int flag = 0; flag < 2; flag++) begin
+            if (required[2 * outcome + flag] && seen[kind][outcome][flag] == 0) begin
+              fail($sformatf("%s never left the frame %s with SA_SWITCHED %0d", meeting_name(kind), outcome_name(outcome), flag));
+            end
+          end
+        end
+        $display("%s (SA_SWITCHED clear/set)", line);
+      end
+      $display("auto_switch: the frame took the renewed standby %0d times of %0d", standby_renewed, MEET_OFFSETS);
+      if (standby_renewed == 0 || standby_renewed == MEET_OFFSETS) fail("the INSTALL of the standby never met the frame");
+      write_register(REG_IRQ_ENABLE, 32'h0000_0000);
+    endtask
+
+    // resets at minimum length, started in each cycle of a switching lookup and its event, and of a lookup
+    // of three reads. the threshold is written, and AN 0 stands above its reset value too.
+    localparam int RESET_OFFSETS = 32;
+
+    task automatic resets_meet_switch();
+      int switched [3][2];
+
+      foreach (switched[kind, flag]) switched[kind][flag] = 0;
+      for (int kind = 0; kind < 3; kind++) begin
+        for (int offset = 0; offset < 2 * RESET_OFFSETS; offset++) begin
+          bit core;
+          bit axi;
+          bit three_reads;
+          logic [31:0] value;
+          logic [31:0] status;
+
+          core = kind != 1;
+          axi = kind != 0;
+          three_reads = offset >= RESET_OFFSETS;
+          set_threshold(SWITCH_THRESHOLD);
+          install_random_sa(1, 0, 32'hc000_1000);
+          if (three_reads) begin
+            board.invalidate(5);
+            run_command(OP_INVALIDATE, 7'd5);
+          end else begin
+            install_random_sa(1, 1, 32'h0000_0080);
+          end
+          switch_an(1, 0);
+          write_register(REG_IRQ_ENABLE, 32'h0000_0008);
+          write_register(REG_IRQ_STATUS, 32'h0000_0008);
+          board.forget_old_an(1);
+
+          send_line(0, 1, 88);
+          while (csi_busy[0]) wait_cycles(1);
+          board.reset_window = 1'b1;
+          repeat (offset % RESET_OFFSETS) @(negedge vif.clk);
+          reset_in_traffic(core, axi);
+          if (core) wait_core_ready();
+          wait_cycles(400);
+          board.reset_window = 1'b0;
+
+          read_register(REG_IRQ_STATUS, status);
+          read_register(REG_ACTIVE_AN, value);
+          switched[kind][status[3]]++;
+          if (core && value !== 32'd0) fail($sformatf("ACTIVE_AN %h after a core reset", value));
+          if (!core && status[3] && value[3:2] != 2'd1) fail($sformatf("SA_SWITCHED set with ACTIVE_AN %h", value));
+          if (three_reads && status[3]) fail("SA_SWITCHED set with no standby ready");
+          if (axi && core && status[3]) fail("SA_SWITCHED set after both resets");
+          check_register(REG_PN_THRESHOLD, axi ? 32'hc000_0000 : SWITCH_THRESHOLD);
+
+          // back to traffic
+          if (core) begin
+            board.core_reset();
+            send_flush(0);
+          end
+          if (axi) begin
+            set_stream(1, 88);
+            enable_ports(4'hf);
+          end
+          send_frame_start(0, 1, 16'(offset));
+          board.settle();
+        end
+      end
+      $display("auto_switch: SA_SWITCHED clear/set after a core reset %0d/%0d, a register-file reset %0d/%0d, both %0d/%0d",
+               switched[0][0], switched[0][1], switched[1][0], switched[1][1], switched[2][0], switched[2][1]);
+      if (switched[0][0] == 0 || switched[0][1] == 0 || switched[1][0] == 0 || switched[1][1] == 0) begin
+        fail("the resets never met the switch event on both sides");
+      end
+      rebase_counters();
+    endtask
+
+    task automatic test_auto_switch();
+      if (!eco_revision) begin
+        fail("auto_switch needs the automatic switch (+revision=eco, mfix or tall)");
+        return;
+      end
+      bring_up();
+      enable_ports(4'hf);
+      board.switch_strict = 1'b1;
+      switch_with_ready_standby();
+      standby_not_ready();
+      threshold_extremes();
+      switch_at_full_rate();
+      board.switch_strict = 1'b0;
+      requests_meet_switch();
+      resets_meet_switch();
+    endtask
+
+
+    // software control of the automatic switch, metal-fix revision
+
+    task automatic set_auto_switch(bit value);
+      write_register(REG_CONTROL, {27'd0, value, register_value[REG_CONTROL][3:0]});
+      board.forget_old_auto_switch();
+    endtask
+
+    // stream 1 is armed with AN 0 active, and nothing left of an earlier switch
+    task automatic rearm_stream_one();
+      switch_an(1, 0);
+      write_register(REG_IRQ_STATUS, 32'h0000_0008);
+      board.forget_old_an(1);
+      board.forget_old_sa(4);
+      board.forget_old_sa(5);
+    endtask
+
+    // the last frame of stream 1 since mark: its AN, or OUTCOME_DROPPED, and its first beat
+    function automatic int stream_one_outcome(int mark, output longint unsigned first_beat);
+      int outcome;
+      outcome = OUTCOME_DROPPED;
+      first_beat = 0;
+      for (int i = mark; i < board.frames.size(); i++) begin
+        if (board.frames[i].stream == 1) begin
+          outcome = board.frames[i].an;
+          first_beat = board.frames[i].first_beat;
+        end
+      end
+      return outcome;
+    endfunction
+
+    // SA_SWITCHED and ACTIVE_AN agree with the frame: a switch shows in both, and no switch in neither
+    task automatic check_switch_outcome(int outcome, bit event_may_be_lost, string where);
+      logic [31:0] status;
+      logic [31:0] active;
+      read_register(REG_IRQ_STATUS, status);
+      read_register(REG_ACTIVE_AN, active);
+      where = $sformatf("%s: frame %s, SA_SWITCHED %b, ACTIVE_AN %h", where, outcome_name(outcome), status[3], active);
+      if (outcome != 0 && outcome != 1) fail(where);
+      else if (active[3:2] != 2'(outcome)) fail(where);
+      else if (status[3] && outcome != 1) fail(where);
+      else if (!status[3] && outcome == 1 && !event_may_be_lost) fail(where);
+    endtask
+
+    // the outcomes of a sweep change once, as the request moves from after the lookup to before it
+    function automatic void check_one_change(int outcomes [$], string what);
+      int changes;
+      changes = 0;
+      for (int i = 1; i < outcomes.size(); i++) begin
+        if (outcomes[i] != outcomes[i - 1]) changes++;
+      end
+      if (changes != 1) fail($sformatf("%s: the outcome changed %0d times across the sweep, %p", what, changes, outcomes));
+    endfunction
+
+    // CONTROL: reset value, both fields, byte strobes, and a read in the cycle of a write
+    task automatic control_register();
+      logic [31:0] values [$];
+
+      check_register(REG_ID, id_value());
+      check_register(REG_CONTROL, 32'h0000_0010, '1, " (reset value)");
+
+      write_register(REG_CONTROL, 32'hffff_ffe5);
+      check_known_register(REG_CONTROL);
+      write_register(REG_CONTROL, 32'hffff_ff1a, 4'b1110);
+      check_register(REG_CONTROL, 32'h0000_0005, '1, " (byte 0 not written)");
+      write_register(REG_CONTROL, 32'h0000_0013, 4'b0001);
+      check_known_register(REG_CONTROL);
+      write_register(REG_CONTROL, 32'hffff_ff0c, 4'b0001);
+      check_known_register(REG_CONTROL);
+      write_register(REG_CONTROL, 32'h0000_0000, 4'b0000);
+      check_register(REG_CONTROL, 32'h0000_000c, '1, " (no byte written)");
+
+      values = '{32'h0000_0010, 32'h0000_001f, 32'h0000_0003, 32'h0000_0019};
+      foreach (values[i]) begin
+        logic [31:0] seen;
+        fork
+          write_register(REG_CONTROL, values[i], 4'hf, 1'b1);
+          read_register(REG_CONTROL, seen, 1'b1);
+        join
+        if (axil.address_cycle != axil.read_cycle) fail("the write and the read of CONTROL were not accepted in one cycle");
+        if (seen !== values[i]) begin
+          fail($sformatf("a read of CONTROL in the cycle of its write returned %h, expected %h", seen, values[i]));
+        end
+      end
+
+      set_auto_switch(1'b1);
+      enable_ports(4'hf);
+    endtask
+
+    // AUTO_SWITCH at 0: an SA at the threshold with a ready standby is kept, and runs to exhaustion as in the
+    // base revision. set to 1 again, the stream leaves it at the next frame
+    task automatic switch_off();
+      int mark;
+
+      set_threshold(SWITCH_THRESHOLD);
+      set_auto_switch(1'b0);
+      configure_stream(1, 88);
+      install_random_sa(1, 0, SWITCH_THRESHOLD - 32'd2);
+      install_random_sa(1, 1, 32'h0000_0020);
+      write_register(REG_IRQ_ENABLE, 32'h0000_0009);
+      rebase_counters();
+      send_frame_start(0, 1, 16'h0d01);
+      mark = board.frames.size();
+      send_lines(1, 6);
+      drain();
+      expect_frames(0, SWITCH_THRESHOLD - 32'd2, 6);
+      check_stream_frames(1, mark, "AUTO_SWITCH 0 past the threshold");
+      check_register(REG_ACTIVE_AN, 32'd0, 32'h0000_000c);
+      check_register(REG_EXHAUSTED, 32'd0);
+      check_switched(1'b0, "AUTO_SWITCH 0 past the threshold");
+
+      install_random_sa(1, 0, 32'hffff_fffc);
+      rebase_counters();
+      mark = board.frames.size();
+      send_lines(1, 5);
+      drain();
+      expect_frames(0, 32'hffff_fffc, 3);
+      check_stream_frames(1, mark, "AUTO_SWITCH 0 to exhaustion");
+      if (board.dropped[1] != 2) fail($sformatf("AUTO_SWITCH 0 to exhaustion: %0d frames dropped, not 2", board.dropped[1]));
+      check_register(REG_EXHAUSTED, 32'h0000_0002);
+      check_register(REG_IRQ_STATUS, 32'h0000_0001, 32'h0000_0009);
+      check_irq_pin();
+      if (vif.irq !== 1'b1) fail("irq is low with PN_EXHAUSTED set and enabled");
+
+      set_auto_switch(1'b1);
+      mark = board.frames.size();
+      send_lines(1, 2);
+      drain();
+      expect_frames(1, 32'h0000_0020, 2);
+      check_stream_frames(1, mark, "AUTO_SWITCH set on an exhausted SA");
+      check_register(REG_ACTIVE_AN, 32'h0000_0004, 32'h0000_000c);
+      check_register(REG_EXHAUSTED, 32'd0);
+      check_switched(1'b1, "AUTO_SWITCH set on an exhausted SA");
+      check_irq_pin();
+      write_register(REG_IRQ_STATUS, 32'h0000_001f);
+    endtask
+
+    // SWITCH with AUTO_SWITCH at 0 acts as in the base revision, and at 1 as in the ECO revision
+    task automatic switch_command();
+      int mark;
+
+      set_auto_switch(1'b0);
+      install_random_sa(1, 0, SWITCH_THRESHOLD + 32'h0000_0010);
+      switch_an(1, 0);
+      board.forget_old_an(1);
+      mark = board.frames.size();
+      send_lines(1, 2);
+      drain();
+      expect_frames(0, SWITCH_THRESHOLD + 32'h0000_0010, 2);
+      check_stream_frames(1, mark, "SWITCH to an SA at the threshold, AUTO_SWITCH 0");
+      check_register(REG_ACTIVE_AN, 32'd0, 32'h0000_000c);
+      check_switched(1'b0, "SWITCH to an SA at the threshold, AUTO_SWITCH 0");
+
+      switch_an(1, 1);
+      board.forget_old_an(1);
+      mark = board.frames.size();
+      send_lines(1, 2);
+      drain();
+      expect_frames(1, 32'h0000_0022, 2);
+      check_stream_frames(1, mark, "SWITCH to the standby, AUTO_SWITCH 0");
+      switch_an(1, 0);
+      board.forget_old_an(1);
+      mark = board.frames.size();
+      send_lines(1, 1);
+      drain();
+      expect_frames(0, SWITCH_THRESHOLD + 32'h0000_0012, 1);
+      check_stream_frames(1, mark, "SWITCH back, AUTO_SWITCH 0");
+      check_switched(1'b0, "SWITCH back and forth, AUTO_SWITCH 0");
+
+      // set while the active SA is at the threshold, short of exhaustion
+      set_auto_switch(1'b1);
+      mark = board.frames.size();
+      send_lines(1, 2);
+      drain();
+      expect_frames(1, 32'h0000_0024, 2);
+      check_stream_frames(1, mark, "AUTO_SWITCH set past the threshold");
+      check_register(REG_ACTIVE_AN, 32'h0000_0004, 32'h0000_000c);
+      check_switched(1'b1, "AUTO_SWITCH set past the threshold");
+      write_register(REG_IRQ_STATUS, 32'h0000_0008);
+
+      switch_an(1, 0);
+      board.forget_old_an(1);
+      mark = board.frames.size();
+      send_lines(1, 2);
+      drain();
+      expect_frames(1, 32'h0000_0026, 2);
+      check_stream_frames(1, mark, "SWITCH to an SA at the threshold, AUTO_SWITCH 1");
+      check_register(REG_ACTIVE_AN, 32'h0000_0004, 32'h0000_000c);
+      check_switched(1'b1, "SWITCH to an SA at the threshold, AUTO_SWITCH 1");
+      write_register(REG_IRQ_STATUS, 32'h0000_0008);
+    endtask
+
+    // core reset alone, around a lookup: AUTO_SWITCH keeps its value and rules the frames after the reset
+    task automatic core_reset_keeps_control();
+      for (int trial = 0; trial < 4; trial++) begin
+        bit setting;
+        int mark;
+        logic [31:0] value;
+
+        setting = 1'(trial);
+        set_threshold(SWITCH_THRESHOLD);
+        set_auto_switch(setting);
+        install_random_sa(1, 0, SWITCH_THRESHOLD + 32'h0000_0100);
+        install_random_sa(1, 1, 32'h0000_0080);
+        rearm_stream_one();
+        send_line(0, 1, 88);
+        while (csi_busy[0]) wait_cycles(1);
+        board.reset_window = 1'b1;
+        repeat (4 + 5 * trial) @(negedge vif.clk);
+        core_reset();
+        read_register(REG_CONTROL, value, 1'b1);
+        if (value !== {27'd0, setting, 4'hf}) begin
+          fail($sformatf("CONTROL reads %h in the first cycle after a core reset", value));
+        end
+        wait_core_ready();
+        wait_cycles(400);
+        board.reset_window = 1'b0;
+        board.core_reset();
+        send_flush(0);
+        send_frame_start(0, 1, 16'(16'h0e00 + trial));
+        board.settle();
+
+        install_random_sa(1, 0, SWITCH_THRESHOLD + 32'h0000_0100);
+        install_random_sa(1, 1, 32'h0000_0080);
+        rebase_counters();
+        mark = board.frames.size();
+        send_lines(1, 1);
+        drain();
+        if (setting) expect_frames(1, 32'h0000_0080, 1);
+        else expect_frames(0, SWITCH_THRESHOLD + 32'h0000_0100, 1);
+        check_stream_frames(1, mark, $sformatf("AUTO_SWITCH %0d after a core reset", setting));
+        check_switch_outcome(setting, 1'b0, "after a core reset");
+      end
+    endtask
+
+    // writes swept across a switching frame's lookup: AUTO_SWITCH cleared, AUTO_SWITCH set, and for
+    // comparison PN_THRESHOLD lowered onto the active SA with AUTO_SWITCH at 1. a frame that reads its
+    // first SA again takes two reads more than one that does not read the standby, and one more than a
+    // switching frame. AUTO_SWITCH takes a write one clk cycle before PN_THRESHOLD does, and the lookup
+    // reads it in EVALUATE, one cycle after the compare takes PN_THRESHOLD in CAPTURE, so the set sweep
+    // changes its outcome two offsets before the threshold sweep.
+    localparam int WRITE_OFFSETS = 24;
+    localparam int WRITE_FIRST = 36;
+    localparam int SWEEP_CLEAR = 0;
+    localparam int SWEEP_SET = 1;
+    localparam int SWEEP_THRESHOLD = 2;
+
+    function automatic string sweep_name(int sweep);
+      case (sweep)
+        SWEEP_CLEAR: return "AUTO_SWITCH cleared in a lookup";
+        SWEEP_SET: return "AUTO_SWITCH set in a lookup";
+        default: return "PN_THRESHOLD lowered in a lookup";
+      endcase
+    endfunction
+
+    function automatic int first_change(int outcomes [$]);
+      foreach (outcomes[i]) begin
+        if (outcomes[i] != outcomes[0]) return i;
+      end
+      return -1;
+    endfunction
+
+    task automatic write_meets_lookup();
+      int changes [3];
+
+      for (int sweep = SWEEP_CLEAR; sweep <= SWEEP_THRESHOLD; sweep++) begin
+        int outcomes [$];
+        longint latencies [$];
+        longint shortest_kept;
+        longint switched_latency;
+        int read_again;
+        string what;
+        string line;
+
+        what = sweep_name(sweep);
+        set_threshold(SWITCH_THRESHOLD);
+        install_random_sa(1, 0, SWITCH_THRESHOLD + 32'h0000_0100);
+        install_random_sa(1, 1, 32'h0000_0200);
+        rebase_counters();
+        for (int offset = 0; offset < WRITE_OFFSETS; offset++) begin
+          int mark;
+          int outcome;
+          longint unsigned sent;
+          longint unsigned first_beat;
+
+          set_auto_switch(sweep != SWEEP_SET);
+          if (sweep == SWEEP_THRESHOLD) set_threshold(32'h8000_0000);
+          rearm_stream_one();
+          mark = board.frames.size();
+          fork
+            begin
+              repeat (offset) @(negedge vif.clk);
+              sent = cycle;
+              send_line(0, 1, 88);
+            end
+            begin
+              wait_cycles(WRITE_FIRST);
+              if (sweep == SWEEP_THRESHOLD) write_register(REG_PN_THRESHOLD, SWITCH_THRESHOLD, 4'hf, 1'b1);
+              else write_register(REG_CONTROL, {27'd0, sweep == SWEEP_SET, 4'hf}, 4'hf, 1'b1);
+            end
+          join
+          drain();
+          board.forget_old_auto_switch();
+          board.forget_old_thresholds();
+          outcome = stream_one_outcome(mark, first_beat);
+          check_switch_outcome(outcome, 1'b0, $sformatf("%s, frame sent %0d cycles from the write", what,
+                                                          offset - WRITE_FIRST));
+          outcomes.push_back(outcome);
+          latencies.push_back(longint'(first_beat - sent));
+        end
+
+        // latencies: one read for a frame that keeps its SA, two for a switch, three to read the first SA again
+        shortest_kept = -1;
+        switched_latency = -1;
+        foreach (outcomes[i]) begin
+          if (outcomes[i] == 0 && (shortest_kept < 0 || latencies[i] < shortest_kept)) shortest_kept = latencies[i];
+          if (outcomes[i] == 1) begin
+            if (switched_latency >= 0 && latencies[i] != switched_latency) begin
+              fail($sformatf("%s: switching frames took %0d and %0d cycles", what, switched_latency, latencies[i]));
+            end
+            switched_latency = latencies[i];
+          end
+        end
+        read_again = 0;
+        foreach (outcomes[i]) begin
+          if (outcomes[i] == 0 && latencies[i] != shortest_kept) begin
+            read_again++;
+            if (sweep != SWEEP_CLEAR || latencies[i] <= switched_latency) begin
+              fail($sformatf("%s: a frame kept its SA after %0d cycles, and a switching frame took %0d", what,
+                             latencies[i], switched_latency));
+            end
+          end
+        end
+
+        line = "";
+        foreach (outcomes[i]) line = {line, $sformatf(" %0d:%0d", outcomes[i], latencies[i])};
+        $display("switch_control: %s, AN:cycles to the first beat by offset:%s", what, line);
+        if (shortest_kept < 0 || switched_latency < 0) begin
+          fail($sformatf("%s: the write never met the frame on both sides of its switch", what));
+        end else if (switched_latency <= shortest_kept) begin
+          fail($sformatf("%s: a switching frame took %0d cycles, one that kept its SA %0d", what, switched_latency,
+                         shortest_kept));
+        end
+        if (sweep == SWEEP_CLEAR && read_again == 0) fail($sformatf("%s: no frame read its first SA again", what));
+        check_one_change(outcomes, what);
+        changes[sweep] = first_change(outcomes);
+      end
+
+      $display("switch_control: the set sweep changes at offset %0d, the threshold sweep at %0d", changes[SWEEP_SET],
+               changes[SWEEP_THRESHOLD]);
+      if (changes[SWEEP_THRESHOLD] != changes[SWEEP_SET] + 2) begin
+        fail("AUTO_SWITCH did not act two clk cycles before PN_THRESHOLD in a lookup");
+      end
+      set_threshold(SWITCH_THRESHOLD);
+      set_auto_switch(1'b1);
+    endtask
+
+    // register-file reset alone, swept across a lookup with AUTO_SWITCH at 0: the bit returns to 1 in the
+    // reset, and the frames of the running core switch from then on. PN_THRESHOLD stays at its reset value.
+    localparam int RESET_SWEEP = 24;
+    localparam int RESET_FIRST = 28;
+
+    task automatic register_reset_restores_control();
+      int outcomes [$];
+      string line;
+
+      set_threshold(32'hc000_0000);
+      install_random_sa(1, 0, 32'hc000_1000);
+      install_random_sa(1, 1, 32'h0000_0300);
+      write_register(REG_IRQ_ENABLE, 32'h0000_0008);
+      for (int offset = 0; offset < RESET_SWEEP; offset++) begin
+        int mark;
+        int outcome;
+        longint unsigned first_beat;
+        logic [31:0] value;
+
+        set_auto_switch(1'b0);
+        rearm_stream_one();
+        mark = board.frames.size();
+        fork
+          begin
+            repeat (offset) @(negedge vif.clk);
+            send_line(0, 1, 88);
+          end
+          begin
+            wait_cycles(RESET_FIRST);
+            axi_reset();
+            read_register(REG_CONTROL, value, 1'b1);
+          end
+        join
+        if (value !== 32'h0000_0010) begin
+          fail($sformatf("CONTROL reads %h in the first cycle after a register-file reset", value));
+        end
+        for (int waited = 0; stream_one_outcome(mark, first_beat) == OUTCOME_DROPPED && waited < 2000; waited += 10) begin
+          wait_cycles(10);
+        end
+        outcome = stream_one_outcome(mark, first_beat);
+        board.settle();
+        board.forget_old_auto_switch();
+        check_switch_outcome(outcome, 1'b1, $sformatf("register-file reset %0d cycles after the frame",
+                                                      RESET_FIRST - offset));
+        outcomes.push_back(outcome);
+
+        set_stream(1, 88);
+        enable_ports(4'hf);
+        write_register(REG_IRQ_ENABLE, 32'h0000_0008);
+        send_frame_start(0, 1, 16'(16'h0f00 + offset));
+      end
+
+      line = "";
+      foreach (outcomes[i]) line = {line, $sformatf(" %0d", outcomes[i])};
+      $display("switch_control: register-file reset, AN by offset:%s", line);
+      check_one_change(outcomes, "register-file reset");
+      rebase_counters();
+    endtask
+
+    task automatic test_switch_control();
+      if (!mfix_revision) begin
+        fail("switch_control needs AUTO_SWITCH (+revision=mfix or tall)");
+        return;
+      end
+      bring_up();
+      control_register();
+      board.switch_strict = 1'b1;
+      switch_off();
+      switch_command();
+      core_reset_keeps_control();
+      board.switch_strict = 1'b0;
+      write_meets_lookup();
+      register_reset_restores_control();
+    endtask
+
+
+    // the bench state that a test leaves, cleared before the next test of one run
+    function automatic void clear_bench();
+      board = new;
+      mac_mode = MAC_ALWAYS;
+      mac_ready_percent = 100;
+      for (int p = 0; p < 4; p++) csi_gap_percent[p] = 0;
+      axil.gap_percent = 0;
+      axil.ready_percent = 100;
+    endfunction
+
+    // a run may name several tests, separated by commas, which follow each other
+    task automatic run(string tests);
+      string test;
+      int count;
       fork
         axil.monitor();
       join_none
+      test = "";
+      count = 0;
+      for (int k = 0; k <= tests.len(); k++) begin
+        if (k < tests.len() && tests[k] != ",") begin
+          test = {test, tests[k]};
+        end else begin
+          if (count > 0) clear_bench();
+          run_one(test);
+          test = "";
+          count++;
+        end
+      end
+    endtask
+
+    task automatic run_one(string test);
       case (test)
         "workload": test_workload();
         "min_payload": test_min_payload();
@@ -1728,6 +2746,8 @@ package camera_bridge_tests_pkg;
         "rekey": test_rekey();
         "sa_init": test_sa_init();
         "corner_cases": test_corner_cases();
+        "auto_switch": test_auto_switch();
+        "switch_control": test_switch_control();
         default: fail($sformatf("unknown test %s", test));
       endcase
     endtask

@@ -49,4 +49,5 @@ check() {
 
 check buffer_ownership stuck || status=1
 check sa_pipeline stuttering || status=1
+check sa_switchover stuttering || status=1
 exit $status
