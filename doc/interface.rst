@@ -294,14 +294,15 @@ for command and key registers too.
    * - 0x0000
      - ID
      - RO
-     - 32'hCB1D_0100, 32'hCB1D_0101 in the ECO revision and 32'hCB1D_0102 in
-       the metal-fix revision
+     - 32'hCB1D_0100, 32'hCB1D_0101 in the ECO revision, 32'hCB1D_0102 in
+       the metal-fix revision and 32'hCB1D_0200 in the portrait derivative
    * - 0x0004
      - CONTROL
      - RW
-     - [3:0] port_enable, reset 0. [4] AUTO_SWITCH in the metal-fix revision,
-       reset 1: automatic SA switches are made only while it is 1. It reads 0
-       and ignores writes in the base and ECO revisions.
+     - [3:0] port_enable, reset 0. [4] AUTO_SWITCH in the metal-fix revision
+       and the portrait derivative, reset 1: automatic SA switches are made
+       only while it is 1. It reads 0 and ignores writes in the base and ECO
+       revisions.
    * - 0x0008
      - STATUS
      - RO
@@ -446,7 +447,9 @@ payload stays stable until the core has taken it. The rules of each command, and
 the PN rules, are in the specification (section PN rules and SA commands), the
 ECO revision's automatic switch in its section Revision with automatic SA
 switchover, and its control by AUTO_SWITCH in the section Revision with
-software control of the automatic switch.
+software control of the automatic switch. The portrait derivative
+(camera_bridge_tall) has the metal-fix revision's registers, automatic switch
+and AUTO_SWITCH, and differs from it only in its ID.
 
 Command handshake
 -----------------
@@ -591,7 +594,8 @@ Where requests meet
        of the outcomes of the specification (section Revision with automatic
        SA switchover). A standby at its last PN is never taken, so a write of
        0xFFFFFFFF between the reads cannot send the frame on that PN.
-   * - metal-fix revision: AUTO_SWITCH written while a frame is in its lookup
+   * - metal-fix revision and derivative: AUTO_SWITCH written while a frame
+       is in its lookup
      - Each state read of the lookup uses the value that AUTO_SWITCH holds in
        the cycle in which the read is evaluated, the clk cycle after its
        capture and its compare with PN_THRESHOLD. A write takes effect one clk
@@ -601,17 +605,17 @@ Where requests meet
        and SA_SWITCHED not set. Every other frame follows the value that its
        first read saw (specification, section Revision with software control
        of the automatic switch).
-   * - metal-fix revision: SWITCH while AUTO_SWITCH is 0
+   * - metal-fix revision and derivative: SWITCH while AUTO_SWITCH is 0
      - As in the base revision. No automatic switch follows, whatever the
        threshold and the standby.
-   * - metal-fix revision: SWITCH while AUTO_SWITCH is 1
+   * - metal-fix revision and derivative: SWITCH while AUTO_SWITCH is 1
      - As in the ECO revision, by the rows above. A SWITCH to an SA at the
        threshold is followed by a switch at the stream's next frame if the
        standby is ready.
-   * - metal-fix revision: core reset alone
+   * - metal-fix revision and derivative: core reset alone
      - AUTO_SWITCH keeps its value. A lookup in progress is abandoned with its
        frame, as in the ECO revision.
-   * - metal-fix revision: register-file reset alone
+   * - metal-fix revision and derivative: register-file reset alone
      - AUTO_SWITCH is 1 from the first clk edge of the reset, so lookups of
        the running core follow the ECO revision from that edge on, and a
        switch made during the reset shows in ACTIVE_AN but may leave
