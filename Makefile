@@ -378,6 +378,31 @@ mfix_mutants: mfix_tree
 	  || { tail -20 $(MFIX_BUILD_DIR)/logs/mutants.log; exit 1; }
 	@tail -3 $(MFIX_BUILD_DIR)/logs/mutants.log
 
+# the derivative's modules against the metal fix's, the ID masked: its top is the same text, and the register file
+# and the SA context unit are proved equal by matched signals and induction. The compare register and standby_ready
+# are loaded or read differently outside EVALUATE, so they are left unmatched and proved through what reads them.
+TALL_PROOF_DIR = build/$(DESIGN)_tall/equivalence
+tall_equivalence: mfix_tree
+	@rm -rf $(TALL_PROOF_DIR) && mkdir -p $(TALL_PROOF_DIR)
+	cmp rtl/tall/camera_bridge.sv $(MFIX_TREE)/rtl/camera_bridge.sv
+	sed "s/32'hCB1D_0102/32'hCB1D_0200/" $(MFIX_TREE)/rtl/axil_regs.sv > $(TALL_PROOF_DIR)/gold_axil_regs.sv
+	cp $(MFIX_TREE)/rtl/sa_context.sv $(TALL_PROOF_DIR)/gold_sa_context.sv
+	cp rtl/camera_bridge_pkg.sv rtl/skid_buffer.sv rtl/tall/axil_regs.sv rtl/tall/sa_context.sv $(TALL_PROOF_DIR)/
+	printf '%s\n' read_at_threshold standby_ready > $(TALL_PROOF_DIR)/unmatched.txt
+	( cd $(TALL_PROOF_DIR) && yosys -q -l proof.log -s $(abspath tests/tall/rollup_equivalence.ys) > /dev/null 2>&1 ) \
+	  || { tail -8 $(TALL_PROOF_DIR)/proof.log; echo "tall_equivalence: not proved"; exit 1; }
+	@grep -h 'Of those cells' $(TALL_PROOF_DIR)/*.status
+
+# every mutant of the lines in which the derivative's modules differ from rtl/ must fail a run of its testbench
+TALL_MUTANTS_DIR = build/$(DESIGN)_tall/mutants
+.PHONY: tall_mutants tall_equivalence
+tall_mutants:
+	@mkdir -p $(TALL_MUTANTS_DIR)
+	python3 tests/mutants/changed_lines.py --simulator "$(mutant_simulator)" --tree . --derivative rtl/tall \
+	  --design tall/$(DESIGN)_tall.json --equivalent tests/tall/equivalent_mutants.txt --work $(TALL_MUTANTS_DIR) \
+	  --jobs 4 > $(TALL_MUTANTS_DIR)/mutants.log 2>&1 || { tail -20 $(TALL_MUTANTS_DIR)/mutants.log; exit 1; }
+	@tail -3 $(TALL_MUTANTS_DIR)/mutants.log
+
 m1_mask: gds
 	python3 scripts/check_m1_mask.py $(ECO_BUILD_DIR)/10_final.def $(BUILD_DIR)/10_final.def --lef $(MFIX_LEFS)
 	$(PYTHON_EXE) scripts/mask_xor.py $(ECO_BUILD_DIR)/10_final.gds $(BUILD_DIR)/10_final.gds --layer M1=19/0
