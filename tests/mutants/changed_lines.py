@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Mutants of the RTL lines that the metal-fix revision changes, run against the testbench of its tree."""
+"""Mutants of the RTL lines that the metal-fix revision changes, run against the testbench of its tree, or with
+--derivative, of every line of a derivative's modules (rtl/tall) that differs from the module in rtl/."""
 
 import argparse
 import concurrent.futures
@@ -26,12 +27,12 @@ class Mutant:
     failed_to_build: bool = False
 
 
-def id_mutants():
-    value = 0xCB1D0102
+def id_mutants(value=0xCB1D0102, path="rtl/axil_regs.sv"):
+    original = "ID_VALUE = 32'h%04X_%04X;" % (value >> 16, value & 0xFFFF)
     for bit in range(32):
         flipped = value ^ (1 << bit)
         text = "32'h%04X_%04X" % (flipped >> 16, flipped & 0xFFFF)
-        yield Mutant("id_bit%d" % bit, "rtl/axil_regs.sv", "ID_VALUE = 32'hCB1D_0102;", "ID_VALUE = %s;" % text)
+        yield Mutant("id_bit%d" % bit, path, original, "ID_VALUE = %s;" % text)
 
 
 REGISTER = "    if (reset) begin\n      auto_switch <= 1'b1;\n    end else if (write_control && write_strobe[0]) begin\n" \
@@ -100,6 +101,110 @@ def mutants():
 EQUIVALENT = {}
 
 
+# derivative: the statements of the lines that differ from rtl/, with their operands inverted or stuck, their
+# operators swapped, their constants flipped and their branches exchanged
+KEYWORDS = {"assign", "if", "else", "begin", "end", "posedge", "always_ff", "always_comb", "logic", "int", "for"}
+OPERAND = re.compile(r"(?<![\w'.])([a-z_][a-z_0-9]*(?:\.[a-z_0-9]+)?)(\[[^\]\[]*\])?")
+STATEMENT = re.compile(r"^\s*(assign\s+\w+\s*=|\w+(\[[^\]]*\])?\s*<=|(end else )?if\s*\(|[A-Z_]+:\s*\w+\s*=|"
+                       r"&&|\|\||\.\w+\(|\|?\w+, \w+\};)")
+SWAPS = (("&&", "||", "and_or"), ("||", "&&", "or_and"), ("==", "!=", "equal_unequal"), (">=", ">", "at_least_above"),
+         ("^", "|", "xor_or"))
+ENUMS = ("READ_ACTIVE", "READ_STANDBY", "READ_AGAIN")
+
+
+def expression_start(line):
+    """Where the expression of a statement line starts."""
+    stripped = line.lstrip()
+    if stripped.startswith(("&&", "||", "|")) or re.match(r"^\w+, \w+\};", stripped):
+        return len(line) - len(stripped)
+    if "<=" in line:
+        return line.index("<=") + 2
+    if re.match(r"^\s*(end else )?if\s*\(", line) or stripped.startswith("."):
+        return line.index("(") + 1
+    return line.index("=") + 1
+
+
+def statement_mutants(line):
+    """Mutants of one statement line, as (label, mutated)."""
+    start = expression_start(line)
+    concatenation = line.count("{") > line.count("{{") and "'(" not in line
+    for match in OPERAND.finditer(line, start):
+        name = match.group(1)
+        if name in KEYWORDS:
+            continue
+        text = match.group(0)
+        label = re.sub(r"\W+", "_", text).strip("_")
+        head, tail = line[:match.start()], line[match.end():]
+        if head.endswith("!"):
+            yield "%s_kept" % label, head[:-1] + text + tail
+        else:
+            yield "%s_inverted" % label, head + "~" + text + tail
+            if not concatenation:
+                yield "%s_stuck0" % label, head + "'0" + tail
+                yield "%s_stuck1" % label, head + "'1" + tail
+    for operator, replacement, label in SWAPS:
+        pattern = re.escape(operator) if operator != "^" else r"\^(?=\s)"
+        for match in re.finditer(pattern, line[start:]):
+            index = start + match.start()
+            if operator == ">=" and line[index - 1] == "<":
+                continue
+            yield "%s%d" % (label, index), line[:index] + replacement + line[index + len(operator):]
+    for constant, replacement in (("1'b1", "1'b0"), ("1'b0", "1'b1"), ("2'b01", "2'b10")):
+        for match in re.finditer(re.escape(constant), line[start:]):
+            index = start + match.start()
+            yield "constant%d" % index, line[:index] + replacement + line[index + len(constant):]
+    for position, value in enumerate(ENUMS):
+        for match in re.finditer(r"\b%s\b" % value, line[start:]):
+            index = start + match.start()
+            other = ENUMS[(position + 1) % len(ENUMS)]
+            yield "%s_to_%s" % (value.lower(), other.lower()), line[:index] + other + line[index + len(value):]
+    ternary = re.match(r"^(.*\?\s+)(.+?)(\s+:\s+)([^;]+)(;.*)$", line)
+    if ternary:
+        yield "branches_swapped", ternary.group(1) + ternary.group(4) + ternary.group(3) + ternary.group(2) + ternary.group(5)
+    condition = re.match(r"^(\s*(?:end else )?if \()(.*)(\) begin.*)$", line)
+    if condition and ("&&" in condition.group(2) or "||" in condition.group(2)):
+        yield "condition_true", condition.group(1) + "1'b1" + condition.group(3)
+        yield "condition_false", condition.group(1) + "1'b0" + condition.group(3)
+
+
+def derivative_mutants(folder):
+    """Mutants of the lines of each module in folder that differ from the module of that name in rtl/."""
+    for name in sorted(os.listdir(folder)):
+        path = os.path.join(folder, name)
+        with open(os.path.join("rtl", name)) as handle:
+            base = handle.read().split("\n")
+        with open(path) as handle:
+            source = handle.read()
+        lines = source.split("\n")
+        matcher = difflib.SequenceMatcher(None, base, lines, autojunk=False)
+        changed = sorted(number for tag, _, _, first, last in matcher.get_opcodes() if tag != "equal"
+                         for number in range(first, last))
+        for number in changed:
+            line = lines[number]
+            if line.lstrip().startswith("//"):
+                continue
+            found = re.search(r"ID_VALUE = 32'h([0-9A-F]{4})_([0-9A-F]{4});", line)
+            if found:
+                for mutant in id_mutants(int(found.group(1) + found.group(2), 16), path):
+                    mutant.name = "%s_%s" % (name[:-3], mutant.name)
+                    yield mutant
+                continue
+            variants = []
+            if "posedge core_clk" in line:
+                variants.append(("clock_axi", line.replace("core_clk", "clk")))
+            elif STATEMENT.match(line):
+                variants.extend(statement_mutants(line))
+
+            # the following lines join the text to mutate until it occurs once in the file
+            following = ""
+            while source.count(line + following) > 1:
+                following += "\n" + lines[number + 1 + following.count("\n")]
+            for label, mutated in variants:
+                if mutated != line:
+                    yield Mutant("%s_line%d_%s" % (name[:-3], number + 1, label), path, line + following,
+                                 mutated + following)
+
+
 def added_lines(patch_path):
     """Line numbers, in the patched file, of every line that the patch adds, by file."""
     added = {}
@@ -143,7 +248,7 @@ def changed_lines(source, mutated):
     return lines
 
 
-def check_list(tree, items, patch):
+def check_list(tree, items, patch, equivalent=EQUIVALENT):
     added = added_lines(patch) if patch else None
     names = set()
     problems = []
@@ -163,14 +268,14 @@ def check_list(tree, items, patch):
             if outside:
                 problems.append("%s: the patch does not add line %s of %s" % (
                     mutant.name, ", ".join(str(line) for line in sorted(outside)), mutant.path))
-    for name in EQUIVALENT:
+    for name in equivalent:
         if name not in names:
             problems.append("%s: claimed equivalent but not in the list" % name)
     return problems
 
 
-def bench_setup(tree):
-    with open(os.path.join(tree, "design.json")) as handle:
+def bench_setup(tree, design_path="design.json"):
+    with open(os.path.join(tree, design_path)) as handle:
         design = json.load(handle)
     models = sorted(os.path.join("sim", name) for name in os.listdir(os.path.join(tree, "sim")) if name.endswith(".sv"))
     runs = [entry.split() for entry in design["bench"]["plusargs"]]
@@ -183,7 +288,7 @@ def run_name(plusargs):
 
 
 def build(simulator, tree, rtl, design, models, folder, log):
-    files = [os.path.join(rtl, os.path.basename(path)) for path in design["files"]]
+    files = [os.path.join(rtl, os.path.relpath(path, "rtl")) for path in design["files"]]
     files += [os.path.join(tree, path) for path in models + design["bench"]["files"]]
     includes = ["-I" + os.path.join(tree, name) for name in ("rtl", "tb", "model", "")]
     command = shlex.split(simulator) + [
@@ -253,6 +358,29 @@ def evaluate(mutant, arguments, setup, timeout):
     return mutant
 
 
+def read_equivalent(path):
+    listed = {}
+    with open(path) as handle:
+        for line in handle:
+            if line.strip() and not line.startswith("#"):
+                name, reason = line.split(None, 1)
+                listed[name] = reason.strip()
+    return listed
+
+
+def derivative_patch(folder):
+    """The differences of the derivative's modules from rtl/, as a patch of the derivative's files."""
+    text = ""
+    for name in sorted(os.listdir(folder)):
+        path = os.path.join(folder, name)
+        with open(os.path.join("rtl", name)) as handle:
+            base = handle.readlines()
+        with open(path) as handle:
+            derivative = handle.readlines()
+        text += "".join(difflib.unified_diff(base, derivative, "a/" + path, "b/" + path, n=0))
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--simulator", default=os.environ.get("MUTANT_SIMULATOR"),
@@ -261,6 +389,11 @@ def main():
                         help="the patched tree (or MUTANT_TREE)")
     parser.add_argument("--work", required=True, help="folder for the copies, builds and logs")
     parser.add_argument("--patch", help="the revision's patch: every mutant must fall on a line that it adds")
+    parser.add_argument("--derivative", help="a folder of modules, relative to the tree (rtl/tall): mutants of every "
+                        "line that differs from the module of that name in rtl/, in place of the metal fix's list")
+    parser.add_argument("--design", default="design.json", help="the design description, relative to the tree")
+    parser.add_argument("--equivalent", help="with --derivative: mutants that no input sequence tells apart, each "
+                        "with its reason")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--only", nargs="+", help="mutants to run, by name")
     parser.add_argument("--keep", action="store_true", help="keep the simulator's build of each mutant")
@@ -272,8 +405,26 @@ def main():
     arguments.work = os.path.abspath(arguments.work)
     arguments.jobs = max(1, min(arguments.jobs, 4))
 
-    items = list(mutants())
-    problems = check_list(arguments.tree, items, arguments.patch)
+    equivalent = EQUIVALENT
+    if arguments.derivative:
+        os.chdir(arguments.tree)
+        items = list(derivative_mutants(arguments.derivative))
+        equivalent = read_equivalent(arguments.equivalent) if arguments.equivalent else {}
+        patch = os.path.join(arguments.work, "derivative.patch")
+        os.makedirs(arguments.work, exist_ok=True)
+        with open(patch, "w") as handle:
+            handle.write(derivative_patch(arguments.derivative))
+        arguments.patch = patch
+    else:
+        items = list(mutants())
+
+    # a name may repeat where one line holds a signal twice, and each mutant needs a folder of its own
+    seen = {}
+    for mutant in items:
+        seen[mutant.name] = seen.get(mutant.name, 0) + 1
+        if seen[mutant.name] > 1:
+            mutant.name = "%s_%d" % (mutant.name, seen[mutant.name])
+    problems = check_list(arguments.tree, items, arguments.patch, equivalent)
     if problems:
         for problem in problems:
             print("ERROR: %s" % problem)
@@ -288,7 +439,7 @@ def main():
             return 2
         items = [mutant for mutant in items if mutant.name in arguments.only]
     os.makedirs(arguments.work, exist_ok=True)
-    setup = bench_setup(arguments.tree)
+    setup = bench_setup(arguments.tree, arguments.design)
 
     # the unmutated tree must pass every run, and sets the time limit of a run
     started = time.time()
@@ -308,7 +459,7 @@ def main():
     rows = []
     for mutant in results:
         caught = " ".join("%s (%s)" % run for run in mutant.runs)
-        reason = EQUIVALENT.get(mutant.name, "")
+        reason = equivalent.get(mutant.name, "")
         if mutant.failed_to_build:
             result = "does not build"
             status = 1
