@@ -2251,6 +2251,170 @@ package camera_bridge_tests_pkg;
       rebase_counters();
     endtask
 
+    // a core reset that reaches the SA context unit before the clk edge at which the register file samples the
+    // switch event leaves SA_SWITCHED clear, and one that reaches it at or after that edge sets it, because the
+    // event clears in the first cycle of the reset. the edge is found by a run without the reset, in which irq
+    // rises two clk cycles after it. rst_n reaches the units three clk edges after the first edge that sees it
+    // low. the frame is sent in both axi_clk phases.
+    localparam int EVENT_SWEEP = 4;
+
+    task automatic arm_reset_switch();
+      set_threshold(SWITCH_THRESHOLD);
+      install_random_sa(1, 0, 32'hc000_1000);
+      install_random_sa(1, 1, 32'h0000_0080);
+      switch_an(1, 0);
+      write_register(REG_IRQ_ENABLE, 32'h0000_0008);
+      write_register(REG_IRQ_STATUS, 32'h0000_0008);
+      board.forget_old_an(1);
+      board.forget_old_sa(4);
+      board.forget_old_sa(5);
+    endtask
+
+    task automatic send_switching_line(int phase, output longint unsigned sent);
+      @(posedge vif.axi_clk);
+      repeat (1 + phase) @(negedge vif.clk);
+      send_line(0, 1, 88);
+      while (csi_busy[0]) @(negedge vif.clk);
+      sent = cycle;
+    endtask
+
+    task automatic core_reset_meets_switch_event();
+      for (int phase = 0; phase < 2; phase++) begin
+        longint unsigned sent;
+        int irq_after;
+        int first_set;
+        string line;
+
+        rebase_counters();
+        arm_reset_switch();
+        send_switching_line(phase, sent);
+        irq_after = 0;
+        while (vif.irq !== 1'b1 && irq_after < 2000) begin
+          @(negedge vif.clk);
+          irq_after++;
+        end
+        drain();
+        check_switched(1'b1, "switch without a reset");
+        first_set = irq_after - 7;
+
+        line = "";
+        for (int offset = first_set - EVENT_SWEEP; offset <= first_set + EVENT_SWEEP; offset++) begin
+          logic [31:0] status;
+          arm_reset_switch();
+          send_switching_line(phase, sent);
+          board.reset_window = 1'b1;
+          repeat (offset) @(negedge vif.clk);
+          core_reset();
+          wait_core_ready();
+          wait_cycles(400);
+          board.reset_window = 1'b0;
+          read_register(REG_IRQ_STATUS, status);
+          line = {line, $sformatf(" %0d:%0d", offset - first_set, status[3])};
+          if (status[3] !== (offset >= first_set)) begin
+            fail($sformatf("SA_SWITCHED %b after a core reset sent %0d clk cycles from the frame, %0d from the switch event's edge",
+                           status[3], offset, offset - first_set));
+          end
+          board.core_reset();
+          send_flush(0);
+          send_frame_start(0, 1, 16'(16'h0c00 + offset));
+          board.settle();
+        end
+        $display("auto_switch: axi_clk phase %0d, irq %0d cycles after the line, SA_SWITCHED by reset offset:%s", phase,
+                 irq_after, line);
+      end
+      rebase_counters();
+    endtask
+
+    // EXHAUSTED is set by the frame that takes the last PN of the active SA, under AN 1 as under AN 0, and never
+    // by a frame dropped on an invalidated SA, which keeps its PN
+    task automatic exhaustion_cases();
+      int mark;
+
+      set_threshold(SWITCH_THRESHOLD);
+      enable_ports(4'hf);
+      configure_stream(6, 88);
+      configure_stream(7, 88);
+      install_random_sa(6, 0, 32'hffff_fffe);
+      install_random_sa(7, 1, 32'hffff_fffe);
+      switch_an(6, 0);
+      switch_an(7, 1);
+      board.forget_old_an(6);
+      board.forget_old_an(7);
+      write_register(REG_IRQ_STATUS, 32'h0000_001f);
+      rebase_counters();
+      send_frame_start(1, 2, 16'h0a06);
+      send_frame_start(1, 3, 16'h0a07);
+      mark = board.frames.size();
+      send_lines(6, 1);
+      send_lines(7, 1);
+      drain();
+      expect_frames(0, 32'hffff_fffe, 1);
+      check_stream_frames(6, mark, "last PN under AN 0");
+      expect_frames(1, 32'hffff_fffe, 1);
+      check_stream_frames(7, mark, "last PN under AN 1");
+      check_register(REG_EXHAUSTED, 32'h0000_00c0, 32'h0000_00c0);
+
+      install_random_sa(6, 0, 32'hffff_fffe);
+      check_register(REG_EXHAUSTED, 32'h0000_0080, 32'h0000_00c0);
+      board.invalidate(4 * 6);
+      run_command(OP_INVALIDATE, 7'(4 * 6));
+      rebase_counters();
+      mark = board.frames.size();
+      send_lines(6, 2);
+      drain();
+      check_stream_frames(6, mark, "invalidated SA at its last PN");
+      if (board.dropped[6] != 2) fail($sformatf("invalidated SA at its last PN: %0d frames dropped, not 2", board.dropped[6]));
+      check_register(REG_EXHAUSTED, 32'h0000_0080, 32'h0000_00c0);
+      switch_an(7, 0);
+      write_register(REG_IRQ_STATUS, 32'h0000_001f);
+    endtask
+
+    // a register-file reset withdraws an INSTALL that waits for the frames in flight on its SA, and the core still
+    // completes it. a SWITCH written after the reset is taken only when the core is idle, so ACTIVE_AN keeps its
+    // value while the SWITCH waits behind that INSTALL
+    task automatic switch_behind_withdrawn_install();
+      logic [31:0] status;
+      logic [31:0] value;
+      int waits;
+
+      configure_stream(6, 1440);
+      configure_stream(9, 88);
+      install_random_sa(6, 0, 32'h0000_0100);
+      install_random_sa(9, 1, 32'h0000_0100);
+      rebase_counters();
+      send_frame_start(1, 2, 16'h0b06);
+      send_lines(6, 2);
+      while (csi_busy[1]) wait_cycles(1);
+      wait_cycles(100);
+
+      load_sa_registers(random128(), random64(), 32'h0000_0200);
+      board.install(4 * 6, key_register_value(), {register_value[REG_SCI_HI], register_value[REG_SCI_LO]},
+                    register_value[REG_PN_INIT]);
+      write_register(REG_COMMAND, {17'd0, 7'(4 * 6), 5'd0, OP_INSTALL});
+      axi_reset();
+      write_register(REG_COMMAND, {17'd0, 1'b0, 2'd1, 4'd9, 5'd0, OP_SWITCH});
+      board.switch_an(9, 1);
+      waits = 0;
+      do begin
+        read_register(REG_STATUS, status);
+        read_register(REG_ACTIVE_AN, value);
+        if (status[2] === 1'b1) begin
+          waits++;
+          if (value[19:18] !== 2'd0) begin
+            fail($sformatf("ACTIVE_AN %h while the SWITCH waits behind the withdrawn INSTALL", value));
+          end
+        end
+      end while (status[2] === 1'b1 && waits < 200);
+      $display("auto_switch: the SWITCH waited behind the withdrawn INSTALL for %0d reads", waits);
+      if (waits < 2) fail("the SWITCH did not wait behind the withdrawn INSTALL");
+      wait_command_idle();
+      check_register(REG_ACTIVE_AN, 32'h0004_0000, 32'h000c_0000);
+      wait_cycles(3000);
+      board.settle();
+      enable_ports(4'hf);
+      rebase_counters();
+    endtask
+
     task automatic test_auto_switch();
       if (!eco_revision) begin
         fail("auto_switch needs the automatic switch (+revision=eco, mfix or tall)");
@@ -2266,6 +2430,9 @@ package camera_bridge_tests_pkg;
       board.switch_strict = 1'b0;
       requests_meet_switch();
       resets_meet_switch();
+      core_reset_meets_switch_event();
+      exhaustion_cases();
+      switch_behind_withdrawn_install();
     endtask
 
 
