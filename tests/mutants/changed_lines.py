@@ -167,6 +167,19 @@ def statement_mutants(line):
         yield "condition_false", condition.group(1) + "1'b0" + condition.group(3)
 
 
+def output_port(lines, number, folder):
+    """Whether the port connection on line number is of an output of the instantiated module."""
+    port = re.match(r"^\s*\.(\w+)\(", lines[number]).group(1)
+    for index in range(number, -1, -1):
+        instance = re.match(r"^\s*(\w+)\s+(?:#\(.*\)\s+)?u_\w+\s*\($", lines[index])
+        if instance:
+            module = instance.group(1) + ".sv"
+            path = os.path.join(folder, module) if os.path.exists(os.path.join(folder, module)) else os.path.join("rtl", module)
+            with open(path) as handle:
+                return re.search(r"^\s*output\s+.*\b%s\b" % port, handle.read(), re.M) is not None
+    return False
+
+
 def derivative_mutants(folder):
     """Mutants of the lines of each module in folder that differ from the module of that name in rtl/."""
     for name in sorted(os.listdir(folder)):
@@ -192,6 +205,8 @@ def derivative_mutants(folder):
             variants = []
             if "posedge core_clk" in line:
                 variants.append(("clock_axi", line.replace("core_clk", "clk")))
+            elif re.match(r"^\s*\.\w+\(", line) and output_port(lines, number, folder):
+                continue
             elif STATEMENT.match(line):
                 variants.extend(statement_mutants(line))
 
