@@ -1294,6 +1294,34 @@ catches. switch_control stops on the auto_switch term of standby_ready stuck at
 AUTO_SWITCH clocked by axi_clk where the set sweep leads the threshold sweep by
 one cycle instead of two. With four jobs the script ran in under three minutes.
 
+Portrait derivative
+===================
+
+The portrait derivative (camera_bridge_tall) is a new layout of the metal-fix
+revision's function, with its ID register at 32'hCB1D_0200. Its RTL is
+rtl/ with three modules of rtl/tall in place of theirs: the register file, the
+SA context unit and the top. They hold the ECO revision's automatic switch and
+the metal fix's AUTO_SWITCH written as ordinary RTL. The threshold compare is a
+plain compare loaded in CAPTURE, and SA_SWITCHED is a bit of the interrupt
+flags. AUTO_SWITCH stays on clk, so its timing at the ports is the metal fix's.
+
+``make tall_equivalence`` proves the derivative's modules equal to the metal
+fix's tree with the ID masked. The top is the same text. The register file and
+the SA context unit are proved by matched signals and induction, with the
+compare register and standby_ready left unmatched, since the two designs load
+or read them differently outside EVALUATE. The proof fails on a compare
+written as > in place of >=.
+
+The testbench serves every level, selected by +revision=base, eco, mfix or
+tall, and the derivative runs the metal fix's twelve runs. ``make
+tall_mutants`` mutates every statement in which rtl/tall differs from rtl/
+(307 mutants, each bit of the ID among them). 304 are caught and three are
+listed as equivalent, with their reasons, in tests/tall/equivalent_mutants.txt.
+The checks that the first run's survivors asked for are part of auto_switch:
+EXHAUSTED at the last PN under AN 1 and on an invalidated SA, a core reset at
+each clk edge around the switch event, and a SWITCH behind an INSTALL withdrawn
+by a register-file reset.
+
 Verification
 ============
 
