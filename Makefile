@@ -694,7 +694,7 @@ ci:
 REVISION_CHECKS = $(if $(filter mfix,$(REVISION)),layer_changes m1_mask mfix_mutants) \
   $(if $(filter 1g2,$(REVISION)),grade_equivalence grade_equivalence_fault grade_equivalence_gated \
   grade_equivalence_gated_fault grade_bench grade_mutants spare_check) \
-  $(if $(filter tall,$(REVISION)),spare_check)
+  $(if $(filter tall,$(REVISION)),spare_check tall_equivalence tall_mutants)
 OWN_CHECKS = clock_check flow_check vt_share vt_share_final floorplan_check fourstate equivalence_final scan_shift scan_shift_final \
   $(REVISION_CHECKS)
 signoff_revision: gds
