@@ -385,12 +385,16 @@ mfix_mutants: mfix_tree
 # the derivative's modules against the metal fix's, the ID masked: its top is the same text, and the register file
 # and the SA context unit are proved equal by matched signals and induction. The compare register and standby_ready
 # are loaded or read differently outside EVALUATE, so they are left unmatched and proved through what reads them.
-TALL_PROOF_DIR = build/$(DESIGN)_tall/equivalence
-tall_equivalence: mfix_tree
+# The metal fix's RTL is patched into a tree of the proof's own, so that the proof never touches the metal fix's
+# build while another level runs beside it.
+TALL_PROOF_DIR = build/$(DESIGN)_tall/rollup
+TALL_GOLD_TREE = $(TALL_PROOF_DIR)/metal_fix
+tall_equivalence:
 	@rm -rf $(TALL_PROOF_DIR) && mkdir -p $(TALL_PROOF_DIR)
-	cmp rtl/tall/camera_bridge.sv $(MFIX_TREE)/rtl/camera_bridge.sv
-	sed "s/32'hCB1D_0102/32'hCB1D_0200/" $(MFIX_TREE)/rtl/axil_regs.sv > $(TALL_PROOF_DIR)/gold_axil_regs.sv
-	cp $(MFIX_TREE)/rtl/sa_context.sv $(TALL_PROOF_DIR)/gold_sa_context.sv
+	@$(call apply_patches,$(TALL_GOLD_TREE),$(ECO_PATCHES) $(MFIX_PATCHES),$(TALL_PROOF_DIR)/design.json,$(TALL_PROOF_DIR)/tree.log)
+	cmp rtl/tall/camera_bridge.sv $(TALL_GOLD_TREE)/rtl/camera_bridge.sv
+	sed "s/32'hCB1D_0102/32'hCB1D_0200/" $(TALL_GOLD_TREE)/rtl/axil_regs.sv > $(TALL_PROOF_DIR)/gold_axil_regs.sv
+	cp $(TALL_GOLD_TREE)/rtl/sa_context.sv $(TALL_PROOF_DIR)/gold_sa_context.sv
 	cp rtl/camera_bridge_pkg.sv rtl/skid_buffer.sv rtl/tall/axil_regs.sv rtl/tall/sa_context.sv $(TALL_PROOF_DIR)/
 	printf '%s\n' read_at_threshold standby_ready > $(TALL_PROOF_DIR)/unmatched.txt
 	( cd $(TALL_PROOF_DIR) && yosys -q -l proof.log -s $(abspath tests/tall/rollup_equivalence.ys) > /dev/null 2>&1 ) \
@@ -690,7 +694,8 @@ ci:
 	exit $$status
 
 # the whole sign-off of one revision; it needs the routed database, which the later stages build
-# The own checks and the sign-off command both run when one of them fails, so that a run gives the verdict.
+# The own checks and the sign-off command both run when one of them fails, so that a run gives the verdict. The own
+# checks run one at a time, since some share a folder, also under make -j.
 REVISION_CHECKS = $(if $(filter mfix,$(REVISION)),layer_changes m1_mask mfix_mutants) \
   $(if $(filter 1g2,$(REVISION)),grade_equivalence grade_equivalence_fault grade_equivalence_gated \
   grade_equivalence_gated_fault grade_bench grade_mutants spare_check) \
@@ -699,7 +704,7 @@ OWN_CHECKS = clock_check flow_check vt_share vt_share_final floorplan_check four
   $(REVISION_CHECKS)
 signoff_revision: gds
 	@status=0; \
-	$(MAKE) -k $(OWN_CHECKS) || { echo "$(SIGNOFF_NAME): an own check failed"; status=1; }; \
+	$(MAKE) -j1 -k $(OWN_CHECKS) || { echo "$(SIGNOFF_NAME): an own check failed"; status=1; }; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(if $(SIGNOFF_RELEASE),--release) $(if $(SIGNOFF_RECORD),--record) || status=1; \
 	exit $$status
 
