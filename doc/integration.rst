@@ -154,7 +154,7 @@ the ECO's new axi_clk register joined chain 15.
 Revisions
 =========
 
-Three revisions of the block are handed over. The base revision switches a stream
+The base, ECO and metal-fix revisions of the block are handed over. The base revision switches a stream
 to its standby SA only on a SWITCH command. The ECO revision also switches
 automatically when the active SA's next_pn reaches PN_THRESHOLD and the standby
 is ready, sets IRQ_STATUS.SA_SWITCHED (bit 3, interrupting when IRQ_ENABLE[3] is
@@ -224,6 +224,53 @@ state written from it. Every spare output carries a V1 via and a short M2 stub o
 and every spare input is tied through routed wiring, so a metal fix on the grade reconnects spares
 on M2 and above and leaves M1 and V1 as they are. ``make REVISION=1g2 spare_check`` counts them by
 group, type and clock in the final layout.
+
+Portrait derivative
+-------------------
+
+The portrait derivative (``REVISION=tall``) is the bridge for a chip that places it between the
+camera receivers, along the chip's south side, and the MAC to its north. It has the metal-fix
+revision's function in its RTL, with the automatic switch under CONTROL[4] AUTO_SWITCH (reset 1),
+and reads 32'hCB1D_0200 from its ID register. Clocks, resets, port timing, layers and scan are as
+given above for the 1.0 GHz part; what differs for the chip is listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.0 GHz part
+     - portrait derivative
+   * - die
+     - 240.57 x 160.38 um
+     - 160.38 x 240.57 um (2:3, 38,583 um2)
+   * - CSI-2 ports
+     - west edge, csi0 northmost
+     - south edge on M5, csi0 westmost, each port in its own quarter of the width
+   * - egress
+     - east edge
+     - north edge on M5, between the egress buffer in the north-west corner and the SA memories
+       in the north-east corner
+   * - register bus, ptp_time, clocks, resets, scan
+     - south edge
+     - west edge on M4, from south to north: scan_en, scan_in, scan_out, ptp_time, rst_n,
+       axi_rst_n, the write address and write data channels, clk, axi_clk, the write response,
+       read address and read data channels, irq
+   * - east edge
+     - egress
+     - no pin
+   * - bus order
+     - the buses of a pin group interleaved bit by bit
+     - each bus together and in bit order
+   * - ID register
+     - 32'hCB1D_0100
+     - 32'hCB1D_0200
+
+Its bumps lie on the chip's grid as for the 1.0 GHz part, which on the 160 um width gives three
+columns of each rail: VDD at 25, 75 and 125 um and VSS at 50, 100 and 150 um from the west edge,
+with VDD rows from 25 um and VSS rows from 50 um above the south edge, 50 um apart. Its spare cells
+stand in the grade's groups, every spare pin on M2 (``make REVISION=tall spare_check``). Its views
+are built by ``make REVISION=tall handoff`` into ``build/camera_bridge_tall/handoff/``, with the
+base's constraints.
 
 Hand-off views
 ==============
