@@ -25,8 +25,6 @@ foreach inst [$block getInsts] {
 if {[info exists clock_trunk_taps]} {
   source $flow_dir/clock_trunk.tcl
   clock_tree_synthesis -buf_list $clock_buffers -balance_levels -clk_nets $trunk_nets
-  # the bands' trees are built apart, so they are evened out below the trunk
-  repair_clock_tree -max_skew $clock_trunk_skew -no_timing
   unset_dont_touch [get_cells clock_trunk*]
 } else {
   clock_tree_synthesis -buf_list $clock_buffers -balance_levels

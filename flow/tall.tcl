@@ -77,5 +77,5 @@ set spare_resets {
 
 # clock tree
 # The tree builder's default tree is kept. A trunk on the core's centre line (flow/clock_trunk.tcl, set by
-# clock_trunk_taps, clock_trunk_buffer, clock_trunk_tap_buffer and clock_trunk_skew) left the bands' trees up to
-# 340 ps apart and took 6.6 times the hold buffers (run r21).
+# clock_trunk_taps, clock_trunk_buffer and clock_trunk_tap_buffer) left the bands' trees up to 317 ps apart and
+# took 6.6 times the hold buffers (run r21).

@@ -46,7 +46,8 @@ The builder builds the tree on each net that it is given on its own and balances
 only within it, so each band's registers sit on a tree of their own depth, and the bands lie up
 to 317 ps apart. Every path between bands then needs hold buffers, 7,948 against t1's 1,199.
 The router's tree repair leaves a tree with skew that it takes as intended, and changed nothing
-in t3. The trunk's own delay (a stage a band, about 15 ps) and the longer insertion (62 ps more at
+in t3. That repair is a command of the router's own, which the layout scripts do not use, so t3's
+call of it was not kept; the trunk in ``flow/clock_trunk.tcl`` is t2's with t3's axi_clk nets. The trunk's own delay (a stage a band, about 15 ps) and the longer insertion (62 ps more at
 SS) are against it too. The default tree is kept, and ``flow/tall.tcl`` sets no trunk.
 
 Trial t1, by stage
