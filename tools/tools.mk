@@ -62,7 +62,7 @@ equivalence_job = sed -e 's|@DESIGN@|$(DESIGN)|g' -e 's|@THREADS@|$(THREADS)|g' 
 equivalence = cd $(2) && eqcheck --config $(1).yaml > $(1).log 2>&1
 
 # every command that the flow calls, for a check before a run
-TOOL_COMMANDS = gatesyn laypnr poppy eqcheck openroad signoff verilator python3 sha256sum sta yosys yosys-abc
+TOOL_COMMANDS = gatesyn laypnr poppy eqcheck openroad signoff verilator python3 sha256sum sta yosys yosys-abc flock
 
 # the simulator for the mutants of the metal fix's changed lines: it takes the testbench's files and options
 mutant_simulator = poppy verilate
