@@ -705,14 +705,17 @@ OWN_CHECKS = clock_check flow_check vt_share vt_share_final floorplan_check four
 signoff_revision: gds
 	@status=0; \
 	$(MAKE) -j1 -k $(OWN_CHECKS) || { echo "$(SIGNOFF_NAME): an own check failed"; status=1; }; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(if $(SIGNOFF_RELEASE),--release) $(if $(SIGNOFF_RECORD),--record) || status=1; \
+	mkdir -p $(SIGNOFF_DIR); \
+	flock $(SIGNOFF_DIR)/.command signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(if $(SIGNOFF_RELEASE),--release) \
+	  $(if $(SIGNOFF_RECORD),--record) || status=1; \
 	exit $$status
 
 # every level to its verdict: the ECO from the base's routed database, the metal fix from the ECO's, the 1.2 GHz grade,
 # whose frozen check reads the base's final layout, and the derivative; SIGNOFF_RELEASE=1 gives each run the
 # command's release bars, as for a release. make goes on past a level that fails, and its status is not zero while
 # any level is not signed off. Under make -j2 the ECO's chain runs beside the grade and the derivative, each level at
-# its pinned THREADS, so that every layout is the same as in a serial run.
+# its pinned THREADS, so that every layout is the same as in a serial run. The sign-off command takes one level at a
+# time, since one run holds up to about 25 GB.
 SIGNOFF_REVISIONS = base eco mfix 1g2 tall
 SIGNOFF_LEVELS = $(SIGNOFF_DIR)/levels
 signoff_folder = $(SIGNOFF_DIR)/$(DESIGN)$(if $(filter-out base,$(1)),_$(1))
