@@ -55,3 +55,17 @@ camera_bridge_mfix,setup_slack_ns,0.035618
 camera_bridge_mfix,synth_cells,55165
 camera_bridge_mfix,timed_endpoints,63946
 camera_bridge_mfix,wire_length_um,528904
+camera_bridge_tall,bench_cycles,11672
+camera_bridge_tall,bench_hashed_gbps,32
+camera_bridge_tall,cell_area_um2,10222.2
+camera_bridge_tall,core_area_um2,36532.1
+camera_bridge_tall,die_area_um2,38582.6
+camera_bridge_tall,excepted_endpoints,0
+camera_bridge_tall,exceptions,2
+camera_bridge_tall,hold_slack_ns,0.00408
+camera_bridge_tall,period_ns,1
+camera_bridge_tall,power_mw,85.1593
+camera_bridge_tall,setup_slack_ns,0.059754
+camera_bridge_tall,synth_cells,54766
+camera_bridge_tall,timed_endpoints,63988
+camera_bridge_tall,wire_length_um,541759
