@@ -116,4 +116,4 @@ name = "axi_clk_insertion"
 build = "python3 tests/faults/damage_def.py build/camera_bridge/10_final.def tree_flavour R axi_clk"
 command = "make -o final clock_check"
 says = "axi_clk's mean insertion is"
-needs = ["build/camera_bridge/10_final.def"]
+needs = ["build/camera_bridge/10_final.def", "build/camera_bridge/10_final.spef"]
