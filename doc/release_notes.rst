@@ -9,6 +9,70 @@ which did not. Figures are the sign-off command's unless marked as the
 project's own checks. The SRAM models are typical-only abstracts, so power, drop and the timing
 at the SRAM pins are estimates.
 
+Release 1.4
+===========
+
+.. image:: images/camera_bridge_tall_routed.png
+   :width: 320
+   :alt: routed layout of the portrait derivative, run r22
+
+Release 1.4 adds the portrait derivative (level ``camera_bridge_tall``, ``make REVISION=tall``),
+the bridge for a chip that places it between the camera receivers on its south side and the MAC
+to its north, in a 2:3 slot with the 1.0 GHz part's area. It is a new all-layer layout at the
+base's clocks, budgets and limits, with the metal-fix revision's function written into its RTL
+(``rtl/tall/``) and the ID 32'hCB1D_0200. Its plan is the portrait derivative document and its
+runs are r21 (trials) and r22 (sign-off and record). The four released levels stay as released.
+
+=====================================  ===============================================
+Target                                 portrait derivative (run r22)
+=====================================  ===============================================
+SIGNOFF PASS with --release            SIGNOFF PASS, 30 checks passed (run r24)
+setup at SS, func, aim +35.9 ps        +59.8 ps, u_aes.state[0] to u_aes.state[9]
+setup at TT, FF; shift mode            +139.0, +182.9 ps; shift +7.633 ns at SS
+hold at SS, TT, FF, both modes         +8.6, +6.8, +4.1 ps (goal +2.7 ps at FF met)
+bench_hashed_gbps at least 32          32.0
+SLVT at most 35% of cells              0.1% in the routed layout (own check)
+static drop at most 3% per rail        VDD 1.53%, VSS 2.41%
+die area at most 38,600 um2, 2:3       38,583 um2, 160.38 x 240.57 um
+pins on their edges, no signal above   every pin on its edge, camera ports in their
+M7                                     quarters, buses in bit order; none above M7
+power, aim within 1% of 84.76 mW       85.16 mW (+0.47%): SRAMs 70.88, clock 4.49,
+                                       sequential 5.96, combinational 3.82, leakage
+                                       1.59 mW
+cells synthesized, placed; area        54,766, 61,036; 10,222 um2, 55.2% utilization
+hold buffers, aim 1,205                1,199: scan inputs 69, SRAM inputs 0, input
+                                       ports 327, other paths 803
+equivalence, four-state, scan shift    pass: command and own two-step; 200 of 200;
+                                       16 chains on the routed netlist
+roll-up against the metal fix          proved module by module (Yosys induction)
+mutants of the changed lines           307: 304 killed, 3 listed as equivalent
+clock check, DRC, LVS, spare set       pass; 734 spare cells in eight groups, every
+                                       spare pin on M2
+=====================================  ===============================================
+
+The floorplan runs with the data from south to north: an ingress strip along the south edge,
+each port's two reassembly buffers in a column above its quarter of the south edge, and the
+SA context unit, the encapsulator and the egress port in the north half, with the SA memories in
+the north-east corner and the egress buffer in the north-west corner below the egress pins. The
+floorplan script derives the outline, the columns, the channels and every pin span from the
+netlist and the outline by query. A review of the plan before the recorded layouts gave eight
+findings (design review rows 48 to 55), among them the testbench, which did not yet know the
+derivative, and the feed points, which the configuration lacked.
+
+A clock trunk that follows the data from south to north was tried against the tree builder's
+default (run r21). The builder builds each band's tree on its own, the bands lay up to 317 ps
+apart, and hold took 7,948 buffers against the default's 1,199, so the default is kept.
+
+The release also closes three items of release 1.3's grade. Its capture stage's stop is a
+sign-off fault of the grade's (capture_other_form). Its egress proof behind the clock gate with
+the enable free holds by induction from any state in which the two ports agree for four cycles
+(``make REVISION=1g2 grade_equivalence_gated``). Of its two mutant survivors argued nowhere,
+survivor 7 (open_hit[4] stuck at 1) is killed by a new check in corner_cases, and survivor 91
+(aes_for_command through a core reset) is listed with the known survivors with its reason. The
+testbench and reference model now carry the ECO's and the metal fix's changes, selected by
++revision, and the released levels' patches keep only their RTL and design description hunks.
+``make -j2 signoff`` runs the ECO's chain beside the grade and the derivative.
+
 Release 1.3
 ===========
 
