@@ -21,12 +21,17 @@ the bridge for a chip that places it between the camera receivers on its south s
 to its north, in a 2:3 slot with the 1.0 GHz part's area. It is a new all-layer layout at the
 base's clocks, budgets and limits, with the metal-fix revision's function written into its RTL
 (``rtl/tall/``) and the ID 32'hCB1D_0200. Its plan is the portrait derivative document and its
-runs are r21 (trials) and r22 (sign-off and record). The four released levels stay as released.
+runs are r21 (trials) and r22 (sign-off and record). Release 1.4 is commit b60fef5 (run r23). In
+run r23 a clean work tree laid out every level from synthesis with ``make -j2 signoff
+SIGNOFF_RELEASE=1``: the derivative, the ECO revision and the grade gave SIGNOFF PASS with the
+release bars, the base failed one fault whose clean copy lacked the final SPEF (mended in
+b60fef5, see run r23), and the metal-fix level was stopped before it ran. The base's, the ECO
+revision's and the grade's final DEFs are as released, and the derivative's is run r22's.
 
 =====================================  ===============================================
 Target                                 portrait derivative (run r22)
 =====================================  ===============================================
-SIGNOFF PASS with --release            SIGNOFF PASS, 30 checks passed (run r24)
+SIGNOFF PASS with --release            SIGNOFF PASS, 30 checks passed (run r23)
 setup at SS, func, aim +35.9 ps        +59.8 ps, u_aes.state[0] to u_aes.state[9]
 setup at TT, FF; shift mode            +139.0, +182.9 ps; shift +7.633 ns at SS
 hold at SS, TT, FF, both modes         +8.6, +6.8, +4.1 ps (goal +2.7 ps at FF met)

@@ -40,6 +40,7 @@ r19  e939e38   1g2 ECO, pass   +1.1 ps    0     +3.6 ps   n/a       0    10,287 
 r20  f4eac3e   release, 1g2    +1.1 ps    0     +3.6 ps   n/a       0    10,287 um2  `r20_release.rst`
 r21  5a82df4+  tall trials     +59.8 ps   0     +4.1 ps   2 tracks  0    n/a         `r21_tall_trials.rst`
 r22  45ca369   tall sign-off   +59.8 ps   0     +4.1 ps   2 tracks  0    10,222 um2  `r22_tall_record.rst`
-r21  5a82df4+  tall trials     +59.8 ps   0     +4.1 ps   2 tracks  0    n/a         `r21_tall_trials.rst`
-r22  45ca369   tall sign-off   +59.8 ps   0     +4.1 ps   2 tracks  0    10,222 um2  `r22_tall_record.rst`
+r23  b60fef5   release, tall   +59.8 ps   0     +4.1 ps   2 tracks  0    10,222 um2  `r23_release.rst`
+r23  b60fef5   release, ECO    +35.9 ps   0     +3.7 ps   n/a       0    10,181 um2  `r23_release.rst`
+r23  b60fef5   release, 1g2    +1.1 ps    0     +3.6 ps   n/a       0    10,287 um2  `r23_release.rst`
 ===  ========  ==============  =========  ====  ========  ========  ===  ==========  ==========================

@@ -77,5 +77,5 @@ specification argues. The grade's survivor 91 (aes_for_command through a core re
 equivalent by the command in this draw, and the grade's survivor 7 (open_hit) is not among the
 survivors.
 
-Not checked here: the DRC draws with other seeds (run r24), the hand-off views (run r24), and a
+Not checked here: the DRC draws with other seeds (run r23), the hand-off views (run r23), and a
 sign-off run with the release bars, which the command refuses together with ``--record``.
