@@ -24,8 +24,9 @@ base's clocks, budgets and limits, with the metal-fix revision's function writte
 runs are r21 (trials) and r22 (sign-off and record). Release 1.4 is commit b60fef5 (run r23). In
 run r23 a clean work tree laid out every level from synthesis with ``make -j2 signoff
 SIGNOFF_RELEASE=1``: the derivative, the ECO revision and the grade gave SIGNOFF PASS with the
-release bars, the base failed one fault whose clean copy lacked the final SPEF (mended in
-b60fef5, see run r23), and the metal-fix level was stopped before it ran. The base's, the ECO
+release bars, the base failed one fault whose clean copy lacked the final SPEF, and gave SIGNOFF
+PASS with the release bars at b60fef5 once its needs were mended (run r23), and the metal-fix
+level was stopped before it ran. The base's, the ECO
 revision's and the grade's final DEFs are as released, and the derivative's is run r22's.
 
 =====================================  ===============================================

@@ -63,7 +63,11 @@ the same build (``--only faults``, own ``--out``)::
 
    PASS  faults       9 of 9 items passed, 144 s
 
-@BASE_RERUN@
+The base's whole sign-off then ran again with the release bars in the same clean build at commit
+b60fef5, after the run (``signoff run signoff/camera_bridge.toml -j 12 --release``, own ``--out``,
+33 minutes; its own checks had passed in the run)::
+
+   SIGNOFF PASS camera_bridge: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 Layouts
 -------
