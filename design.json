@@ -71,11 +71,11 @@
       "+test=stream_order",
       "+test=pn_exhaustion",
       "+test=resets +seed=3 +verilator+rand+reset+2",
-      "+test=crc_error",
+      "+test=crc_error,empty_packet",
       "+test=presentation_time",
       "+test=rekey",
       "+test=sa_init +verilator+rand+reset+2",
-      "+test=corner_cases"
+      "+test=corner_cases,reset_ready"
     ]
   },
   "spec": "doc/specification.rst",

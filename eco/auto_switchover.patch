@@ -13,22 +13,22 @@ index 921196d..c144f3e 100644
 -      "+test=stream_order",
 -      "+test=pn_exhaustion",
 -      "+test=resets +seed=3 +verilator+rand+reset+2",
--      "+test=crc_error",
+-      "+test=crc_error,empty_packet",
 -      "+test=presentation_time",
 -      "+test=rekey",
 -      "+test=sa_init +verilator+rand+reset+2",
--      "+test=corner_cases"
+-      "+test=corner_cases,reset_ready"
 +      "+test=workload +revision=eco",
 +      "+test=min_payload +revision=eco",
 +      "+test=slow_mac,pn_exhaustion +revision=eco",
 +      "+test=random_ready +seed=2 +revision=eco",
 +      "+test=stream_order +revision=eco",
 +      "+test=resets +seed=3 +verilator+rand+reset+2 +revision=eco",
-+      "+test=crc_error +revision=eco",
++      "+test=crc_error,empty_packet +revision=eco",
 +      "+test=presentation_time +revision=eco",
 +      "+test=rekey +revision=eco",
 +      "+test=sa_init +verilator+rand+reset+2 +revision=eco",
-+      "+test=corner_cases +revision=eco",
++      "+test=corner_cases,reset_ready +revision=eco",
 +      "+test=auto_switch +revision=eco"
      ]
    },

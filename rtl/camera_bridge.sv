@@ -71,18 +71,21 @@ module camera_bridge
   assign scan_out = 16'd0;
 
   // resets
+  logic core_early_reset;
   logic core_reset;
   logic axi_reset;
 
   reset_sync u_core_reset_sync (
     .clk(clk),
     .reset_n(rst_n),
+    .early_reset(core_early_reset),
     .reset(core_reset)
   );
 
   reset_sync u_axi_reset_sync (
     .clk(axi_clk),
     .reset_n(axi_rst_n),
+    .early_reset(),
     .reset(axi_reset)
   );
 
@@ -189,6 +192,7 @@ module camera_bridge
     csi2_ingress u_ingress (
       .clk(ingress_clk),
       .free_clk(clk),
+      .early_reset(core_early_reset),
       .reset(core_reset),
       .check_enable(check_enable),
       .port_enable(port_enable[p]),

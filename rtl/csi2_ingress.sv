@@ -3,6 +3,7 @@ module csi2_ingress
 (
   input  logic clk,
   input  logic free_clk,
+  input  logic early_reset,
   input  logic reset,
   input  logic check_enable,
   input  logic port_enable,
@@ -84,7 +85,9 @@ module csi2_ingress
   logic skid_ready;
   logic [SKID_WIDTH-1:0] skid_data;
 
-  assign skid_reset = reset || !core_ready_register;
+  // the skid enters reset one edge ahead of the ingress, so its registered ready is already low at the edge
+  // that clears the ingress and no word is taken there
+  assign skid_reset = early_reset || reset || !core_ready_register;
 
   skid_buffer #(
     .WIDTH(SKID_WIDTH)
@@ -110,6 +113,7 @@ module csi2_ingress
   logic word_frame_start;
   logic word_frame_end;
   logic word_empty;
+  logic word_empty_good;
   logic [1:0] word_channel;
   logic next_first;
   logic word_take;
@@ -139,6 +143,7 @@ module csi2_ingress
       word_frame_start <= skid_data[5:0] == DT_FRAME_START;
       word_frame_end <= skid_data[5:0] == DT_FRAME_END;
       word_empty <= skid_data[23:8] == 16'd0;
+      word_empty_good <= skid_data[72] && skid_data[71:64] == 8'h3F && skid_data[47:32] == 16'hFFFF;
       word_channel <= skid_data[7:6];
     end
   end
@@ -192,17 +197,25 @@ module csi2_ingress
   logic [1:0] usable;
   logic available;
   logic chosen;
+  logic header_in_frame;
   logic header_needs_buffer;
+  logic header_empty_error;
   logic word_needs_buffer;
   logic hold;
+  logic [1:0] error_pending;
 
   // an opened buffer still reads as free for a few cycles, so it is held back until the manager shows it taken
   assign usable = free_register & ~claimed;
   assign available = usable[0] || usable[1];
   assign chosen = !usable[0];
-  assign header_needs_buffer = word_first && port_enabled && word_long && in_frame[word_channel] && !word_empty;
+  assign header_in_frame = word_first && port_enabled && word_long && in_frame[word_channel];
+  assign header_needs_buffer = header_in_frame && !word_empty;
+  // a long packet with WC = 0 opens no buffer and is checked here, good only as one word of six bytes ending in FF FF
+  assign header_empty_error = header_in_frame && word_empty && !word_empty_good;
   assign word_needs_buffer = !word_first && line_active && need_open;
-  assign hold = synced && (header_needs_buffer || word_needs_buffer) && !available;
+  // an empty packet's error waits while two events are pending, because the events leave at most one every two cycles
+  assign hold = synced && (((header_needs_buffer || word_needs_buffer) && !available)
+                        || (header_empty_error && error_pending[1]));
   assign word_take = word_valid && !hold;
 
   // stream word of the realigned line
@@ -274,8 +287,8 @@ module csi2_ingress
   logic [3:0] check_tail_count;
   logic check_length_ok;
   logic check_error;
+  logic empty_error;
   logic cut_close;
-  logic [1:0] error_pending;
   logic error_recent;
   logic error_emit;
 
@@ -288,6 +301,7 @@ module csi2_ingress
 
   // the received crc bytes run through the crc as well, so a good line leaves zero
   assign check_error = (crc_state != 16'd0) || !check_length_ok;
+  assign empty_error = header_take && header_empty_error;
   assign error_emit = (error_pending != 2'd0) && !error_recent;
 
   // parse, realign, cut
@@ -551,7 +565,7 @@ module csi2_ingress
       error_recent <= 1'b0;
       crc_error_toggle <= 1'b0;
     end else begin
-      error_pending <= error_pending + 2'(check_valid && check_error) - 2'(error_emit);
+      error_pending <= error_pending + 2'(check_valid && check_error) + 2'(empty_error) - 2'(error_emit);
       error_recent <= error_emit;
       if (error_emit) begin
         crc_error_toggle <= !crc_error_toggle;
@@ -596,7 +610,7 @@ module csi2_ingress
     if (check_enable) begin
       assert (!(check_valid && check_closes && cut_close))
         else $error("fragment cut and line end closed in one cycle");
-      assert (!(error_pending == 2'd3 && check_valid && check_error && !error_emit))
+      assert (3'(error_pending) + 3'(check_valid && check_error) + 3'(empty_error) - 3'(error_emit) <= 3'd3)
         else $error("crc error events lost");
     end
   end

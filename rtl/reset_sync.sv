@@ -1,6 +1,7 @@
 module reset_sync (
   input  logic clk,
   input  logic reset_n,
+  output logic early_reset,
   output logic reset
 );
 
@@ -10,6 +11,7 @@ module reset_sync (
     stages <= {stages[1:0], !reset_n};
   end
 
+  assign early_reset = stages[1];
   assign reset = stages[2];
 
 endmodule

@@ -136,22 +136,26 @@ module camera_bridge_tb;
     for (int p = 0; p < 4; p++) csi_ready_level[p] = csi_ready[p];
   end
 
-  // csiN_ready is low from the fifth cycle of a core reset (three reset flops, then the ready register)
-  // until the SA-state sweep can have finished
-  int core_reset_cycles;
+  // csiN_ready is low from edge f+3, f being the first edge that samples rst_n low, until core_ready. after rst_n is
+  // seen high, core_reset lasts three more edges and the SA-state sweep 64, and the edge after them raises core_ready
+  localparam int READY_LOW_AFTER_RESET = 3 + 64;
+  int core_reset_edges;
   int since_core_reset;
 
-  always @(negedge clk) begin
+  always @(posedge clk) begin
     if (bus.rst_n !== 1'b1) begin
-      core_reset_cycles++;
+      core_reset_edges++;
       since_core_reset = 0;
     end else begin
-      core_reset_cycles = 0;
-      since_core_reset++;
+      core_reset_edges = 0;
+      if (since_core_reset <= READY_LOW_AFTER_RESET) since_core_reset++;
     end
-    if (checking && (core_reset_cycles > 4 || (since_core_reset <= 64 && since_core_reset > 0))) begin
+  end
+
+  always @(negedge clk) begin
+    if (checking && (core_reset_edges >= 3 || (since_core_reset > 0 && since_core_reset <= READY_LOW_AFTER_RESET))) begin
       for (int p = 0; p < 4; p++) begin
-        if (csi_ready[p] !== 1'b0) fail($sformatf("csi%0d_ready is high during a core reset or before the SA-state sweep", p));
+        if (csi_ready[p] !== 1'b0) fail($sformatf("csi%0d_ready is high during a core reset or before core_ready", p));
       end
     end
   end
@@ -186,7 +190,7 @@ module camera_bridge_tb;
     bus.axi_rst_n = 1'b0;
     bus.scan_en = 1'b0;
     scan_in = '0;
-    core_reset_cycles = 0;
+    core_reset_edges = 0;
     since_core_reset = 0;
     board = new;
     tests = new(bus, period);

@@ -2907,6 +2907,171 @@ package camera_bridge_tests_pkg;
     endtask
 
 
+    // a core reset while port 0 stalls for a buffer, timed so that a buffer is freed in the first cycles of the reset.
+    // the stalled line is short, so the word that waits at the port is a line header (variant 0) or a frame start
+    // (variant 1). a pass without the reset measures the edge at which csi0_ready rises after the MAC starts, and the
+    // reset then puts that edge at f+2, f being the first edge that samples rst_n low, or one edge either side
+    task automatic stall_port(int variant);
+      int remaining;
+      mac_mode = MAC_STOPPED;
+      send_frame_start(0, 0, 16'(random32()));
+      send_line(0, 0, 1440);
+      send_line(0, 0, 1440);
+      send_line(0, 0, 8);
+      if (variant == 0) begin
+        send_short(0, 0, DT_GENERIC_SHORT, 16'(random32()));
+        send_line(0, 0, 200);
+        remaining = (4 + 200 + 2 + 7) / 8 - 1;
+      end else begin
+        send_frame_end(0, 0);
+        send_frame_start(0, 0, 16'(random32()));
+        remaining = 0;
+      end
+      wait_cycles(3000);
+      if (csi_ready_level[0] !== 1'b0 || csi_queue[0].size() != remaining || !csi_busy[0]) begin
+        fail($sformatf("csi0 did not stall with the expected word waiting (%0d words queued)", csi_queue[0].size()));
+      end
+    endtask
+
+    task automatic measure_free(int variant, output int rise, output int last_beat);
+      longint unsigned released;
+      int frames;
+      stall_port(variant);
+      frames = board.frames.size();
+      @(posedge vif.clk);
+      mac_mode = MAC_ALWAYS;
+      released = cycle + 1;
+      rise = 0;
+      while (csi_ready_level[0] !== 1'b1 && rise < 20000) begin
+        @(posedge vif.clk);
+        rise++;
+      end
+      drain(20000);
+      last_beat = board.frames.size() > frames ? int'(board.frames[frames].last_beat - released) : -1;
+      if (rise < 4 || last_beat < 0) fail($sformatf("csi0_ready rose %0d edges after the MAC started", rise));
+    endtask
+
+    task automatic reset_at_free(int variant, int offset, int rise, int last_beat);
+      longint unsigned released;
+      int frames;
+      stall_port(variant);
+      frames = board.frames.size();
+      board.reset_window = 1'b1;
+      @(posedge vif.clk);
+      mac_mode = MAC_ALWAYS;
+      released = cycle + 1;
+      repeat (rise - 4 + offset) @(posedge vif.clk);
+      core_reset();
+
+      // the same state as in the measuring pass, so the buffer is freed at the same edge
+      if (board.frames.size() == frames) begin
+        fail($sformatf("variant %0d: the first stalled frame was not sent before the reset", variant));
+      end else if (int'(board.frames[frames].last_beat - released) != last_beat) begin
+        fail($sformatf("variant %0d: the first stalled frame ended %0d edges after the MAC started, %0d without the reset",
+                       variant, board.frames[frames].last_beat - released, last_beat));
+      end
+      wait_core_ready();
+      board.core_reset();
+      board.reset_window = 1'b0;
+      install_random_sa(0, 0, random32() >> 1);
+      rebase_counters();
+
+      // a frame start taken at f+2 is in flight when the reset reaches the ingress and is lost with it, so the first
+      // packet after the reset ends the resynchronisation
+      if (variant == 1 && offset == 1) begin
+        send_short(0, 0, DT_FRAME_START, 16'(random32()));
+        send_line(0, 0, 300);
+        drain(20000);
+        if (board.sent[0] != 0) fail("a line was sent behind the packet that ended the resynchronisation");
+      end
+      send_after_reset($sformatf("variant %0d, f at the ready edge plus %0d", variant, offset));
+    endtask
+
+    // the resynchronisation has ended, so a frame start sent now is taken
+    task automatic send_after_reset(string where);
+      send_frame_start(0, 0, 16'(random32()));
+      send_line(0, 0, 300);
+      send_line(0, 0, 300);
+      drain(20000);
+      if (board.sent[0] != 2) fail($sformatf("%s: %0d frames sent after the reset, not 2", where, board.sent[0]));
+    endtask
+
+    // steady one-word packets with csi0_ready high, and the last of them presented first at edge f+3
+    task automatic reset_in_steady_traffic();
+      for (int k = 0; k < 200; k++) send_short(0, 0, DT_GENERIC_SHORT, 16'(k));
+      while (csi_queue[0].size() > 4) @(posedge vif.clk);
+      if (csi_ready_level[0] !== 1'b1) fail("csi0_ready is low in steady traffic");
+      core_reset();
+      wait_core_ready();
+      board.core_reset();
+      install_random_sa(0, 0, random32() >> 1);
+      rebase_counters();
+      send_after_reset("steady traffic");
+    endtask
+
+    task automatic test_reset_ready();
+      bring_up();
+      configure_stream(0, 1440);
+      install_random_sa(0, 0, 32'd1);
+      enable_ports(4'h1);
+      rebase_counters();
+      for (int variant = 0; variant < 2; variant++) begin
+        int rise;
+        int last_beat;
+        measure_free(variant, rise, last_beat);
+        $display("reset_ready: variant %0d, csi0_ready rises %0d edges and the first frame ends %0d edges after the MAC starts",
+                 variant, rise, last_beat);
+        for (int offset = -1; offset <= 1; offset++) reset_at_free(variant, offset, rise, last_beat);
+      end
+      reset_in_steady_traffic();
+    endtask
+
+    // long packets with WC = 0 on ports 1 and 2, with a bad CRC, with bytes after the CRC or short of it, or good. each
+    // counts as a line and makes no frame, and a 100-byte line follows
+    task automatic empty_packet(int port, logic [15:0] crc, int extra_bytes, bit counted);
+      byte_queue_t packet;
+      byte_queue_t payload;
+      fragment_queue_t fragments;
+      packet.push_back({2'd0, 6'h2b});
+      packet.push_back(8'h00);
+      packet.push_back(8'h00);
+      packet.push_back(8'($urandom));
+      packet.push_back(crc[7:0]);
+      packet.push_back(crc[15:8]);
+      if (extra_bytes < 0) repeat (-extra_bytes) void'(packet.pop_back());
+      repeat (extra_bytes) packet.push_back(8'($urandom));
+      push_packet(port, packet);
+      fragments = board.ingress[port].long_packet(0, 6'h2b, payload, counted);
+      if (fragments.size() != 0) fail("the model cut fragments from an empty packet");
+      if (counted) board.crc_errors[port]++;
+      send_line(port, 0, 100);
+      drain(20000);
+      check_register(REG_IRQ_STATUS, {30'd0, counted, 1'b0}, 32'h0000_0002,
+                     $sformatf(" (port %0d, CRC %h, %0d extra bytes)", port, crc, extra_bytes));
+      write_register(REG_IRQ_STATUS, 32'h0000_0002);
+      if (board.sent[4 * port] != 1) begin
+        fail($sformatf("stream %0d sent %0d frames for an empty packet and a line, not 1", 4 * port, board.sent[4 * port]));
+      end
+      rebase_counters();
+    endtask
+
+    task automatic test_empty_packet();
+      bring_up();
+      configure_stream(4, 1440);
+      configure_stream(8, 1440);
+      install_random_sa(4, 0, 32'd1);
+      install_random_sa(8, 0, 32'd1);
+      enable_ports(4'h6);
+      rebase_counters();
+      send_frame_start(1, 0, 16'd1);
+      send_frame_start(2, 0, 16'd2);
+      empty_packet(1, 16'h5AA5, 0, 1'b1);
+      empty_packet(2, 16'hFFFF, 3, 1'b1);
+      empty_packet(1, 16'hFFFF, 0, 1'b0);
+      empty_packet(2, 16'hFFFF, 0, 1'b0);
+      empty_packet(2, 16'hFFFF, -1, 1'b1);
+    endtask
+
     // the bench state that a test leaves, cleared before the next test of one run
     function automatic void clear_bench();
       board = new;
@@ -2954,6 +3119,8 @@ package camera_bridge_tests_pkg;
         "corner_cases": test_corner_cases();
         "auto_switch": test_auto_switch();
         "switch_control": test_switch_control();
+        "reset_ready": test_reset_ready();
+        "empty_packet": test_empty_packet();
         default: fail($sformatf("unknown test %s", test));
       endcase
     endtask

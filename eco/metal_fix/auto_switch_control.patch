@@ -10,11 +10,11 @@
 -      "+test=random_ready +seed=2 +revision=eco",
 -      "+test=stream_order +revision=eco",
 -      "+test=resets +seed=3 +verilator+rand+reset+2 +revision=eco",
--      "+test=crc_error +revision=eco",
+-      "+test=crc_error,empty_packet +revision=eco",
 -      "+test=presentation_time +revision=eco",
 -      "+test=rekey +revision=eco",
 -      "+test=sa_init +verilator+rand+reset+2 +revision=eco",
--      "+test=corner_cases +revision=eco",
+-      "+test=corner_cases,reset_ready +revision=eco",
 -      "+test=auto_switch +revision=eco"
 +      "+test=workload +revision=mfix",
 +      "+test=min_payload +revision=mfix",
@@ -22,10 +22,10 @@
 +      "+test=random_ready +seed=2 +revision=mfix",
 +      "+test=stream_order +revision=mfix",
 +      "+test=resets +seed=3 +verilator+rand+reset+2 +revision=mfix",
-+      "+test=crc_error +revision=mfix",
++      "+test=crc_error,empty_packet +revision=mfix",
 +      "+test=presentation_time,rekey +revision=mfix",
 +      "+test=sa_init +verilator+rand+reset+2 +revision=mfix",
-+      "+test=corner_cases +revision=mfix",
++      "+test=corner_cases,reset_ready +revision=mfix",
 +      "+test=auto_switch +revision=mfix",
 +      "+test=switch_control +revision=mfix"
      ]
