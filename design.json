@@ -72,7 +72,7 @@
       "+test=pn_exhaustion",
       "+test=resets +seed=3 +verilator+rand+reset+2",
       "+test=crc_error",
-      "+test=presentation_time",
+      "+test=presentation_time,short_length",
       "+test=rekey",
       "+test=sa_init +verilator+rand+reset+2",
       "+test=corner_cases"

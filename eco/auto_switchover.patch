@@ -14,7 +14,7 @@ index 921196d..c144f3e 100644
 -      "+test=pn_exhaustion",
 -      "+test=resets +seed=3 +verilator+rand+reset+2",
 -      "+test=crc_error",
--      "+test=presentation_time",
+-      "+test=presentation_time,short_length",
 -      "+test=rekey",
 -      "+test=sa_init +verilator+rand+reset+2",
 -      "+test=corner_cases"
@@ -25,7 +25,7 @@ index 921196d..c144f3e 100644
 +      "+test=stream_order +revision=eco",
 +      "+test=resets +seed=3 +verilator+rand+reset+2 +revision=eco",
 +      "+test=crc_error +revision=eco",
-+      "+test=presentation_time +revision=eco",
++      "+test=presentation_time,short_length +revision=eco",
 +      "+test=rekey +revision=eco",
 +      "+test=sa_init +verilator+rand+reset+2 +revision=eco",
 +      "+test=corner_cases +revision=eco",

@@ -231,6 +231,14 @@ package camera_bridge_model;
   typedef fragment fragment_queue_t[$];
 
   // egress frame
+  // the secure data runs from the VLAN tag at byte 28 to the end of the payload
+  localparam int SECURE_HEADER_BYTES = HEADER_BYTES - 28;
+
+  // SecTAG SL: the secure data's length below 48 octets, else 0
+  function automatic logic [7:0] short_length(int secure_bytes);
+    return (secure_bytes < 48) ? 8'(secure_bytes) : 8'h00;
+  endfunction
+
   function automatic byte_queue_t build_header(logic [3:0][63:0] descriptor, logic [1:0] an, logic [31:0] pn,
                                                logic [63:0] sci, fragment item);
     /* verilator no_inline_task */
@@ -245,7 +253,7 @@ package camera_bridge_model;
 
     // sectag, integrity only
     header.push_back({6'b001000, an});
-    header.push_back(8'h00);
+    header.push_back(short_length(SECURE_HEADER_BYTES + item.payload.size()));
     for (int k = 3; k >= 0; k--) header.push_back(pn[8 * k +: 8]);
     for (int k = 7; k >= 0; k--) header.push_back(sci[8 * k +: 8]);
 

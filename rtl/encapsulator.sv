@@ -242,6 +242,8 @@ module encapsulator
   always_ff @(posedge clk) begin
     if (frame_accept) begin
       header_register[14] <= {6'b001000, ctx.an};
+      // short length: secure data is the 30 header bytes from byte 28 plus the payload, given only below 48
+      header_register[15] <= (ctx.frame.length < 11'd18) ? {2'b00, 6'd30 + {1'b0, ctx.frame.length[4:0]}} : 8'h00;
       for (int i = 0; i < 4; i++) begin
         header_register[16 + i] <= ctx.pn[31 - 8*i -: 8];
         header_register[46 + i] <= ctx.frame.meta.capture_time[31 - 8*i -: 8];
@@ -292,7 +294,6 @@ module encapsulator
     end
     header_byte[12] = 8'h88;
     header_byte[13] = 8'hE5;
-    header_byte[15] = 8'h00;
     header_byte[28] = 8'h81;
     header_byte[29] = 8'h00;
     header_byte[32] = 8'h22;

@@ -126,6 +126,7 @@ package camera_bridge_tb_pkg;
     int crc_errors [4];
     int error_frames;
     frame_record frames [$];
+    byte_queue_t taken [$];
 
     function new();
       for (int port = 0; port < 4; port++) ingress[port] = new(port);
@@ -276,6 +277,7 @@ package camera_bridge_tb_pkg;
         if (!reset_window) fail($sformatf("a frame of %0d bytes ended with eg_error outside a core reset", bytes.size()));
         return;
       end
+      taken.push_back(bytes);
       if (bytes.size() < HEADER_BYTES + ICV_BYTES + 1) begin
         fail($sformatf("a frame of only %0d bytes", bytes.size()));
         return;

@@ -550,6 +550,85 @@ package camera_bridge_tests_pkg;
       drain();
     endtask
 
+    // Secure Data runs from frame byte 28 to the end of the payload, 30 + P octets, and SL carries its length
+    // only below 48
+    function automatic logic [7:0] sectag_short_length(int payload_bytes);
+      return (30 + payload_bytes < 48) ? 8'(30 + payload_bytes) : 8'h00;
+    endfunction
+
+    task automatic test_short_length();
+      logic [127:0] key [2];
+      logic [63:0] sci [2];
+      int expected_sizes [2][$];
+      int seen_sizes [2][$];
+
+      bring_up();
+      configure_stream(0, 1440);
+      configure_stream(1, 88);
+      for (int s = 0; s < 2; s++) begin
+        key[s] = random128();
+        sci[s] = random64();
+        install_sa(s, 0, key[s], sci[s], random32() >> 1);
+      end
+      enable_ports(4'h1);
+      rebase_counters();
+
+      // short lines go out whole
+      expected_sizes[0] = '{1, 17, 18, 1440};
+      send_frame_start(0, 0, 16'h0c01);
+      foreach (expected_sizes[0][i]) send_line(0, 0, expected_sizes[0][i]);
+      send_frame_end(0, 0);
+
+      // 89 bytes at P = 88 leave the shortest last fragment that a cut line can have
+      expected_sizes[1] = '{41, 48};
+      send_frame_start(0, 1, 16'h0c01);
+      send_line(0, 1, 89);
+      send_frame_end(0, 1);
+      drain();
+
+      foreach (board.taken[i]) begin
+        byte_queue_t bytes;
+        byte_queue_t authenticated;
+        int payload_bytes;
+        int stream;
+        logic [31:0] pn;
+        logic [127:0] tag;
+        logic [127:0] icv;
+
+        bytes = board.taken[i];
+        payload_bytes = bytes.size() - HEADER_BYTES - ICV_BYTES;
+        stream = board.stream_of(bytes);
+        if (stream < 0 || stream > 1 || payload_bytes < 1) continue;
+        seen_sizes[stream].push_back(payload_bytes);
+
+        if (bytes[15] != sectag_short_length(payload_bytes)) begin
+          fail($sformatf("stream %0d: SL (byte 15) is %h with %0d payload bytes, expected %h", stream, bytes[15],
+                         payload_bytes, sectag_short_length(payload_bytes)));
+        end
+        if ({bytes[54], bytes[55]} != 16'(payload_bytes)) begin
+          fail($sformatf("stream %0d: stream_data_length %0d in a frame of %0d payload bytes", stream,
+                         {bytes[54], bytes[55]}, payload_bytes));
+        end
+
+        // icv over the frame as taken
+        for (int k = 0; k < HEADER_BYTES + payload_bytes; k++) authenticated.push_back(bytes[k]);
+        pn = {bytes[16], bytes[17], bytes[18], bytes[19]};
+        tag = gmac_tag(key[stream], hash_key_of(key[stream]), {sci[stream], pn}, authenticated);
+        for (int k = 0; k < ICV_BYTES; k++) icv[127 - 8 * k -: 8] = bytes[HEADER_BYTES + payload_bytes + k];
+        if (icv != tag) begin
+          fail($sformatf("stream %0d: ICV %h over %0d payload bytes, the frame as sent gives %h", stream, icv,
+                         payload_bytes, tag));
+        end
+      end
+
+      for (int s = 0; s < 2; s++) begin
+        seen_sizes[s].sort();
+        if (seen_sizes[s] != expected_sizes[s]) begin
+          fail($sformatf("stream %0d: payloads of %p bytes left, expected %p", s, seen_sizes[s], expected_sizes[s]));
+        end
+      end
+    endtask
+
     // register traffic beside the data path
     task automatic exercise_registers(int count);
       logic [15:0] addresses [$];
@@ -2943,6 +3022,7 @@ package camera_bridge_tests_pkg;
         "workload": test_workload();
         "min_payload": test_min_payload();
         "slow_mac": test_slow_mac();
+        "short_length": test_short_length();
         "random_ready": test_random_ready();
         "stream_order": test_stream_order();
         "pn_exhaustion": test_pn_exhaustion();

@@ -10,6 +10,9 @@ module model_tb;
 
   int errors;
 
+  localparam int SHORT_LENGTH_PAYLOADS [4] = '{1, 17, 18, 1440};
+  localparam logic [7:0] SHORT_LENGTH_VALUES [4] = '{8'h1f, 8'h2f, 8'h00, 8'h00};
+
   function automatic void check128(string name, logic [127:0] seen, logic [127:0] expected);
     if (seen !== expected) begin
       errors++;
@@ -58,6 +61,30 @@ module model_tb;
     for (int k = MACSEC_54_BYTES - 1; k >= 0; k--) data.push_back(MACSEC_54_FRAME[8 * k +: 8]);
     check128("802.1AE 54-byte example ICV", gmac_tag(MACSEC_54_KEY, hash_key_of(MACSEC_54_KEY),
              {MACSEC_54_SCI, MACSEC_54_PN}, data), MACSEC_54_ICV);
+
+    // sectag short length: the example's SL against its 42 octets of secure data, and the frame's byte 15
+    if (short_length(MACSEC_54_BYTES - 28) !== MACSEC_54_FRAME[8 * (MACSEC_54_BYTES - 16) +: 8]) begin
+      errors++;
+      $error("802.1AE 54-byte example SL: %h, expected %h", short_length(MACSEC_54_BYTES - 28),
+             MACSEC_54_FRAME[8 * (MACSEC_54_BYTES - 16) +: 8]);
+    end else begin
+      $display("ok   802.1AE 54-byte example SL");
+    end
+    foreach (SHORT_LENGTH_PAYLOADS[i]) begin
+      fragment item;
+      byte_queue_t header;
+      item = new;
+      item.capture = new;
+      repeat (SHORT_LENGTH_PAYLOADS[i]) item.payload.push_back(8'h00);
+      header = build_header('0, 2'd0, 32'd1, 64'd0, item);
+      if (header[15] !== SHORT_LENGTH_VALUES[i]) begin
+        errors++;
+        $error("SL of a frame of %0d payload bytes: %h, expected %h", SHORT_LENGTH_PAYLOADS[i], header[15],
+               SHORT_LENGTH_VALUES[i]);
+      end else begin
+        $display("ok   SL %h with %0d payload bytes", header[15], SHORT_LENGTH_PAYLOADS[i]);
+      end
+    end
 
     // csi-2 crc
     data.delete();

@@ -11,7 +11,7 @@
 -      "+test=stream_order +revision=eco",
 -      "+test=resets +seed=3 +verilator+rand+reset+2 +revision=eco",
 -      "+test=crc_error +revision=eco",
--      "+test=presentation_time +revision=eco",
+-      "+test=presentation_time,short_length +revision=eco",
 -      "+test=rekey +revision=eco",
 -      "+test=sa_init +verilator+rand+reset+2 +revision=eco",
 -      "+test=corner_cases +revision=eco",
@@ -23,7 +23,7 @@
 +      "+test=stream_order +revision=mfix",
 +      "+test=resets +seed=3 +verilator+rand+reset+2 +revision=mfix",
 +      "+test=crc_error +revision=mfix",
-+      "+test=presentation_time,rekey +revision=mfix",
++      "+test=presentation_time,rekey,short_length +revision=mfix",
 +      "+test=sa_init +verilator+rand+reset+2 +revision=mfix",
 +      "+test=corner_cases +revision=mfix",
 +      "+test=auto_switch +revision=mfix",
