@@ -71,7 +71,7 @@
       "+test=stream_order",
       "+test=pn_exhaustion",
       "+test=resets +seed=3 +verilator+rand+reset+2",
-      "+test=crc_error",
+      "+test=power_up_ready_low,held_last_reset,crc_error +verilator+rand+reset+2",
       "+test=presentation_time",
       "+test=rekey",
       "+test=sa_init +verilator+rand+reset+2",

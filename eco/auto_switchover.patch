@@ -13,7 +13,7 @@ index 921196d..c144f3e 100644
 -      "+test=stream_order",
 -      "+test=pn_exhaustion",
 -      "+test=resets +seed=3 +verilator+rand+reset+2",
--      "+test=crc_error",
+-      "+test=power_up_ready_low,held_last_reset,crc_error +verilator+rand+reset+2",
 -      "+test=presentation_time",
 -      "+test=rekey",
 -      "+test=sa_init +verilator+rand+reset+2",
@@ -24,7 +24,7 @@ index 921196d..c144f3e 100644
 +      "+test=random_ready +seed=2 +revision=eco",
 +      "+test=stream_order +revision=eco",
 +      "+test=resets +seed=3 +verilator+rand+reset+2 +revision=eco",
-+      "+test=crc_error +revision=eco",
++      "+test=power_up_ready_low,held_last_reset,crc_error +verilator+rand+reset+2 +revision=eco",
 +      "+test=presentation_time +revision=eco",
 +      "+test=rekey +revision=eco",
 +      "+test=sa_init +verilator+rand+reset+2 +revision=eco",

@@ -529,10 +529,20 @@ module camera_bridge
     .gated_clk(egress_clk)
   );
 
+  // egress output clear
+  // both resets together, as at power-up, empty the eg_ output stage, which a core reset alone
+  // leaves holding its beat
+  logic egress_clear;
+
+  always_ff @(posedge clk) begin
+    egress_clear <= core_reset && axi_reset;
+  end
+
   egress_port u_egress (
     .clk(egress_clk),
     .free_clk(clk),
     .reset(core_reset),
+    .clear(egress_clear),
     .check_enable(check_enable),
     .record_write_valid(record_write_valid),
     .record_write_ready(record_write_ready),

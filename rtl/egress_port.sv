@@ -4,6 +4,7 @@ module egress_port
   input  logic clk,
   input  logic free_clk,
   input  logic reset,
+  input  logic clear,
   input  logic check_enable,
 
   input  logic record_write_valid,
@@ -416,6 +417,8 @@ module egress_port
   logic terminating;
   logic terminating_seen;
   logic reset_seen;
+  logic clear_seen;
+  logic held_reset_seen;
 
   assign consumed = candidate_seen && (ready_seen || !valid_seen) && !terminating_seen;
   assign candidate_pointer = beat_head + 3'(consumed);
@@ -443,9 +446,10 @@ module egress_port
   end
 
   // eg_ output stage, on the free clock
-  // core reset does not clear this stage. a beat on the port is held until taken, and
+  // core reset alone does not clear this stage. a beat on the port is held until taken, and
   // a frame cut short ends with one beat carrying eg_last and eg_error, which is kept
-  // pending when the cut beat is held past the end of the reset
+  // pending when the cut beat is held past the end of the reset. clear, which is high while
+  // both resets are in effect, empties the stage without an error beat
   logic terminate;
   logic terminate_pending;
   logic [63:0] next_data;
@@ -484,11 +488,18 @@ module egress_port
   end
 
   always_ff @(posedge free_clk) begin
-    eg_valid <= eg_ready ? next_valid : hold_valid;
+    if (clear) begin
+      eg_valid <= 1'b0;
+      eg_keep <= 8'h00;
+      eg_last <= 1'b0;
+      eg_error <= 1'b0;
+    end else begin
+      eg_valid <= eg_ready ? next_valid : hold_valid;
+      eg_keep <= eg_ready ? next_keep : hold_keep;
+      eg_last <= eg_ready ? next_last : hold_last;
+      eg_error <= eg_ready ? next_error : hold_error;
+    end
     eg_data <= eg_ready ? next_data : hold_data;
-    eg_keep <= eg_ready ? next_keep : hold_keep;
-    eg_last <= eg_ready ? next_last : hold_last;
-    eg_error <= eg_ready ? next_error : hold_error;
   end
 
   always_ff @(posedge free_clk) begin
@@ -499,7 +510,15 @@ module egress_port
     candidate_seen <= candidate_valid;
     terminating_seen <= terminating;
     reset_seen <= reset;
-    terminate_pending <= terminating && terminate && !eg_ready;
+    clear_seen <= clear;
+    terminate_pending <= terminating && terminate && !eg_ready && !clear;
+  end
+
+  // beat held across a core reset
+  // a last beat that was on the port during a core reset belongs to a frame whose entry the
+  // reset removed from sent_stream, so it must not advance sent_head when it is taken later
+  always_ff @(posedge free_clk) begin
+    held_reset_seen <= !clear_seen && (reset_seen || (held_reset_seen && valid_seen && !ready_seen));
   end
 
   // frames sent
@@ -508,7 +527,7 @@ module egress_port
   logic [1:0] sent_tail;
   logic frame_sent;
 
-  assign frame_sent = ready_seen && valid_seen && last_seen && !error_seen && !reset_seen;
+  assign frame_sent = ready_seen && valid_seen && last_seen && !error_seen && !reset_seen && !held_reset_seen;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -571,7 +590,7 @@ module egress_port
   // checks
   always @(posedge clk) begin
     if (check_enable) begin
-      assert (!(!reset_seen && valid_seen && ready_seen && !last_seen && !eg_valid))
+      assert (!(!reset_seen && !clear_seen && valid_seen && ready_seen && !last_seen && !eg_valid))
         else $error("idle beat inside a frame");
       assert (!(token_s4.valid && beat_count - 4'(consumed) == 4'(BEAT_DEPTH)))
         else $error("beat buffer overflow");

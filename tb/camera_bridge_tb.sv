@@ -136,6 +136,13 @@ module camera_bridge_tb;
     for (int p = 0; p < 4; p++) csi_ready_level[p] = csi_ready[p];
   end
 
+  always @(negedge clk) begin
+    eg_valid_level = eg_valid;
+    eg_last_level = eg_last;
+    eg_error_level = eg_error;
+    eg_keep_level = eg_keep;
+  end
+
   // csiN_ready is low from the fifth cycle of a core reset (three reset flops, then the ready register)
   // until the SA-state sweep can have finished
   int core_reset_cycles;

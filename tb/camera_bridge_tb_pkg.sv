@@ -90,9 +90,22 @@ package camera_bridge_tb_pkg;
   localparam int MAC_ONE_IN_THREE = 1;
   localparam int MAC_RANDOM = 2;
   localparam int MAC_STOPPED = 3;
+  localparam int MAC_STOP_AT_LAST = 4;
   int mac_mode;
   int mac_ready_percent;
   bit mac_in_frame;
+
+  // eg_ready follows mac_mode also before checking starts, as while the MAC's link is training
+  bit mac_link_training;
+
+  // the eg_ control outputs, for tests that watch the port
+  logic eg_valid_level;
+  logic eg_last_level;
+  logic eg_error_level;
+  logic [7:0] eg_keep_level;
+
+  // both resets together may withdraw the beat on the port, which then ends its frame without eg_error
+  bit mac_clear_window;
 
   class frame_record;
     int stream;
@@ -125,6 +138,7 @@ package camera_bridge_tb_pkg;
     int generated [16];
     int crc_errors [4];
     int error_frames;
+    int cleared_frames;
     frame_record frames [$];
 
     function new();

@@ -714,14 +714,22 @@ package camera_bridge_tests_pkg;
     endtask
 
     // resets in traffic and in command handshakes
+    // the window covers the clear of the egress output stage, which ends a cycle after core_reset
     task automatic both_resets();
       axil.step();
+      mac_clear_window = 1'b1;
       vif.rst_n = 1'b0;
       vif.axi_rst_n = 1'b0;
       repeat (8) axil.step();
       vif.rst_n = 1'b1;
       vif.axi_rst_n = 1'b1;
       registers_reset();
+      fork
+        begin
+          wait_cycles(6);
+          mac_clear_window = 1'b0;
+        end
+      join_none
     endtask
 
     // a reset, then two accesses in the first cycle after it. after a core reset the SWITCH must be ignored,
@@ -757,7 +765,9 @@ package camera_bridge_tests_pkg;
     // a reset while the MAC port is inside a frame, then recovery and fresh traffic
     task automatic reset_mid_frame(bit axi);
       int cut;
+      int cleared;
       cut = board.error_frames;
+      cleared = board.cleared_frames;
       resend_traffic(4, 1024);
       while (board.frames.size() < 2 || !mac_in_frame) wait_cycles(1);
       board.reset_window = 1'b1;
@@ -773,7 +783,9 @@ package camera_bridge_tests_pkg;
       board.core_reset();
       board.reset_window = 1'b0;
       if (mac_in_frame) fail("the MAC port is still inside a frame after the core reset");
-      if (board.error_frames == cut) fail("the frame on the MAC port at the core reset did not end with eg_error");
+      if (board.error_frames == cut && !(axi && board.cleared_frames != cleared)) begin
+        fail("the frame on the MAC port at the core reset did not end with eg_error");
+      end
       check_register(REG_ACTIVE_AN, 32'd0);
       check_register(REG_CONTROL, control_value(4'hf));
       if (axi) begin
@@ -943,6 +955,111 @@ package camera_bridge_tests_pkg;
       rebase_counters();
       resend_traffic(1, 900);
       drain();
+    endtask
+
+    // a last beat that the MAC holds through a core reset and takes after it. the held frame's stream
+    // counts it at most once, and every frame after the reset counts on its own stream
+    task automatic held_last_beat(int held_stream, int next_stream);
+      logic [31:0] sent_before [16];
+      logic [31:0] sent_after [16];
+      int waited;
+
+      install_random_sa(held_stream, 0, random32() >> 1);
+      for (int s = 0; s < 16; s++) read_register(REG_FRAMES_SENT + 16'(4 * s), sent_before[s]);
+      mac_mode = MAC_STOP_AT_LAST;
+      send_frame(held_stream / 4, held_stream % 4, 1, 200, 16'(random32()));
+      waited = 0;
+      while (!(eg_valid_level === 1'b1 && eg_last_level === 1'b1) && waited < 5000) begin
+        wait_cycles(1);
+        waited++;
+      end
+      if (waited == 5000) begin
+        fail($sformatf("stream %0d: no last beat reached the port", held_stream));
+        return;
+      end
+      wait_cycles(10);
+
+      board.reset_window = 1'b1;
+      core_reset();
+      wait_cycles(5);
+      mac_mode = MAC_ALWAYS;
+      wait_core_ready();
+      board.core_reset();
+      board.reset_window = 1'b0;
+      if (board.sent[held_stream] != 1) fail($sformatf("stream %0d: the held last beat was not taken", held_stream));
+
+      for (int p = 0; p < 4; p++) send_flush(p);
+      install_random_sa(next_stream, 0, random32() >> 1);
+      rebase_counters();
+      send_frame(next_stream / 4, next_stream % 4, 4, 200, 16'(random32()));
+      drain();
+
+      for (int s = 0; s < 16; s++) begin
+        read_register(REG_FRAMES_SENT + 16'(4 * s), sent_after[s]);
+        if (s == next_stream && sent_after[s] - sent_before[s] != 32'd4) begin
+          fail($sformatf("FRAMES_SENT[%0d] rose by %0d over four frames after the reset", s, sent_after[s] - sent_before[s]));
+        end
+        if (s == held_stream && sent_after[s] - sent_before[s] > 32'd1) begin
+          fail($sformatf("FRAMES_SENT[%0d] rose by %0d for its one held frame", s, sent_after[s] - sent_before[s]));
+        end
+        if (s != next_stream && s != held_stream && sent_after[s] != sent_before[s]) begin
+          fail($sformatf("FRAMES_SENT[%0d] rose by %0d, with no frame of its own", s, sent_after[s] - sent_before[s]));
+        end
+      end
+    endtask
+
+    task automatic test_held_last_reset();
+      int streams [4] = '{4, 5, 11, 15};
+      bring_up();
+      foreach (streams[i]) configure_stream(streams[i], 512);
+      enable_ports(4'hf);
+      held_last_beat(5, 4);
+      held_last_beat(11, 15);
+    endtask
+
+    // power-up with eg_ready low through both resets and for 100 cycles after them, and the CSI ports
+    // idle: eg_valid, eg_last, eg_error and eg_keep stay low until a frame is built
+    task automatic test_power_up_ready_low();
+      bit watched;
+      watched = 1'b0;
+      mac_link_training = 1'b1;
+      mac_mode = MAC_STOPPED;
+      vif.rst_n = 1'b0;
+      vif.axi_rst_n = 1'b0;
+      repeat (16) @(negedge vif.clk);
+      vif.rst_n = 1'b1;
+      vif.axi_rst_n = 1'b1;
+      fork
+        begin
+          repeat (100) begin
+            @(negedge vif.clk);
+            if ({eg_valid_level, eg_last_level, eg_error_level, eg_keep_level} !== '0) begin
+              fail($sformatf("eg_valid %b eg_last %b eg_error %b eg_keep %b after the power-up resets, with no frame built",
+                             eg_valid_level, eg_last_level, eg_error_level, eg_keep_level));
+            end
+          end
+          mac_mode = MAC_ALWAYS;
+          mac_link_training = 1'b0;
+          watched = 1'b1;
+        end
+      join_none
+      checking = 1'b1;
+      registers_reset();
+      irq_enable = 5'd0;
+      wait_core_ready();
+      wait (watched);
+
+      for (int cycles = 0; cycles < 200; cycles++) begin
+        @(negedge vif.clk);
+        if (eg_valid_level !== 1'b0) fail("a beat on the port after the power-up resets, with no frame built");
+      end
+      configure_stream(6, 512);
+      install_random_sa(6, 0, random32() >> 1);
+      enable_ports(4'h2);
+      rebase_counters();
+      send_frame(1, 2, 2, 300, 16'(random32()));
+      drain();
+      if (board.sent[6] != 2) fail($sformatf("stream 6: the MAC took %0d frames, expected 2", board.sent[6]));
     endtask
 
     // a core reset inside a long packet. the source is not reset, so it holds the word that it presents when csiN_ready
@@ -2947,6 +3064,8 @@ package camera_bridge_tests_pkg;
         "stream_order": test_stream_order();
         "pn_exhaustion": test_pn_exhaustion();
         "resets": test_resets();
+        "held_last_reset": test_held_last_reset();
+        "power_up_ready_low": test_power_up_ready_low();
         "crc_error": test_crc_error();
         "presentation_time": test_presentation_time();
         "rekey": test_rekey();

@@ -24,7 +24,7 @@ module mac_sink (
   endfunction
 
   initial begin
-    ready = 1'b1;
+    ready = 1'b0;
     in_frame = 1'b0;
     held = 1'b0;
     forever begin
@@ -33,11 +33,19 @@ module mac_sink (
         MAC_ALWAYS: ready = 1'b1;
         MAC_ONE_IN_THREE: ready = ((cycle + 1) % 3) == 0;
         MAC_RANDOM: ready = chance(mac_ready_percent);
+        MAC_STOP_AT_LAST: ready = !(valid === 1'b1 && last === 1'b1);
         default: ready = 1'b0;
       endcase
-      if (!checking) ready = 1'b1;
+      if (!checking && !mac_link_training) ready = 1'b1;
 
-      if (checking) begin
+      if (mac_clear_window && in_frame && valid !== 1'b1) begin
+        in_frame = 1'b0;
+        mac_in_frame = 1'b0;
+        bytes.delete();
+        board.cleared_frames++;
+      end
+
+      if (checking && !mac_clear_window) begin
         // a beat is never withdrawn or changed before it is taken, and no idle beat falls inside a frame
         if (held && (valid !== 1'b1 || data !== held_data || keep !== held_keep || last !== held_last || error !== held_error)) begin
           fail($sformatf("eg_ beat changed or withdrawn before it was taken (valid %b)", valid));

@@ -10,7 +10,7 @@
 -      "+test=random_ready +seed=2 +revision=eco",
 -      "+test=stream_order +revision=eco",
 -      "+test=resets +seed=3 +verilator+rand+reset+2 +revision=eco",
--      "+test=crc_error +revision=eco",
+-      "+test=power_up_ready_low,held_last_reset,crc_error +verilator+rand+reset+2 +revision=eco",
 -      "+test=presentation_time +revision=eco",
 -      "+test=rekey +revision=eco",
 -      "+test=sa_init +verilator+rand+reset+2 +revision=eco",
@@ -22,7 +22,7 @@
 +      "+test=random_ready +seed=2 +revision=mfix",
 +      "+test=stream_order +revision=mfix",
 +      "+test=resets +seed=3 +verilator+rand+reset+2 +revision=mfix",
-+      "+test=crc_error +revision=mfix",
++      "+test=power_up_ready_low,held_last_reset,crc_error +verilator+rand+reset+2 +revision=mfix",
 +      "+test=presentation_time,rekey +revision=mfix",
 +      "+test=sa_init +verilator+rand+reset+2 +revision=mfix",
 +      "+test=corner_cases +revision=mfix",

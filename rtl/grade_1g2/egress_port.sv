@@ -4,6 +4,7 @@ module egress_port
   input  logic clk,
   input  logic free_clk,
   input  logic reset,
+  input  logic clear,
   input  logic check_enable,
 
   input  logic record_write_valid,
@@ -416,6 +417,8 @@ module egress_port
   logic terminating;
   logic terminating_seen;
   logic reset_seen;
+  logic clear_seen;
+  logic held_reset_seen;
 
   assign consumed = candidate_seen && flip_seen && !terminating_seen;
   assign candidate_pointer = beat_head + 3'(consumed);
@@ -443,9 +446,10 @@ module egress_port
   end
 
   // eg_ output stage, on the free clock
-  // core reset does not clear this stage. a beat on the port is held until taken, and
+  // core reset alone does not clear this stage. a beat on the port is held until taken, and
   // a frame cut short ends with one beat carrying eg_last and eg_error, which is kept
-  // pending when the cut beat is held past the end of the reset
+  // pending when the cut beat is held past the end of the reset. clear, which is high while
+  // both resets are in effect, empties the stage without an error beat
   logic terminate;
   logic terminate_pending;
   logic [63:0] next_data;
@@ -518,20 +522,37 @@ module egress_port
   // the select takes the flip in core reset and toggles on it otherwise, so the registers that
   // would read eg_ready a cycle late read the select instead, and eg_ready reaches only the select
   assign flip_seen = reset_seen ? slot_a_shown : slot_a_shown ^ slot_a_shown_before;
-  assign terminate_pending = terminating_seen && valid_seen && !last_seen && !flip_seen;
+  assign terminate_pending = terminating_seen && valid_seen && !last_seen && !flip_seen && !clear_seen;
 
   // slots
+  // clear empties the control bits of both slots, and the data bits load as they would without
+  // it. the select then shows an empty slot whichever way it points, and settles through the
+  // core reset rule above in the next cycle, also from an unknown power-up state
+  localparam int DATA_BITS = 64;
+
   always_ff @(posedge free_clk) begin
     if (reset || !slot_a_shown) begin
-      slot_a <= next_slot;
+      slot_a[DATA_BITS-1:0] <= next_slot[DATA_BITS-1:0];
+    end
+    if (clear) begin
+      slot_a[SLOT_BITS-1:DATA_BITS] <= '0;
+    end else if (reset || !slot_a_shown) begin
+      slot_a[SLOT_BITS-1:DATA_BITS] <= next_slot[SLOT_BITS-1:DATA_BITS];
     end
   end
 
   always_ff @(posedge free_clk) begin
     if (reset) begin
-      slot_b <= shown;
+      slot_b[DATA_BITS-1:0] <= shown[DATA_BITS-1:0];
     end else if (slot_a_shown) begin
-      slot_b <= next_slot;
+      slot_b[DATA_BITS-1:0] <= next_slot[DATA_BITS-1:0];
+    end
+    if (clear) begin
+      slot_b[SLOT_BITS-1:DATA_BITS] <= '0;
+    end else if (reset) begin
+      slot_b[SLOT_BITS-1:DATA_BITS] <= shown[SLOT_BITS-1:DATA_BITS];
+    end else if (slot_a_shown) begin
+      slot_b[SLOT_BITS-1:DATA_BITS] <= next_slot[SLOT_BITS-1:DATA_BITS];
     end
   end
 
@@ -550,6 +571,14 @@ module egress_port
     candidate_seen <= candidate_valid;
     terminating_seen <= terminating;
     reset_seen <= reset;
+    clear_seen <= clear;
+  end
+
+  // beat held across a core reset
+  // a last beat that was on the port during a core reset belongs to a frame whose entry the
+  // reset removed from sent_stream, so it must not advance sent_head when it is taken later
+  always_ff @(posedge free_clk) begin
+    held_reset_seen <= !clear_seen && (reset_seen || (held_reset_seen && !flip_seen));
   end
 
   // frames sent
@@ -558,7 +587,7 @@ module egress_port
   logic [1:0] sent_tail;
   logic frame_sent;
 
-  assign frame_sent = flip_seen && valid_seen && last_seen && !error_seen && !reset_seen;
+  assign frame_sent = flip_seen && valid_seen && last_seen && !error_seen && !reset_seen && !held_reset_seen;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -621,7 +650,7 @@ module egress_port
   // checks
   always @(posedge clk) begin
     if (check_enable) begin
-      assert (!(!reset_seen && valid_seen && flip_seen && !last_seen && !eg_valid))
+      assert (!(!reset_seen && !clear_seen && valid_seen && flip_seen && !last_seen && !eg_valid))
         else $error("idle beat inside a frame");
       assert (!(token_s4.valid && beat_count - 4'(consumed) == 4'(BEAT_DEPTH)))
         else $error("beat buffer overflow");

@@ -19,7 +19,7 @@ module four_state_tb;
   logic eg_last;
   logic eg_error;
   logic eg_valid;
-  logic eg_ready = 1'b1;
+  logic eg_ready = 1'b0;
 
   logic [63:0] ptp_time = 'x;
 
@@ -120,9 +120,12 @@ module four_state_tb;
   assign control = {csi_ready, eg_valid, eg_last, eg_error, irq, s_axil_awready, s_axil_wready,
                     s_axil_bvalid, s_axil_arready, s_axil_rvalid};
 
-  // both resets at their minimum length (16 clk cycles), then idle traffic
+  // both resets at their minimum length (16 clk cycles), then idle traffic. eg_ready stays low
+  // through the resets and rises some cycles later, as while the MAC's link is training, so that
+  // a beat left from power-up is not taken during the resets
   int reset_cycles = 16;
   int idle_cycles = 200;
+  int ready_delay = 20;
   int checked = 0;
   int unknown = 0;
 
@@ -131,8 +134,11 @@ module four_state_tb;
     repeat (reset_cycles) @(posedge clk);
     rst_n <= 1'b1;
     axi_rst_n <= 1'b1;
-    repeat (idle_cycles) begin
+    for (int idle = 0; idle < idle_cycles; idle++) begin
       @(negedge clk);
+      if (idle == ready_delay) begin
+        eg_ready = 1'b1;
+      end
       checked++;
       if ($isunknown(control)) begin
         unknown++;

@@ -12,6 +12,7 @@ module egress_bench;
   logic free_clk = 1'b0;
   logic clk;
   logic reset = 1'b1;
+  logic clear = 1'b0;
 
   logic record_write_valid = 1'b0;
   logic [7:0] record_write_address = '0;
@@ -76,6 +77,7 @@ module egress_bench;
     .clk(clk),
     .free_clk(free_clk),
     .reset(reset),
+    .clear(clear),
     .check_enable(1'b1),
     .record_write_valid(record_write_valid),
     .record_write_ready(base_record_write_ready),
@@ -109,6 +111,7 @@ module egress_bench;
     .clk(clk),
     .free_clk(free_clk),
     .reset(reset),
+    .clear(clear),
     .check_enable(1'b1),
     .record_write_valid(record_write_valid),
     .record_write_ready(grade_record_write_ready),
@@ -208,21 +211,39 @@ module egress_bench;
     eg_ready = $urandom_range(99) < ready_percent;
   endtask
 
-  // core reset, now and then in the middle of traffic
+  // core reset, now and then in the middle of traffic, and in about half of them the register-file
+  // reset too. as in the top level, the clear then starts a few cycles into the core reset and ends
+  // one cycle after it
   int resets = 0;
+  int clears = 0;
   int reset_left = 8;
   int reset_gap = 3000;
+  int reset_age = 0;
+  bit both_resets = 1'b0;
+  int reset_wait = 0;
+  bit last_wanted = 1'b0;
 
+  // half of the resets wait a while for a beat that the MAC holds, half of those for a last beat,
+  // so that held beats and frame counts across a reset are compared
   task automatic drive_reset();
     if (reset_left > 0) begin
       reset_left--;
     end else if (reset_gap > 0) begin
       reset_gap--;
+    end else if (reset_wait > 0 && !(base_eg_valid && !eg_ready && (base_eg_last || !last_wanted))) begin
+      reset_wait--;
     end else begin
-      reset_left = $urandom_range(1, 6);
+      reset_wait = $urandom_range(1) == 1 ? 2000 : 0;
+      last_wanted = $urandom_range(1) == 1;
+      reset_left = $urandom_range(1, 8);
       reset_gap = $urandom_range(200, 4000);
+      reset_age = 0;
+      both_resets = $urandom_range(1) == 1;
+      clears += int'(both_resets && reset_left >= 3);
       resets++;
     end
+    clear = reset && both_resets && reset_age >= 2;
+    reset_age += int'(reset);
     reset = reset_left > 0;
   endtask
 
@@ -274,11 +295,11 @@ module egress_bench;
       drive_reset();
     end
 
-    $display("%0d cycles: %0d beats, %0d frames, %0d cut by reset, %0d cycles held, %0d resets",
-             cycles, beats, frames, cut_frames, held_cycles, resets);
+    $display("%0d cycles: %0d beats, %0d frames, %0d cut by reset, %0d cycles held, %0d resets, %0d with both",
+             cycles, beats, frames, cut_frames, held_cycles, resets, clears);
     if (mismatches != 0) begin
       $error("ports differ in %0d cycles", mismatches);
-    end else if (frames < 20 || cut_frames == 0 || held_cycles < 1000 || resets == 0) begin
+    end else if (frames < 20 || cut_frames == 0 || held_cycles < 1000 || resets == 0 || clears == 0) begin
       $error("too little traffic to compare");
     end else begin
       $display("egress bench passed");

@@ -1,6 +1,7 @@
 module `WRAPPER (
   input clock_enable,
   input reset,
+  input clear,
   input record_write_valid,
   output record_write_ready,
   input [7:0] record_write_address,

@@ -3,6 +3,7 @@ module egress_miter
 (
   input  logic clk,
   input  logic reset,
+  input  logic clear,
   input  logic record_write_valid,
   input  logic [7:0] record_write_address,
   input  logic [63:0] record_write_data,
@@ -63,6 +64,7 @@ module egress_miter
     .clk(clk),
     .free_clk(clk),
     .reset(reset),
+    .clear(clear),
     .check_enable(1'b0),
     .record_write_valid(record_write_valid),
     .record_write_ready(base_record_write_ready),
@@ -96,6 +98,7 @@ module egress_miter
     .clk(clk),
     .free_clk(clk),
     .reset(reset),
+    .clear(clear),
     .check_enable(1'b0),
     .record_write_valid(record_write_valid),
     .record_write_ready(grade_record_write_ready),
