@@ -136,6 +136,13 @@ module camera_bridge_tb;
     for (int p = 0; p < 4; p++) csi_ready_level[p] = csi_ready[p];
   end
 
+  always @(negedge clk) begin
+    eg_valid_level = eg_valid;
+    eg_last_level = eg_last;
+    eg_error_level = eg_error;
+    eg_keep_level = eg_keep;
+  end
+
   // csiN_ready is low from edge f+3, f being the first edge that samples rst_n low, until core_ready. after rst_n is
   // seen high, core_reset lasts three more edges and the SA-state sweep 64, and the edge after them raises core_ready
   localparam int READY_LOW_AFTER_RESET = 3 + 64;
