@@ -27,7 +27,9 @@ rst_n (on clk) and axi_rst_n (on axi_clk) are active low and synchronous, and
 must be driven from flops of their own clock. rst_n must stay low for at least
 16 clk cycles and axi_rst_n for at least 8 axi_clk cycles. Either can be
 asserted alone at any time, or both together, and they can be released in
-either order. What a reset of one domain alone does is given in the
+either order. At power-up the two must overlap. Only both resets together clear
+the egress output, and the overlap keeps every beat off the port until a frame
+is built. What each reset does alone, and both together, is given in the
 camera_bridge specification (section Clocks and resets).
 
 After rst_n the block needs 64 more clk cycles to clear its SA table, and
@@ -413,7 +415,8 @@ input up to the next packet end.
 Software bring-up
 =================
 
-#. Release axi_rst_n and rst_n after their minimum lengths.
+#. At power-up, assert rst_n and axi_rst_n so that they overlap, and release
+   them after their minimum lengths.
 #. Poll STATUS until core_in_reset is 0 and core_ready is 1.
 #. Write STREAM_CFG for each stream in use (payload size and priority).
 #. Write the descriptor words of each stream in use, each by DESC_LO, DESC_HI

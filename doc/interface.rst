@@ -90,7 +90,8 @@ Ports
      - out
      - 1
      - clk
-     - beat valid, never withdrawn before the beat is taken
+     - beat valid, withdrawn before the beat is taken only by both resets
+       together
    * - eg_ready
      - in
      - 1
@@ -232,9 +233,10 @@ WC payload bytes only. The check value for the ASCII bytes "123456789" is
 Each virtual channel keeps its frame number, its capture time and a line number
 that is 0 for the first long packet after frame start and rises by one for each
 long packet. The capture time is the value on ptp_time two clk cycles before the
-cycle in which the frame start word is accepted. A long packet on a virtual
-channel that has not seen a frame start since reset or since its port was
-enabled is accepted and discarded.
+cycle in which the frame start word is accepted. A frame end closes its virtual
+channel's frame, and that channel's long packets are then accepted and discarded
+until its next frame start. The same holds for every virtual channel after a
+core reset, and for a port's channels when the port is enabled.
 
 Errors and resynchronisation
 ----------------------------
@@ -242,18 +244,20 @@ Errors and resynchronisation
 * A long packet with a CRC error is counted in CRC_ERRORS of its port. Its
   fragments already closed are sent, and its last fragment, which is closed only
   after the CRC check, is dropped, counted in the stream's FRAMES_DROPPED, and
-  still consumes its AVTP sequence number.
+  still consumes its AVTP sequence number. A discarded long packet is not
+  checked, so it is never counted in CRC_ERRORS.
 * A packet whose csiN_last comes earlier or later than WC + 2 bytes ends at
   csiN_last and is treated as a CRC error. Bytes after WC + 2 are ignored.
-* After a core reset, and when a port is disabled, the ingress discards input up
-  to and including the first accepted word with csiN_last, and takes the next
-  word as a packet header. Each virtual channel then discards long packets until
-  its next frame start.
-* A disabled port (port_enable[p] = 0) keeps csiN_ready high once the core is out
-  of reset and initialised, and discards everything from its next packet header
-  on.
+* After a core reset, and when a port is enabled again, the ingress discards
+  input up to and including the first accepted word with csiN_last, and takes
+  the next word as a packet header.
+* When a port is disabled (port_enable[p] = 0), a packet that already has a
+  buffer is completed. Everything after it is discarded without a count or a
+  sequence number, including a packet still waiting for a buffer. After that
+  packet, a disabled port keeps csiN_ready high from core_ready on.
 
-csiN_ready is low while the core is in reset, until core_ready, and while the
+csiN_ready is low at every clk edge from the one at which a core reset first
+acts until core_ready (specification, section Clocks and resets), and while the
 ingress needs a buffer and neither of its port's two buffers is free. A word
 every cycle is accepted at full rate while a buffer is free.
 
@@ -262,27 +266,31 @@ Egress output
 
 A frame is sent as consecutive beats, byte 0 of the frame in byte lane 0 of the
 first beat. eg_keep is all ones on every beat but the last. Once eg_valid is
-raised for a beat, the beat stays valid and unchanged until eg_ready takes it,
-and the frame has no idle cycle between its beats. The egress starts a frame
-only when its ICV is already computed. The ICV follows the last payload byte in
-the same beat or the next.
+raised for a beat, the beat stays valid and unchanged until eg_ready takes it
+or both resets clear the output, and the frame has no idle cycle between its
+beats. The egress starts a frame only when its ICV is already computed. The ICV
+follows the last payload byte in the same beat or the next.
 
 The path from the CSI-2 ports to the egress runs on clk alone, so a frame that
 enters an idle bridge (nothing in flight and eg_ready high) leaves after the
 same number of cycles whether it enters in an even or an odd clk cycle.
 
-A core reset in the middle of a frame ends it with one beat that carries eg_last
-and eg_error, held until taken, so the MAC discards the frame. A beat already
-valid when the reset comes is first held until it is taken. eg_error is never
-set otherwise.
+A core reset alone in the middle of a frame ends it with one beat that carries
+eg_last, eg_error, eg_keep 8'h01 and zero data, held until taken, so the MAC
+discards the frame. A beat already valid when the reset comes is first held
+until it is taken, and if it is a frame's last beat, that frame is not counted
+in FRAMES_SENT. eg_error is never set otherwise. Both resets together clear the
+output, and a frame that they cut gets no error beat (specification, section
+Clocks and resets).
 
 Registers
 =========
 
 The registers are 32 bits wide at byte addresses in a 16-bit space, on the
-axi_clk domain. Reads of unmapped addresses return 0 with OKAY, and writes to
-them are ignored with OKAY. A byte lane whose strobe is 0 keeps its old value,
-for command and key registers too.
+axi_clk domain. Address bits [1:0] are ignored. Reads of unmapped addresses
+return 0 with OKAY, and writes to them are ignored with OKAY. Bits without a
+field read 0 and ignore writes. A byte lane whose strobe is 0 keeps its old
+value, for command and key registers too.
 
 .. list-table::
    :header-rows: 1
@@ -341,28 +349,29 @@ for command and key registers too.
    * - 0x0050
      - SCI_LO
      - RW
-     - SCI[31:0]
+     - SCI[31:0], reset 0
    * - 0x0054
      - SCI_HI
      - RW
-     - SCI[63:32]
+     - SCI[63:32], reset 0
    * - 0x0058
      - PN_INIT
      - RW
-     - initial next_pn for INSTALL
+     - initial next_pn for INSTALL, reset 0
    * - 0x0060
      - DESC_LO
      - RW
-     - descriptor word [31:0]
+     - descriptor word [31:0], reset 0
    * - 0x0064
      - DESC_HI
      - RW
-     - descriptor word [63:32]
+     - descriptor word [63:32], reset 0
    * - 0x0070
      - COMMAND
      - RW
-     - write: [2:0] opcode, [14:8] argument. read: [2:0] last opcode, [14:8]
-       last argument, [16] busy, [17] last command aborted by a core reset
+     - write: [2:0] opcode, [14:8] argument. read: [2:0] opcode and [14:8]
+       argument of the last command started, [16] busy, [17] last command
+       aborted by a core reset
    * - 0x0100 + 4s
      - FRAMES_SENT[s]
      - RO
@@ -412,9 +421,10 @@ written by DESC_WRITE. Byte k of a word is bits [8k+7:8k].
 Commands
 ========
 
-A command is started by a write of its opcode and argument to COMMAND. The
-payload registers (KEY0 to KEY3, SCI_LO, SCI_HI, PN_INIT, DESC_LO, DESC_HI) must
-be written first.
+A command is started by a write to COMMAND, with the opcode and argument that
+the register holds after the write's byte strobes, so a write without strobe 0
+repeats the last opcode. The payload registers (KEY0 to KEY3, SCI_LO, SCI_HI,
+PN_INIT, DESC_LO, DESC_HI) must be written first.
 
 .. list-table::
    :header-rows: 1
@@ -543,8 +553,9 @@ Where requests meet
        and not yet handed to the encapsulator uses the SA (waiting for or in the
        AES, or in the context FIFO). A frame's mask and H travel with its
        context from then on, so the memory write cannot reach it, and the
-       command may complete before the ICVs of such frames are computed. A frame
-       that would use the SA is held, and the frames behind it wait in order.
+       command may complete before the ICVs of such frames are computed. It may
+       also wait for frames of the SA that are being hashed. A frame that would
+       use the SA is held, and the frames behind it wait in order.
        Frames in flight finish under the old key, and frames assigned after
        completion use the new one.
    * - SWITCH and a frame being assigned

@@ -212,10 +212,13 @@ a transfer while the logic behind it is in reset.
 
 A core reset alone (rst_n) does the following.
 
-* csiN_ready falls and stays low until the SA-state sweep has finished.
-* A frame on the egress port is ended by one beat that carries eg_last and
-  eg_error, held until eg_ready takes it. A beat already presented stays valid
-  and unchanged until taken.
+* csiN_ready is already low at the clk edge at which core_reset first acts
+  (the third clk edge after rst_n is first sampled low), and stays low until
+  the SA-state sweep has finished. A word presented in that time is taken after
+  the sweep.
+* A frame cut on the egress port is ended by one error beat, and a beat already
+  presented is held until taken (interface specification, section Egress
+  output).
 * The core drops cmd_ack. The register file sees core_in_reset, drops cmd_req,
   marks the command aborted (COMMAND bit 17) and accepts no new command until
   the core is out of reset and core_ready.
@@ -225,19 +228,24 @@ A core reset alone (rst_n) does the following.
 * After the reset the SA context unit writes all 64 u_sa_state words to zero
   (64 cycles) and then raises core_ready. Software must install the SAs again.
 * The AVTP sequence numbers restart at 0, the active AN of every stream is 0,
-  and every ingress discards input up to and including the first accepted word
-  with csiN_last, then treats the next word as a packet header. Each virtual
-  channel discards long packets until its next frame start.
+  and every ingress resynchronises to the next packet and frame start
+  (interface specification, sections Packets and Errors and
+  resynchronisation).
 
 A register-file reset alone (axi_rst_n) does the following.
 
 * The AXI ready outputs fall, and every register, counter and IRQ flag returns
-  to its reset value. CONTROL.port_enable becomes 0, so every ingress discards
-  input from its next packet header on.
+  to its reset value. CONTROL.port_enable becomes 0, which disables every port
+  (interface specification, section Errors and resynchronisation).
 * The register file leaves reset with cmd_req low and reports busy until it sees
   cmd_ack low. The core completes a command that it has started, without
   acknowledging it.
 * The core, its SA tables and the frames in flight are not affected.
+
+Both resets together (rst_n and axi_rst_n asserted together, as at power-up) do
+what each does alone, except at the egress port. eg_valid, eg_last, eg_error
+and eg_keep go low at the first clk edge at which both resets are in effect,
+and a frame cut on the port is not ended with an error beat.
 
 Modes
 =====
@@ -268,9 +276,9 @@ Streams and fragments
 The stream number is {port[1:0], vc[1:0]}, which gives 16 streams. Packets of
 different virtual channels never interleave inside one long packet. Each stream
 has a payload size P, a multiple of 8 bytes from 88 to 1,440. A register value
-outside that range is clamped, and its low three bits are ignored. A frame of
-1,440 payload bytes with its FCS is 1,518 bytes, within the 1,522 allowed for a
-tagged frame.
+outside that range is clamped, and its low three bits are ignored. A line is cut
+with the payload size in use when its header is taken. A frame of 1,440 payload
+bytes with its FCS is 1,518 bytes, within the 1,522 allowed for a tagged frame.
 
 A line of WC payload bytes is cut into fragments by this rule, in which
 "remaining" is the number of bytes of the line not yet assigned.
@@ -287,6 +295,11 @@ throughput. Every fragment but the last of a line is a
 multiple of 8 bytes. A line shorter than 88 bytes is sent as it is, which costs
 only throughput. For example, a 2,900-byte line at P = 1,440 gives fragments of
 1,440, 736 and 724 bytes.
+
+A long packet with WC = 0 makes no fragment, no frame and no sequence number,
+and counts as a line. Its CRC is checked as for any long packet, so its two CRC
+bytes must be FF FF (the seed) and csiN_last must come exactly WC + 2 = 2 bytes
+after the header. Otherwise it counts in CRC_ERRORS and sets CRC_ERROR.
 
 Minimum payload
 ---------------
@@ -334,7 +347,8 @@ significant byte first unless stated.
      - TCI and AN: 0x20 or AN (SC = 1, E = 0, C = 0)
    * - 15
      - 1
-     - short length, 0x00
+     - short length (SL): 30 + P when P is 1 to 17 (Secure Data of fewer than
+       48 octets), else 0x00
    * - 16
      - 4
      - PN
@@ -374,7 +388,7 @@ significant byte first unless stated.
      - line number
    * - 52
      - 1
-     - fragment index within the line, from 0
+     - fragment index within the line, from 0, modulo 256
    * - 53
      - 1
      - flags, bit 0 set on the last fragment of its line
@@ -465,10 +479,9 @@ A frame takes its SA from the stream's active AN when the SA context unit
 accepts it. The commands act as follows.
 
 * INSTALL(sa) holds any new frame that would use the SA, with the frames
-  behind it, and waits until no frame in flight uses the SA (accepted by the SA
-  context unit, waiting for or in the AES, in the context FIFO, or being hashed
-  until its ICV is computed). It then computes H on
-  the AES, writes u_sa_key = {H, K} and u_sa_state = {valid = 1, next_pn =
+  behind it, and waits for the frames in flight on the SA as the interface
+  specification gives (section Where requests meet). It then computes H on the
+  AES, writes u_sa_key = {H, K} and u_sa_state = {valid = 1, next_pn =
   PN_INIT, SCI}, and clears the stream's EXHAUSTED bit if the SA is the active
   one.
 * INVALIDATE(sa) waits in the same way and then clears the valid bit by a
@@ -629,12 +642,18 @@ P + 58 + 16 + 4 (FCS) + 20 (preamble and inter-frame gap) bytes on the line.
      - 492.2
      - 23.4
 
-csiN_ready stays high while the ports' total payload rate stays below the line's
-payload rate at the configured payload sizes and every port's camera takes at
-least four line times of its frames to fill a buffer. Four cameras of 5.5 Gb/s
-(22 Gb/s) therefore need payloads of at least 720 bytes, and 1,440 bytes leave
-6% of margin. What the receive controller must buffer when csiN_ready falls is
-given in the integration notes.
+The ports' total payload rate must stay below the line's payload rate at the
+configured payload sizes, or the buffers fill faster than the line empties
+them. Four cameras of 5.5 Gb/s (22 Gb/s) therefore need payloads of at least
+720 bytes, and 1,440 bytes leave 6% of margin.
+
+Below that rate csiN_ready can still fall when the ports close their buffers
+together, because a port's buffer is held while the frames that go ahead of it
+in the round are hashed and sent. With four 5.5 Gb/s cameras in step, sending
+2,880-byte lines at P = 1,440, csiN_ready of the last port in the round is low
+for 11,946 of 100,000 cycles, in stalls of up to 265 cycles once a line, and
+the other ports do not stall. Such stalls lie within the receive controller's
+buffer given in the integration notes.
 
 Timing plan
 ===========
@@ -1149,9 +1168,9 @@ therefore be asserted after power-up before the first frame is taken, as
 PN_THRESHOLD already requires in the ECO revision.
 
 With both resets together, AUTO_SWITCH returns to 1 as in a register-file
-reset, and the core is reset as in a core reset. The minimum reset lengths are
-those of the base revision, since AUTO_SWITCH takes the reset at its first clk
-edge.
+reset, and the rest is as the section Clocks and resets gives for both resets
+together. The minimum reset lengths are those of the base revision, since
+AUTO_SWITCH takes the reset at its first clk edge.
 
 Timing of the new paths
 -----------------------

@@ -99,7 +99,8 @@ registered terminating, eg_valid and eg_last with that flip.
 The select flips when eg_ready is high or eg_valid is low. In core reset slot a takes the next
 beat and slot b the shown one, and the select shows slot a when it flips and slot b otherwise. A
 held beat therefore stays unchanged through a reset, as in the base, and the select registers
-agree after the first cycle of reset. Neither design clears its output stage at reset.
+agree after the first cycle of reset. Neither design clears its output stage in a core reset
+alone.
 
 The ports behave exactly as the base's, cycle for cycle, and the interface specification applies
 unchanged. The eg_ outputs come from a two-input AND-OR of registers rather than from one
