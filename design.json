@@ -68,7 +68,7 @@
       "+test=min_payload",
       "+test=slow_mac",
       "+test=random_ready +seed=2",
-      "+test=stream_order",
+      "+test=stream_order,cameras_in_step",
       "+test=pn_exhaustion",
       "+test=resets +seed=3 +verilator+rand+reset+2",
       "+test=crc_error",

@@ -10,7 +10,7 @@ index 921196d..c144f3e 100644
 -      "+test=min_payload",
 -      "+test=slow_mac",
 -      "+test=random_ready +seed=2",
--      "+test=stream_order",
+-      "+test=stream_order,cameras_in_step",
 -      "+test=pn_exhaustion",
 -      "+test=resets +seed=3 +verilator+rand+reset+2",
 -      "+test=crc_error",
@@ -22,7 +22,7 @@ index 921196d..c144f3e 100644
 +      "+test=min_payload +revision=eco",
 +      "+test=slow_mac,pn_exhaustion +revision=eco",
 +      "+test=random_ready +seed=2 +revision=eco",
-+      "+test=stream_order +revision=eco",
++      "+test=stream_order,cameras_in_step +revision=eco",
 +      "+test=resets +seed=3 +verilator+rand+reset+2 +revision=eco",
 +      "+test=crc_error +revision=eco",
 +      "+test=presentation_time +revision=eco",

@@ -550,6 +550,226 @@ package camera_bridge_tests_pkg;
       drain();
     endtask
 
+    // four cameras at 5.5 Gb/s into the 25 Gb/s line, csiN_ready stalls measured at each port
+    localparam real CAMERA_GBPS = 5.5;
+    localparam real LINE_GBPS = 25.0;
+    localparam int LINE_OVERHEAD_BYTES = 24;
+    localparam int CAMERA_LINE_BYTES = 2880;
+    localparam int CAMERA_PAYLOAD_BYTES = 1440;
+    localparam int CAMERA_FRAME_LINES = 4;
+    localparam int CAMERA_WINDOW = 100000;
+    localparam int RECEIVE_BUFFER_BYTES = 2400;
+
+    csi_word paced [4][$];
+    int camera_frames [4];
+    int camera_lines [4];
+    bit line_paced;
+
+    // the words that the packet functions put on a port, held back for the camera's own pace
+    function automatic void hold_new_words(int port, int mark);
+      for (int k = mark; k < csi_queue[port].size(); k++) paced[port].push_back(csi_queue[port][k]);
+      while (csi_queue[port].size() > mark) void'(csi_queue[port].pop_back());
+    endfunction
+
+    // frames of four lines, each frame on the port's next virtual channel
+    function automatic void camera_line(int port);
+      int mark;
+      int vc;
+      mark = csi_queue[port].size();
+      vc = camera_frames[port] % 4;
+      if (camera_lines[port] == 0) send_frame_start(port, vc, 16'(camera_frames[port] + 1));
+      send_line(port, vc, CAMERA_LINE_BYTES);
+      camera_lines[port]++;
+      if (camera_lines[port] == CAMERA_FRAME_LINES) begin
+        send_frame_end(port, vc);
+        camera_frames[port]++;
+        camera_lines[port] = 0;
+      end
+      hold_new_words(port, mark);
+    endfunction
+
+    function automatic void camera_stop(int port);
+      int mark;
+      mark = csi_queue[port].size();
+      if (camera_lines[port] != 0) send_frame_end(port, camera_frames[port] % 4);
+      camera_lines[port] = 0;
+      hold_new_words(port, mark);
+    endfunction
+
+    // the mac takes beats at the line's rate while at most 8 bytes wait for the line, and a frame costs its own
+    // bytes and 24 more for FCS, preamble and gap. the egress never idles inside a frame, so every ready cycle
+    // there takes a beat.
+    task automatic pace_mac();
+      real waiting_bytes;
+      real bytes_per_cycle;
+      bit ready;
+      bit was_in_frame;
+      int frames_seen;
+      int beats;
+
+      bytes_per_cycle = LINE_GBPS * period_ns / 8.0;
+      waiting_bytes = 0.0;
+      ready = 1'b1;
+      mac_mode = MAC_ALWAYS;
+      was_in_frame = mac_in_frame;
+      frames_seen = board.frames.size();
+      beats = 0;
+      while (line_paced) begin
+        @(posedge vif.clk);
+        if (ready && (was_in_frame || mac_in_frame || board.frames.size() != frames_seen)) begin
+          beats++;
+          waiting_bytes += 8.0;
+        end
+        if (board.frames.size() != frames_seen) begin
+          frames_seen = board.frames.size();
+          waiting_bytes += real'(HEADER_BYTES + board.frames[frames_seen - 1].payload_bytes + ICV_BYTES
+                                 + LINE_OVERHEAD_BYTES - 8 * beats);
+          beats = 0;
+        end
+        waiting_bytes = waiting_bytes > bytes_per_cycle ? waiting_bytes - bytes_per_cycle : 0.0;
+        ready = waiting_bytes <= 8.0;
+        mac_mode = ready ? MAC_ALWAYS : MAC_STOPPED;
+        was_in_frame = mac_in_frame;
+      end
+      mac_mode = MAC_ALWAYS;
+    endtask
+
+    // the cameras start 3 cycles apart, or at random points of a line with +phases=random
+    task automatic test_cameras_in_step();
+      string phases;
+      real bits_per_cycle;
+      real credit [4];
+      int start [4];
+      int line_cycles;
+      int stall_limit;
+      int low_cycles [4];
+      int stall_cycles [4];
+      int stalls [4];
+      int longest [4];
+      int stall_run [4];
+      int peak_words [4];
+      int frames_at_end;
+      int drain_limit;
+      longint unsigned drain_cycles;
+      longint unsigned window_end;
+      bit sending;
+
+      bring_up();
+      for (int s = 0; s < 16; s++) begin
+        configure_stream(s, CAMERA_PAYLOAD_BYTES);
+        install_random_sa(s, 0, random32() >> 1);
+      end
+      enable_ports(4'hf);
+      rebase_counters();
+      while (sources_busy()) wait_cycles(10);
+
+      // rates and the receive controller's 2.4 KB in clk cycles
+      bits_per_cycle = CAMERA_GBPS * period_ns;
+      line_cycles = int'((CAMERA_LINE_BYTES + 13) / 8 * 64.0 / bits_per_cycle);
+      stall_limit = int'($floor(RECEIVE_BUFFER_BYTES * 8.0 / bits_per_cycle));
+
+      // after the window, the line in progress and then the eight buffers' frames on the line
+      drain_limit = line_cycles + int'(8 * (HEADER_BYTES + CAMERA_PAYLOAD_BYTES + ICV_BYTES + LINE_OVERHEAD_BYTES) * 8.0
+                                       / (LINE_GBPS * period_ns));
+      if (!$value$plusargs("phases=%s", phases)) phases = "step";
+      for (int p = 0; p < 4; p++) begin
+        start[p] = phases == "random" ? $urandom_range(line_cycles - 1) : 3 * p;
+        credit[p] = 64.0 - bits_per_cycle;
+        camera_frames[p] = 0;
+        camera_lines[p] = 0;
+        low_cycles[p] = 0;
+        stall_cycles[p] = 0;
+        stalls[p] = 0;
+        longest[p] = 0;
+        stall_run[p] = 0;
+        peak_words[p] = 0;
+      end
+      $display("cameras_in_step: cameras start at cycles %0d %0d %0d %0d, a line every %0d cycles", start[0], start[1],
+               start[2], start[3], line_cycles);
+
+      line_paced = 1'b1;
+      fork
+        pace_mac();
+      join_none
+
+      // words leave each camera at its rate, one every 11.64 cycles at 1 GHz
+      sending = 1'b1;
+      for (int step = 0; sending; step++) begin
+        @(posedge vif.clk);
+        sending = step < CAMERA_WINDOW;
+        for (int p = 0; p < 4; p++) begin
+          if (step < CAMERA_WINDOW) begin
+            if (csi_ready_level[p] !== 1'b1) low_cycles[p]++;
+            if (csi_busy[p] && csi_ready_level[p] !== 1'b1) begin
+              stall_cycles[p]++;
+              stall_run[p]++;
+              if (stall_run[p] == 1) stalls[p]++;
+              if (stall_run[p] > longest[p]) longest[p] = stall_run[p];
+            end else begin
+              stall_run[p] = 0;
+            end
+            if (csi_queue[p].size() + csi_busy[p] > peak_words[p]) peak_words[p] = csi_queue[p].size() + csi_busy[p];
+          end
+          if (step == CAMERA_WINDOW) camera_stop(p);
+
+          if (step >= start[p]) begin
+            credit[p] += bits_per_cycle;
+            if (credit[p] >= 64.0) begin
+              if (paced[p].size() == 0 && step < CAMERA_WINDOW) camera_line(p);
+              if (paced[p].size() > 0) begin
+                csi_queue[p].push_back(paced[p].pop_front());
+                credit[p] -= 64.0;
+              end
+            end
+          end
+          if (paced[p].size() > 0) sending = 1'b1;
+        end
+        if (step == CAMERA_WINDOW) begin
+          window_end = cycle;
+          frames_at_end = board.frames.size();
+        end
+      end
+
+      // what the buffers hold at the end must leave at the line's rate
+      drain(20000);
+      line_paced = 1'b0;
+      wait_cycles(2);
+      if (board.frames.size() == 0) begin
+        fail("no frame left the block");
+        return;
+      end
+      drain_cycles = board.frames[board.frames.size() - 1].last_beat - window_end;
+      $display("cameras_in_step: %0d frames in the window, %0d after it, the last beat %0d cycles after the window",
+               frames_at_end, board.frames.size() - frames_at_end, drain_cycles);
+      if (drain_cycles > drain_limit) begin
+        fail($sformatf("the last frame left %0d cycles after the window, more than the %0d of a line and eight frames",
+                       drain_cycles, drain_limit));
+      end
+      for (int s = 0; s < 16; s++) begin
+        if (board.dropped[s] != 0 || board.sent[s] != board.generated[s]) begin
+          fail($sformatf("stream %0d: %0d fragments in, %0d frames sent, %0d dropped", s, board.generated[s],
+                         board.sent[s], board.dropped[s]));
+        end
+      end
+
+      for (int p = 0; p < 4; p++) begin
+        $display("cameras_in_step: csi%0d_ready low in %0d of %0d cycles, %0d of them with a word waiting", p,
+                 low_cycles[p], CAMERA_WINDOW, stall_cycles[p]);
+        $display("cameras_in_step: csi%0d %0d stalls of up to %0d cycles, at most %0d bytes waiting", p, stalls[p],
+                 longest[p], 8 * peak_words[p]);
+        $display("FIGURE csi%0d_stall_cycles %0d", p, stall_cycles[p]);
+        $display("FIGURE csi%0d_longest_stall %0d", p, longest[p]);
+        if (longest[p] > stall_limit) begin
+          fail($sformatf("csi%0d_ready stalled a word for %0d cycles, more than the %0d in which a camera fills %0d bytes",
+                         p, longest[p], stall_limit, RECEIVE_BUFFER_BYTES));
+        end
+        if (8 * peak_words[p] > RECEIVE_BUFFER_BYTES) begin
+          fail($sformatf("%0d bytes waited at port %0d, more than the receive controller's %0d", 8 * peak_words[p], p,
+                         RECEIVE_BUFFER_BYTES));
+        end
+      end
+    endtask
+
     // register traffic beside the data path
     task automatic exercise_registers(int count);
       logic [15:0] addresses [$];
@@ -2943,6 +3163,7 @@ package camera_bridge_tests_pkg;
         "workload": test_workload();
         "min_payload": test_min_payload();
         "slow_mac": test_slow_mac();
+        "cameras_in_step": test_cameras_in_step();
         "random_ready": test_random_ready();
         "stream_order": test_stream_order();
         "pn_exhaustion": test_pn_exhaustion();

@@ -8,7 +8,7 @@
 -      "+test=min_payload +revision=eco",
 -      "+test=slow_mac,pn_exhaustion +revision=eco",
 -      "+test=random_ready +seed=2 +revision=eco",
--      "+test=stream_order +revision=eco",
+-      "+test=stream_order,cameras_in_step +revision=eco",
 -      "+test=resets +seed=3 +verilator+rand+reset+2 +revision=eco",
 -      "+test=crc_error +revision=eco",
 -      "+test=presentation_time +revision=eco",
@@ -20,7 +20,7 @@
 +      "+test=min_payload +revision=mfix",
 +      "+test=slow_mac,pn_exhaustion +revision=mfix",
 +      "+test=random_ready +seed=2 +revision=mfix",
-+      "+test=stream_order +revision=mfix",
++      "+test=stream_order,cameras_in_step +revision=mfix",
 +      "+test=resets +seed=3 +verilator+rand+reset+2 +revision=mfix",
 +      "+test=crc_error +revision=mfix",
 +      "+test=presentation_time,rekey +revision=mfix",
