@@ -650,10 +650,10 @@ them. Four cameras of 5.5 Gb/s (22 Gb/s) therefore need payloads of at least
 Below that rate csiN_ready can still fall when the ports close their buffers
 together, because a port's buffer is held while the frames that go ahead of it
 in the round are hashed and sent. With four 5.5 Gb/s cameras in step, sending
-2,880-byte lines at P = 1,440, csiN_ready of the last port in the round is low
-for 11,946 of 100,000 cycles, in stalls of up to 265 cycles once a line, and
-the other ports do not stall. Such stalls lie within the receive controller's
-buffer given in the integration notes.
+2,880-byte lines at P = 1,440 to a 25 Gb/s MAC, the last port in the round
+waits for 11,916 of 100,000 cycles, in stalls of up to 269 cycles once a
+fragment, and the other ports do not stall (test cameras_in_step). Such stalls
+lie within the receive controller's buffer given in the integration notes.
 
 Timing plan
 ===========
