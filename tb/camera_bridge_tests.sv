@@ -625,6 +625,9 @@ package camera_bridge_tests_pkg;
         seen_sizes[s].sort();
         if (seen_sizes[s] != expected_sizes[s]) begin
           fail($sformatf("stream %0d: payloads of %p bytes left, expected %p", s, seen_sizes[s], expected_sizes[s]));
+        end
+      end
+    endtask
 
     // four cameras at 5.5 Gb/s into the 25 Gb/s line, csiN_ready stalls measured at each port
     localparam real CAMERA_GBPS = 5.5;
@@ -3521,8 +3524,8 @@ package camera_bridge_tests_pkg;
         "workload": test_workload();
         "min_payload": test_min_payload();
         "slow_mac": test_slow_mac();
-        "short_length": test_short_length();
         "cameras_in_step": test_cameras_in_step();
+        "short_length": test_short_length();
         "random_ready": test_random_ready();
         "stream_order": test_stream_order();
         "pn_exhaustion": test_pn_exhaustion();
