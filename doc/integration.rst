@@ -397,8 +397,9 @@ empty cells, and the abstract's obstructions over them come from the SRAMs' own 
 Receive controllers
 ===================
 
-A port's ingress stalls (csiN_ready low) only when it needs a buffer and both of
-its port's buffers are still in use. A buffer is in use from its first word
+A port's ingress stalls (csiN_ready low) when it needs a buffer and both of its
+port's buffers are still in use, and briefly behind a run of failed long
+packets with WC = 0, whose CRC errors are counted one every two cycles. A buffer is in use from its first word
 until its frame has left on the egress port. With all ports in one priority
 class and the line saturated, a port's oldest buffer leaves after at most seven
 frames on the line: its own and at most two of each other port. At 1,440-byte

@@ -257,9 +257,11 @@ Errors and resynchronisation
   packet, a disabled port keeps csiN_ready high from core_ready on.
 
 csiN_ready is low at every clk edge from the one at which a core reset first
-acts until core_ready (specification, section Clocks and resets), and while the
-ingress needs a buffer and neither of its port's two buffers is free. A word
-every cycle is accepted at full rate while a buffer is free.
+acts until core_ready (specification, section Clocks and resets), while the
+ingress needs a buffer and neither of its port's two buffers is free, and while
+the header of a failed long packet with WC = 0 waits for two CRC error events of
+its port to be counted. A word every cycle is accepted at full rate while a
+buffer is free.
 
 Egress output
 =============

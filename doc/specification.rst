@@ -243,9 +243,13 @@ A register-file reset alone (axi_rst_n) does the following.
 * The core, its SA tables and the frames in flight are not affected.
 
 Both resets together (rst_n and axi_rst_n asserted together, as at power-up) do
-what each does alone, except at the egress port. eg_valid, eg_last, eg_error
-and eg_keep go low at the first clk edge at which both resets are in effect,
-and a frame cut on the port is not ended with an error beat.
+what each does alone, except at the egress port. From the clk edge after the
+first one at which core_reset and axi_reset are both in effect until one clk
+cycle after either ends, eg_valid, eg_last, eg_error and eg_keep are 0 whatever
+eg_ready does. A beat on the port is withdrawn without being taken, and a frame
+that the resets cut gets no error beat unless the MAC takes it in the first
+cycles of the core reset, before the register-file reset is in effect. After
+the resets no beat is presented until a frame has been built.
 
 Modes
 =====
@@ -1391,6 +1395,33 @@ reference model, not from the RTL. It has these runs.
        from idle in even and odd cycles, scan_en high during a descriptor
        write, and two fragments on every port taken into its two buffers at
        full rate while the MAC is stopped
+   * - cameras_in_step
+     - four 5.5 Gb/s cameras in step at P = 1,440 into a 25 Gb/s MAC with 24
+       bytes of line overhead a frame: csiN_ready stalls against the receive
+       controller's buffer, the bytes waiting at each port and the drain
+   * - power_up_ready_low
+     - both resets from a random power-up state with eg_ready low through them
+       and for 100 cycles after: no beat until a frame is built
+   * - held_last_reset
+     - a last beat held through a core reset and taken after it, then frames
+       of another stream, counted in FRAMES_SENT on their own stream
+   * - empty_packet
+     - long packets with WC = 0 on ports 1 and 2, good, with a bad CRC, three
+       bytes long and one byte short, each followed by a line
+   * - short_length
+     - SL against 30 + P for payloads of 1, 17, 18 and 1,440 bytes and the
+       41-byte last fragment of an 89-byte line, with the ICV recomputed over
+       each frame as sent
+   * - reset_ready
+     - a core reset placed around the edge at which a waiting line header or
+       frame start would be taken, and in steady traffic: no word taken from
+       the edge at which the reset acts, and the frame start after the reset
+       kept
+
+The sign-off command allows twelve runs, so some runs share one simulation:
+stream_order with cameras_in_step, power_up_ready_low with held_last_reset,
+crc_error and empty_packet from a random start, presentation_time with
+short_length, and corner_cases with reset_ready.
 
 Known mutant survivors
 ----------------------
