@@ -1,18 +1,26 @@
 name,figure,value
+camera_bridge,bench_csi0_longest_stall,0
+camera_bridge,bench_csi0_stall_cycles,0
+camera_bridge,bench_csi1_longest_stall,0
+camera_bridge,bench_csi1_stall_cycles,0
+camera_bridge,bench_csi2_longest_stall,0
+camera_bridge,bench_csi2_stall_cycles,0
+camera_bridge,bench_csi3_longest_stall,269
+camera_bridge,bench_csi3_stall_cycles,11916
 camera_bridge,bench_cycles,11672
 camera_bridge,bench_hashed_gbps,32
-camera_bridge,cell_area_um2,10172.7
+camera_bridge,cell_area_um2,10193.2
 camera_bridge,core_area_um2,36532.1
 camera_bridge,die_area_um2,38582.6
 camera_bridge,excepted_endpoints,0
 camera_bridge,exceptions,2
-camera_bridge,hold_slack_ns,0.003707
+camera_bridge,hold_slack_ns,0.003731
 camera_bridge,period_ns,1
-camera_bridge,power_mw,84.7585
-camera_bridge,setup_slack_ns,0.05373
-camera_bridge,synth_cells,55040
-camera_bridge,timed_endpoints,63930
-camera_bridge,wire_length_um,523201
+camera_bridge,power_mw,84.7492
+camera_bridge,setup_slack_ns,0.065996
+camera_bridge,synth_cells,55163
+camera_bridge,timed_endpoints,63984
+camera_bridge,wire_length_um,531037
 camera_bridge_1g2,bench_cycles,11672
 camera_bridge_1g2,bench_hashed_gbps,38.402
 camera_bridge_1g2,cell_area_um2,10287.2
@@ -55,17 +63,25 @@ camera_bridge_mfix,setup_slack_ns,0.035618
 camera_bridge_mfix,synth_cells,55165
 camera_bridge_mfix,timed_endpoints,63946
 camera_bridge_mfix,wire_length_um,528904
+camera_bridge_tall,bench_csi0_longest_stall,0
+camera_bridge_tall,bench_csi0_stall_cycles,0
+camera_bridge_tall,bench_csi1_longest_stall,0
+camera_bridge_tall,bench_csi1_stall_cycles,0
+camera_bridge_tall,bench_csi2_longest_stall,0
+camera_bridge_tall,bench_csi2_stall_cycles,0
+camera_bridge_tall,bench_csi3_longest_stall,269
+camera_bridge_tall,bench_csi3_stall_cycles,11916
 camera_bridge_tall,bench_cycles,11672
 camera_bridge_tall,bench_hashed_gbps,32
-camera_bridge_tall,cell_area_um2,10222.2
+camera_bridge_tall,cell_area_um2,10264.1
 camera_bridge_tall,core_area_um2,36532.1
 camera_bridge_tall,die_area_um2,38582.6
 camera_bridge_tall,excepted_endpoints,0
 camera_bridge_tall,exceptions,2
-camera_bridge_tall,hold_slack_ns,0.00408
+camera_bridge_tall,hold_slack_ns,0.003573
 camera_bridge_tall,period_ns,1
-camera_bridge_tall,power_mw,85.1593
-camera_bridge_tall,setup_slack_ns,0.059754
-camera_bridge_tall,synth_cells,54766
-camera_bridge_tall,timed_endpoints,63988
-camera_bridge_tall,wire_length_um,541759
+camera_bridge_tall,power_mw,85.1354
+camera_bridge_tall,setup_slack_ns,0.085125
+camera_bridge_tall,synth_cells,55272
+camera_bridge_tall,timed_endpoints,64042
+camera_bridge_tall,wire_length_um,545286
