@@ -10,7 +10,6 @@ module auto_switchover_logic (
   input  logic read_valid_n,
   input  logic state_pn_upper_ones,
   input  logic state_pn0_qn,
-  input  logic [1:0] an_differs,
   input  logic [1:0] active_an,
   input  logic [1:0] lookup_an_qn,
   input  logic [3:0] lookup_stream_qn,
@@ -70,6 +69,7 @@ module auto_switchover_logic (
   logic switch_now;
   logic read_again;
   logic [1:0] lookup_an;
+  logic [1:0] an_differs;
   logic pn_last;
 
   assign lookup_read = ~lookup_read_qn;
@@ -78,9 +78,10 @@ module auto_switchover_logic (
   assign read_valid = ~read_valid_n;
   assign read_at_threshold = ~read_at_threshold_qn;
   assign lookup_an = ~lookup_an_qn;
+  assign an_differs = lookup_an ^ active_an;
   assign pn_last = state_pn_upper_ones && state_pn0_qn;
 
-  // an_differs is lookup_an ^ stream_an[stream]: the stream's active AN is lookup_an ^ 1 when only bit 0 differs
+  // the stream's active AN is lookup_an ^ 1 when only bit 0 differs
   assign read_standby = evaluate && read_active && read_valid && read_at_threshold;
   assign standby_ready = read_valid && !read_at_threshold && !pn_last;
   assign switch_now = evaluate && read_standby_done && standby_ready && an_differs[0] && !an_differs[1]

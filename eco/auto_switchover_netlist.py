@@ -59,7 +59,6 @@ def edit(eco, logic):
     for bit in range(2):
         active_an.append(eco.disjoin(*[eco.conjoin(eco.equals(stream, s), reg("u_sa.stream_an[%d][%d]" % (s, bit)))
                                        for s in range(16)]))
-    lookup_an = word("u_sa.lookup_an", 0, 2)
     command_state = word("u_sa.command_state", 0, 4)
     opcode = word("u_regs.cmd_opcode", 0, 3)
     software_switch = eco.conjoin(eco.equals(command_state, 0), reg("u_sa.core_ready"), reg("u_regs.cmd_req"),
@@ -74,23 +73,22 @@ def edit(eco, logic):
 
     read_address_word = [ar_word_bit(b) for b in range(14)]
 
-    evaluate_net = eco.net("_017432_", evaluate)
-    evaluate_inverse = eco.net("_017433_", evaluate)
-    active_an_nets = [eco.net("_028220_", active_an[0]), eco.net("_028229_", active_an[1])]
-    an_differs = [eco.net("_043195_", eco.aig.exclusive(lookup_an[0], active_an[0])),
-                  eco.net("_043590_", eco.aig.exclusive(lookup_an[1], active_an[1]))]
-    switch_net = eco.net("_028744_", software_switch)
-    pn_upper_ones = eco.net("_051681_", eco.conjoin(*pn[1:]))
-    frame_accept = eco.net("_037852_", eco.conjoin(reg("u_sa.frame_ready"), reg("u_reasm.frame_valid")))
-    core_running = eco.net("_016722_", core_reset ^ 1)
+    evaluate_net = eco.net("_026096_", evaluate)
+    evaluate_inverse = eco.net("_026097_", evaluate)
+    active_an_nets = [eco.net("_026153_", active_an[0]), eco.net("_041820_", active_an[1])]
+    active_an_inverse = [eco.net("_026154_", active_an[0]), eco.net("_041821_", active_an[1])]
+    switch_net = eco.net("_041851_", software_switch)
+    pn_upper_ones = eco.net("_052979_", eco.conjoin(*pn[1:]))
+    frame_accept = eco.net("_021000_", eco.conjoin(reg("u_sa.frame_ready"), reg("u_reasm.frame_valid")))
+    core_running = eco.net("_019134_", core_reset ^ 1)
     lookup_state2_data = eco.pin_net("u_sa.lookup_state[2]", "D")
 
     # register file
-    regs_running = eco.net("_017757_", axi_reset ^ 1)
+    regs_running = eco.net("_020207_", axi_reset ^ 1)
     write_data3 = eco.net(WRITE_DATA3, eco.select(reg("u_regs.u_w_skid.read_pointer"),
                                                   reg("u_regs.u_w_skid.entry_data[1][3]"),
                                                   reg("u_regs.u_w_skid.entry_data[0][3]")))
-    count_enable = eco.net("_021897_", eco.conjoin(reg("u_regs.events_armed"), reg("u_regs.core_in_reset_sample") ^ 1))
+    count_enable = eco.net("_026117_", eco.conjoin(reg("u_regs.events_armed"), reg("u_regs.core_in_reset_sample") ^ 1))
     irq_status_address = eco.equals(read_address_word, 0x3)
     id_address = eco.net(ID_ADDRESS, eco.equals(read_address_word, 0x0))
     irq_data = eco.pin_net("u_regs.irq", "D")
@@ -115,8 +113,8 @@ def edit(eco, logic):
         "lookup_state2_d_base": lookup_state2_data,
         "read_at_threshold_qn": ~read_at_threshold,
         "regs_reset_n": regs_running,
-        "irq_write_select": eco.net("_055788_"),
-        "irq_write_strobe": eco.net("_037944_"),
+        "irq_write_select": eco.net("_055026_"),
+        "irq_write_strobe": eco.net("_042630_"),
         "write_data3": write_data3,
         "count_enable": count_enable,
         "irq_enable3_qn": ~eco.register_output("u_regs.irq_enable[3]"),
@@ -127,7 +125,6 @@ def edit(eco, logic):
         "switched_flag_qn": ~switched_flag,
     }
     for bit in range(2):
-        inputs["an_differs[%d]" % bit] = an_differs[bit]
         inputs["active_an[%d]" % bit] = active_an_nets[bit]
         inputs["lookup_an_qn[%d]" % bit] = ~eco.register_output("u_sa.lookup_an[%d]" % bit)
         inputs["lookup_read_qn[%d]" % bit] = ~lookup_read[bit]
@@ -140,7 +137,7 @@ def edit(eco, logic):
         inputs["read_pn[%d]" % bit] = eco.pin_net("u_sa_state.u_macro", "rd_out[%d]" % (STATE_PN_LSB + bit))
         inputs["threshold_qn[%d]" % bit] = ~eco.register_output("u_regs.pn_threshold[%d]" % bit)
     # IRQ_STATUS is read where both of these nets are low, as the read of irq_flags[2] has it
-    irq_address_nets = [eco.net("_052643_"), eco.net("_050790_")]
+    irq_address_nets = [eco.net("_054250_"), eco.net("_054182_")]
     eco.check(eco.conjoin(eco.function(irq_address_nets[0]) ^ 1, eco.function(irq_address_nets[1]) ^ 1),
               irq_status_address, "IRQ_STATUS read decode")
     for bit in range(2):
@@ -160,14 +157,17 @@ def edit(eco, logic):
     eco.register_data("u_regs.switched_flag$_SDFF_PP0_", out["switched_flag_d"])
 
     # lookup_final where the patch puts it
-    eco.replace_pins([("_091497_", "A2"), ("_091497_", "A3")], out["lookup_final"], old=evaluate_net)
-    eco.replace_pins([("_091460_", "B"), ("_091497_", "B2"), ("_091458_", "B")], out["lookup_final"],
+    eco.replace_pins([("_096273_", "A2"), ("_096273_", "A3")], out["lookup_final"], old=evaluate_net)
+    eco.replace_pins([("_096278_", "B"), ("_096273_", "B2"), ("_096267_", "B")], out["lookup_final"],
                      old=evaluate_inverse)
     # the candidate AN of the lookup's reads
-    eco.replace_pins([("_082914_", "B"), ("_094717_", "B1"), ("_094719_", "B1"), ("_095074_", "C2")],
+    eco.replace_pins([("_081982_", "B2"), ("_081992_", "B1"), ("_089107_", "A2"), ("_089107_", "A3")],
                      out["candidate_an[0]"], old=active_an_nets[0])
-    eco.replace_pins([("_090932_", "A1"), ("_090933_", "A1"), ("_094718_", "B1"), ("_094720_", "B1"),
-                      ("_095075_", "A2"), ("_095075_", "A3")], out["candidate_an[1]"], old=active_an_nets[1])
+    eco.replace_pins([("_081982_", "A2"), ("_081982_", "A3"), ("_081991_", "B")], out["candidate_an[0]"],
+                     old=active_an_inverse[0])
+    eco.replace_pins([("_081979_", "A1"), ("_081994_", "B1"), ("_089108_", "A2"), ("_089108_", "A3")],
+                     out["candidate_an[1]"], old=active_an_nets[1])
+    eco.replace_pins([("_081979_", "B2"), ("_081993_", "B")], out["candidate_an[1]"], old=active_an_inverse[1])
     eco.replace_pins([("u_sa.lookup_state[2]", "D")], out["lookup_state2_d"], old=lookup_state2_data)
     # the active AN write, in the logic of stream_an and EXHAUSTED
     replacements = [(switch_net, out["an_write"])]
@@ -179,9 +179,9 @@ def edit(eco, logic):
     eco.replace_in_cone(replacements, [r"u_sa\.stream_an\[", r"u_sa\.exhausted\["])
     # register file
     eco.replace_pins([("u_regs.irq", "D")], out["irq_d"], old=irq_data)
-    eco.replace_pins([("u_regs.r_pending_data[0]", "D"), ("_097255_", "A1")], out["read_value0"], old=read_value0)
-    eco.replace_pins([("u_regs.r_pending_data[3]", "D"), ("_097045_", "A1")], out["read_value3"], old=read_value3)
+    eco.replace_pins([("u_regs.r_pending_data[0]", "D"), ("_097534_", "A1")], out["read_value0"], old=read_value0)
+    eco.replace_pins([("u_regs.r_pending_data[3]", "D"), ("_096828_", "A1")], out["read_value3"], old=read_value3)
 
 
-WRITE_DATA3 = "_018226_"
-ID_ADDRESS = "_054523_"
+WRITE_DATA3 = "_042631_"
+ID_ADDRESS = "_055216_"

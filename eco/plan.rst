@@ -181,7 +181,7 @@ netlist with an edit, in three parts:
    The new logic as a module of its own, whose ports are signals of the base: the threshold
    compare, the lookup sequence, the switch decision, the candidate AN, the AN write muxes, the
    data of the six new registers and the register file's flag, interrupt and read bits. It is
-   synthesized apart, with ``auto_switchover_logic.sdc`` (90 cells).
+   synthesized apart, with ``auto_switchover_logic.sdc`` (91 cells).
 
 ``auto_switchover_netlist.py``
    The recipe. It names each base net that the module reads and each base pin that takes a new
@@ -200,10 +200,11 @@ netlist with an edit, in three parts:
    proves it equal to the ECO's netlist at every register, memory and output before it writes the
    lines for the ECO stage.
 
-The edit adds 102 instances to the synthesized netlist: 90 cells of the module, 6 copied gates
-and 6 registers, and rewires 114 pins of 79 base instances. A fresh synthesis of the patched RTL
-and the ECO's netlist were compared at all 11,258 register, memory and output pins with
-``flow/eco_compare.py``, and were proved equal at each.
+The edit adds 105 instances to the synthesized netlist: 91 cells of the module, 6 copied gates,
+2 inverters and 6 registers, and rewires 115 pins of 77 base instances. The inverters serve the
+candidate AN where the base reads the active AN through its complement. The ECO's netlist and
+its routed netlist are proved against the patched RTL by the equivalence check (``make
+REVISION=eco equivalence_final``).
 
 Reference model and protocol model
 ==================================
