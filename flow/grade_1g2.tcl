@@ -86,3 +86,4 @@ set lead_clock_buffers {
 # repair of hold may spend setup down to 30 ps before its last rounds.
 set route_setup_floor 20
 set route_setup_aim 30
+set route_hold_later_port eg_ready
