@@ -21,34 +21,50 @@ camera_bridge,setup_slack_ns,0.065996
 camera_bridge,synth_cells,55163
 camera_bridge,timed_endpoints,63984
 camera_bridge,wire_length_um,531037
+camera_bridge_1g2,bench_csi0_longest_stall,0
+camera_bridge_1g2,bench_csi0_stall_cycles,0
+camera_bridge_1g2,bench_csi1_longest_stall,0
+camera_bridge_1g2,bench_csi1_stall_cycles,0
+camera_bridge_1g2,bench_csi2_longest_stall,0
+camera_bridge_1g2,bench_csi2_stall_cycles,0
+camera_bridge_1g2,bench_csi3_longest_stall,228
+camera_bridge_1g2,bench_csi3_stall_cycles,8197
 camera_bridge_1g2,bench_cycles,11672
 camera_bridge_1g2,bench_hashed_gbps,38.402
-camera_bridge_1g2,cell_area_um2,10287.2
+camera_bridge_1g2,cell_area_um2,10319
 camera_bridge_1g2,core_area_um2,36532.1
 camera_bridge_1g2,die_area_um2,38582.6
 camera_bridge_1g2,excepted_endpoints,0
 camera_bridge_1g2,exceptions,2
-camera_bridge_1g2,hold_slack_ns,0.003558
+camera_bridge_1g2,hold_slack_ns,0.002505
 camera_bridge_1g2,period_ns,0.8333
-camera_bridge_1g2,power_mw,102.559
-camera_bridge_1g2,setup_slack_ns,0.001098
-camera_bridge_1g2,synth_cells,55818
-camera_bridge_1g2,timed_endpoints,64292
-camera_bridge_1g2,wire_length_um,511587
+camera_bridge_1g2,power_mw,102.664
+camera_bridge_1g2,setup_slack_ns,-0.002885
+camera_bridge_1g2,synth_cells,55870
+camera_bridge_1g2,timed_endpoints,64348
+camera_bridge_1g2,wire_length_um,517118
+camera_bridge_eco,bench_csi0_longest_stall,0
+camera_bridge_eco,bench_csi0_stall_cycles,0
+camera_bridge_eco,bench_csi1_longest_stall,0
+camera_bridge_eco,bench_csi1_stall_cycles,0
+camera_bridge_eco,bench_csi2_longest_stall,0
+camera_bridge_eco,bench_csi2_stall_cycles,0
+camera_bridge_eco,bench_csi3_longest_stall,269
+camera_bridge_eco,bench_csi3_stall_cycles,11916
 camera_bridge_eco,bench_cycles,11672
 camera_bridge_eco,bench_hashed_gbps,32
-camera_bridge_eco,cell_area_um2,10181.3
+camera_bridge_eco,cell_area_um2,10202.5
 camera_bridge_eco,core_area_um2,36532.1
 camera_bridge_eco,die_area_um2,38582.6
 camera_bridge_eco,excepted_endpoints,0
 camera_bridge_eco,exceptions,2
-camera_bridge_eco,hold_slack_ns,0.003718
+camera_bridge_eco,hold_slack_ns,0.004105
 camera_bridge_eco,period_ns,1
-camera_bridge_eco,power_mw,84.7632
-camera_bridge_eco,setup_slack_ns,0.035887
-camera_bridge_eco,synth_cells,55143
-camera_bridge_eco,timed_endpoints,63944
-camera_bridge_eco,wire_length_um,528118
+camera_bridge_eco,power_mw,84.7534
+camera_bridge_eco,setup_slack_ns,0.034661
+camera_bridge_eco,synth_cells,55268
+camera_bridge_eco,timed_endpoints,63998
+camera_bridge_eco,wire_length_um,535699
 camera_bridge_mfix,bench_cycles,11672
 camera_bridge_mfix,bench_hashed_gbps,32
 camera_bridge_mfix,cell_area_um2,10181.3
