@@ -21,28 +21,20 @@ camera_bridge,setup_slack_ns,0.065996
 camera_bridge,synth_cells,55163
 camera_bridge,timed_endpoints,63984
 camera_bridge,wire_length_um,531037
-camera_bridge_1g2,bench_csi0_longest_stall,0
-camera_bridge_1g2,bench_csi0_stall_cycles,0
-camera_bridge_1g2,bench_csi1_longest_stall,0
-camera_bridge_1g2,bench_csi1_stall_cycles,0
-camera_bridge_1g2,bench_csi2_longest_stall,0
-camera_bridge_1g2,bench_csi2_stall_cycles,0
-camera_bridge_1g2,bench_csi3_longest_stall,228
-camera_bridge_1g2,bench_csi3_stall_cycles,8197
 camera_bridge_1g2,bench_cycles,11672
 camera_bridge_1g2,bench_hashed_gbps,38.402
-camera_bridge_1g2,cell_area_um2,10319
+camera_bridge_1g2,cell_area_um2,10287.2
 camera_bridge_1g2,core_area_um2,36532.1
 camera_bridge_1g2,die_area_um2,38582.6
 camera_bridge_1g2,excepted_endpoints,0
 camera_bridge_1g2,exceptions,2
-camera_bridge_1g2,hold_slack_ns,0.002505
+camera_bridge_1g2,hold_slack_ns,0.003558
 camera_bridge_1g2,period_ns,0.8333
-camera_bridge_1g2,power_mw,102.664
-camera_bridge_1g2,setup_slack_ns,-0.002885
-camera_bridge_1g2,synth_cells,55870
-camera_bridge_1g2,timed_endpoints,64348
-camera_bridge_1g2,wire_length_um,517118
+camera_bridge_1g2,power_mw,102.559
+camera_bridge_1g2,setup_slack_ns,0.001098
+camera_bridge_1g2,synth_cells,55818
+camera_bridge_1g2,timed_endpoints,64292
+camera_bridge_1g2,wire_length_um,511587
 camera_bridge_eco,bench_csi0_longest_stall,0
 camera_bridge_eco,bench_csi0_stall_cycles,0
 camera_bridge_eco,bench_csi1_longest_stall,0
