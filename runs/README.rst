@@ -43,4 +43,8 @@ r22  45ca369   tall sign-off   +59.8 ps   0     +4.1 ps   2 tracks  0    10,222 
 r23  b60fef5   release, tall   +59.8 ps   0     +4.1 ps   2 tracks  0    10,222 um2  `r23_release.rst`
 r23  b60fef5   release, ECO    +35.9 ps   0     +3.7 ps   n/a       0    10,181 um2  `r23_release.rst`
 r23  b60fef5   release, 1g2    +1.1 ps    0     +3.6 ps   n/a       0    10,287 um2  `r23_release.rst`
+r24  e9c2837   mended, base    +66.0 ps   0     +3.7 ps   n/a       0    10,193 um2  `r24_mends.rst`
+r24  2630693   mended, ECO     +34.7 ps   0     +4.1 ps   n/a       0    10,202 um2  `r24_mends.rst`
+r24  6d28ccd   mended, 1g2     -2.9 ps    -8    +2.5 ps   n/a       0    10,319 um2  `r24_mends.rst`
+r24  c9450b5   mended, tall    +85.1 ps   0     +3.6 ps   n/a       0    10,264 um2  `r24_mends.rst`
 ===  ========  ==============  =========  ====  ========  ========  ===  ==========  ==========================
