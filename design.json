@@ -71,7 +71,7 @@
       "+test=stream_order,cameras_in_step",
       "+test=pn_exhaustion",
       "+test=resets +seed=3 +verilator+rand+reset+2",
-      "+test=power_up_ready_low,held_last_reset,crc_error,empty_packet +verilator+rand+reset+2",
+      "+test=power_up_ready_low,held_last_reset,crc_error,empty_packet,both_resets_held +verilator+rand+reset+2",
       "+test=presentation_time,short_length",
       "+test=rekey",
       "+test=sa_init +verilator+rand+reset+2",

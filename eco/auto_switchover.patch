@@ -13,7 +13,7 @@ index 921196d..c144f3e 100644
 -      "+test=stream_order,cameras_in_step",
 -      "+test=pn_exhaustion",
 -      "+test=resets +seed=3 +verilator+rand+reset+2",
--      "+test=power_up_ready_low,held_last_reset,crc_error,empty_packet +verilator+rand+reset+2",
+-      "+test=power_up_ready_low,held_last_reset,crc_error,empty_packet,both_resets_held +verilator+rand+reset+2",
 -      "+test=presentation_time,short_length",
 -      "+test=rekey",
 -      "+test=sa_init +verilator+rand+reset+2",
@@ -24,7 +24,7 @@ index 921196d..c144f3e 100644
 +      "+test=random_ready +seed=2 +revision=eco",
 +      "+test=stream_order,cameras_in_step +revision=eco",
 +      "+test=resets +seed=3 +verilator+rand+reset+2 +revision=eco",
-+      "+test=power_up_ready_low,held_last_reset,crc_error,empty_packet +verilator+rand+reset+2 +revision=eco",
++      "+test=power_up_ready_low,held_last_reset,crc_error,empty_packet,both_resets_held +verilator+rand+reset+2 +revision=eco",
 +      "+test=presentation_time,short_length +revision=eco",
 +      "+test=rekey +revision=eco",
 +      "+test=sa_init +verilator+rand+reset+2 +revision=eco",

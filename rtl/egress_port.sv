@@ -446,10 +446,13 @@ module egress_port
   end
 
   // eg_ output stage, on the free clock
-  // core reset alone does not clear this stage. a beat on the port is held until taken, and
-  // a frame cut short ends with one beat carrying eg_last and eg_error, which is kept
-  // pending when the cut beat is held past the end of the reset. clear, which is high while
-  // both resets are in effect, empties the stage without an error beat
+  // a core reset does not withdraw a beat on the port: it is held until taken, and a frame
+  // cut short ends with one beat carrying eg_last and eg_error, which is kept pending when
+  // the cut beat is held past the end of the reset. while both resets are in effect (clear
+  // and reset), the stage holds that error beat instead of the beat on the port, and presents
+  // it also from an empty port once eg_ready has been low for READY_LOW_CYCLES cycles in a
+  // row. its state is then known whatever the flops powered up with, so a power-up leaves at
+  // most that one error beat, and a frame cut by both resets still ends with it
   logic terminate;
   logic terminate_pending;
   logic [63:0] next_data;
@@ -462,6 +465,15 @@ module egress_port
   logic hold_last;
   logic hold_error;
   logic hold_valid;
+
+  // eg_ready low in each of the last READY_LOW_CYCLES cycles of both resets
+  localparam int READY_LOW_CYCLES = 6;
+  logic [READY_LOW_CYCLES-1:0] ready_low_history;
+  logic ready_low_long;
+  logic both_resets;
+
+  assign both_resets = clear && reset;
+  assign ready_low_long = &ready_low_history;
 
   assign terminate = eg_valid && !eg_last;
   assign terminating = reset || terminate_pending;
@@ -488,18 +500,19 @@ module egress_port
   end
 
   always_ff @(posedge free_clk) begin
-    if (clear) begin
-      eg_valid <= 1'b0;
-      eg_keep <= 8'h00;
-      eg_last <= 1'b0;
-      eg_error <= 1'b0;
+    if (both_resets) begin
+      eg_valid <= eg_ready ? next_valid : eg_valid || ready_low_long;
+      eg_data <= 64'd0;
+      eg_keep <= 8'h01;
+      eg_last <= 1'b1;
+      eg_error <= 1'b1;
     end else begin
       eg_valid <= eg_ready ? next_valid : hold_valid;
+      eg_data <= eg_ready ? next_data : hold_data;
       eg_keep <= eg_ready ? next_keep : hold_keep;
       eg_last <= eg_ready ? next_last : hold_last;
       eg_error <= eg_ready ? next_error : hold_error;
     end
-    eg_data <= eg_ready ? next_data : hold_data;
   end
 
   always_ff @(posedge free_clk) begin
@@ -511,14 +524,15 @@ module egress_port
     terminating_seen <= terminating;
     reset_seen <= reset;
     clear_seen <= clear;
-    terminate_pending <= terminating && terminate && !eg_ready && !clear;
+    terminate_pending <= terminating && terminate && !eg_ready;
+    ready_low_history <= {ready_low_history[READY_LOW_CYCLES-2:0], clear_seen && reset_seen && !ready_seen};
   end
 
   // beat held across a core reset
   // a last beat that was on the port during a core reset belongs to a frame whose entry the
   // reset removed from sent_stream, so it must not advance sent_head when it is taken later
   always_ff @(posedge free_clk) begin
-    held_reset_seen <= !clear_seen && (reset_seen || (held_reset_seen && valid_seen && !ready_seen));
+    held_reset_seen <= reset_seen || (held_reset_seen && valid_seen && !ready_seen);
   end
 
   // frames sent
@@ -590,7 +604,7 @@ module egress_port
   // checks
   always @(posedge clk) begin
     if (check_enable) begin
-      assert (!(!reset_seen && !clear_seen && valid_seen && ready_seen && !last_seen && !eg_valid))
+      assert (!(!reset_seen && valid_seen && ready_seen && !last_seen && !eg_valid))
         else $error("idle beat inside a frame");
       assert (!(token_s4.valid && beat_count - 4'(consumed) == 4'(BEAT_DEPTH)))
         else $error("beat buffer overflow");

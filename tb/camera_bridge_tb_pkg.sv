@@ -91,9 +91,19 @@ package camera_bridge_tb_pkg;
   localparam int MAC_RANDOM = 2;
   localparam int MAC_STOPPED = 3;
   localparam int MAC_STOP_AT_LAST = 4;
+  localparam int MAC_STOP_IN_FRAME = 5;
   int mac_mode;
   int mac_ready_percent;
   bit mac_in_frame;
+
+  // MAC_STOP_IN_FRAME: eg_ready falls once the MAC has taken this many beats of a frame
+  int mac_stop_beats;
+
+  // the last beat that the MAC took
+  logic [63:0] mac_last_data;
+  logic [7:0] mac_last_keep;
+  logic mac_last_last;
+  logic mac_last_error;
 
   // eg_ready follows mac_mode also before checking starts, as while the MAC's link is training
   bit mac_link_training;
@@ -104,7 +114,9 @@ package camera_bridge_tb_pkg;
   logic eg_error_level;
   logic [7:0] eg_keep_level;
 
-  // both resets together may withdraw the beat on the port, which then ends its frame without eg_error
+  // both resets together: the beat on the port may be replaced by the error beat (eg_last, eg_error,
+  // eg_keep 8'h01, zero data), and an empty port may present that error beat alone. such a lone
+  // error beat is allowed until the MAC next takes a beat without eg_error
   bit mac_clear_window;
 
   class frame_record;
@@ -138,7 +150,7 @@ package camera_bridge_tb_pkg;
     int generated [16];
     int crc_errors [4];
     int error_frames;
-    int cleared_frames;
+    int lone_error_beats;
     frame_record frames [$];
     byte_queue_t taken [$];
 

@@ -1013,7 +1013,7 @@ package camera_bridge_tests_pkg;
     endtask
 
     // resets in traffic and in command handshakes
-    // the window covers the clear of the egress output stage, which ends a cycle after core_reset
+    // the window covers the error beat of both resets in the egress output stage, which ends with core_reset
     task automatic both_resets();
       axil.step();
       mac_clear_window = 1'b1;
@@ -1064,9 +1064,7 @@ package camera_bridge_tests_pkg;
     // a reset while the MAC port is inside a frame, then recovery and fresh traffic
     task automatic reset_mid_frame(bit axi);
       int cut;
-      int cleared;
       cut = board.error_frames;
-      cleared = board.cleared_frames;
       resend_traffic(4, 1024);
       while (board.frames.size() < 2 || !mac_in_frame) wait_cycles(1);
       board.reset_window = 1'b1;
@@ -1082,9 +1080,7 @@ package camera_bridge_tests_pkg;
       board.core_reset();
       board.reset_window = 1'b0;
       if (mac_in_frame) fail("the MAC port is still inside a frame after the core reset");
-      if (board.error_frames == cut && !(axi && board.cleared_frames != cleared)) begin
-        fail("the frame on the MAC port at the core reset did not end with eg_error");
-      end
+      if (board.error_frames == cut) fail("the frame on the MAC port at the core reset did not end with eg_error");
       check_register(REG_ACTIVE_AN, 32'd0);
       check_register(REG_CONTROL, control_value(4'hf));
       if (axi) begin
@@ -1317,12 +1313,14 @@ package camera_bridge_tests_pkg;
     endtask
 
     // power-up with eg_ready low through both resets and for 100 cycles after them, and the CSI ports
-    // idle: eg_valid, eg_last, eg_error and eg_keep stay low until a frame is built
+    // idle: until a frame is built the port is empty or presents the error beat of both resets, and the
+    // MAC takes at most that one error beat
     task automatic test_power_up_ready_low();
       bit watched;
       watched = 1'b0;
       mac_link_training = 1'b1;
       mac_mode = MAC_STOPPED;
+      mac_clear_window = 1'b1;
       vif.rst_n = 1'b0;
       vif.axi_rst_n = 1'b0;
       repeat (16) @(negedge vif.clk);
@@ -1332,11 +1330,13 @@ package camera_bridge_tests_pkg;
         begin
           repeat (100) begin
             @(negedge vif.clk);
-            if ({eg_valid_level, eg_last_level, eg_error_level, eg_keep_level} !== '0) begin
+            if ({eg_valid_level, eg_last_level, eg_error_level, eg_keep_level} !== '0
+                && {eg_valid_level, eg_last_level, eg_error_level, eg_keep_level} !== {3'b111, 8'h01}) begin
               fail($sformatf("eg_valid %b eg_last %b eg_error %b eg_keep %b after the power-up resets, with no frame built",
                              eg_valid_level, eg_last_level, eg_error_level, eg_keep_level));
             end
           end
+          mac_clear_window = 1'b0;
           mac_mode = MAC_ALWAYS;
           mac_link_training = 1'b0;
           watched = 1'b1;
@@ -1350,8 +1350,9 @@ package camera_bridge_tests_pkg;
 
       for (int cycles = 0; cycles < 200; cycles++) begin
         @(negedge vif.clk);
-        if (eg_valid_level !== 1'b0) fail("a beat on the port after the power-up resets, with no frame built");
+        if (cycles > 2 && eg_valid_level !== 1'b0) fail("a beat on the port after the power-up resets, with no frame built");
       end
+      if (board.lone_error_beats > 1) fail($sformatf("the MAC took %0d error beats after the power-up resets", board.lone_error_beats));
       configure_stream(6, 512);
       install_random_sa(6, 0, random32() >> 1);
       enable_ports(4'h2);
@@ -1359,6 +1360,50 @@ package camera_bridge_tests_pkg;
       send_frame(1, 2, 2, 300, 16'(random32()));
       drain();
       if (board.sent[6] != 2) fail($sformatf("stream 6: the MAC took %0d frames, expected 2", board.sent[6]));
+    endtask
+
+    // both resets while the MAC stalls inside a frame: the MAC has taken ten beats of a frame and holds eg_ready
+    // low, so that the next beat is held on the port through the resets. eg_valid stays high (mac_sink), and the
+    // frame ends with one error beat (eg_last, eg_error, eg_keep 8'h01, zero data) once eg_ready rises
+    task automatic test_both_resets_held();
+      int cut;
+      bring_up();
+      configure_stream(0, 512);
+      install_random_sa(0, 0, random32() >> 1);
+      enable_ports(4'h1);
+      rebase_counters();
+      cut = board.error_frames;
+      mac_stop_beats = 10;
+      mac_mode = MAC_STOP_IN_FRAME;
+      send_frame(0, 0, 1, 1000, 16'(random32()));
+      while (!mac_in_frame) wait_cycles(1);
+      wait_cycles(40);
+      if (eg_valid_level !== 1'b1) fail("no beat is held on the port before the resets");
+      board.reset_window = 1'b1;
+      both_resets();
+      flush_sources();
+      send_flush(0);
+      wait_cycles(12);
+      mac_mode = MAC_ALWAYS;
+      wait_core_ready();
+      wait_cycles(20);
+      board.core_reset();
+      board.reset_window = 1'b0;
+      if (mac_in_frame) fail("the MAC port is still inside a frame after both resets");
+      if (board.error_frames != cut + 1) fail($sformatf("%0d frames ended with eg_error, expected 1", board.error_frames - cut));
+      if ({mac_last_data, mac_last_keep, mac_last_last, mac_last_error} !== {64'd0, 8'h01, 2'b11}) begin
+        fail($sformatf("the frame ended with data %h keep %h last %b error %b", mac_last_data, mac_last_keep,
+                       mac_last_last, mac_last_error));
+      end
+
+      // traffic again
+      configure_stream(0, 512);
+      install_random_sa(0, 0, random32() >> 1);
+      enable_ports(4'h1);
+      rebase_counters();
+      send_frame(0, 0, 2, 400, 16'(random32()));
+      drain();
+      if (board.sent[0] != 2) fail($sformatf("stream 0: the MAC took %0d frames after both resets, expected 2", board.sent[0]));
     endtask
 
     // a core reset inside a long packet. the source is not reset, so it holds the word that it presents when csiN_ready
@@ -3532,6 +3577,7 @@ package camera_bridge_tests_pkg;
         "resets": test_resets();
         "held_last_reset": test_held_last_reset();
         "power_up_ready_low": test_power_up_ready_low();
+        "both_resets_held": test_both_resets_held();
         "crc_error": test_crc_error();
         "presentation_time": test_presentation_time();
         "rekey": test_rekey();

@@ -10,7 +10,7 @@
 -      "+test=random_ready +seed=2 +revision=eco",
 -      "+test=stream_order,cameras_in_step +revision=eco",
 -      "+test=resets +seed=3 +verilator+rand+reset+2 +revision=eco",
--      "+test=power_up_ready_low,held_last_reset,crc_error,empty_packet +verilator+rand+reset+2 +revision=eco",
+-      "+test=power_up_ready_low,held_last_reset,crc_error,empty_packet,both_resets_held +verilator+rand+reset+2 +revision=eco",
 -      "+test=presentation_time,short_length +revision=eco",
 -      "+test=rekey +revision=eco",
 -      "+test=sa_init +verilator+rand+reset+2 +revision=eco",
@@ -22,7 +22,7 @@
 +      "+test=random_ready +seed=2 +revision=mfix",
 +      "+test=stream_order,cameras_in_step +revision=mfix",
 +      "+test=resets +seed=3 +verilator+rand+reset+2 +revision=mfix",
-+      "+test=power_up_ready_low,held_last_reset,crc_error,empty_packet +verilator+rand+reset+2 +revision=mfix",
++      "+test=power_up_ready_low,held_last_reset,crc_error,empty_packet,both_resets_held +verilator+rand+reset+2 +revision=mfix",
 +      "+test=presentation_time,rekey,short_length +revision=mfix",
 +      "+test=sa_init +verilator+rand+reset+2 +revision=mfix",
 +      "+test=corner_cases,reset_ready +revision=mfix",

@@ -537,9 +537,9 @@ module camera_bridge
     .gated_clk(egress_clk)
   );
 
-  // egress output clear
-  // both resets together, as at power-up, empty the eg_ output stage, which a core reset alone
-  // leaves holding its beat
+  // both resets together, as at power-up
+  // the eg_ output stage then holds an error beat in place of its beat (egress_port), where a
+  // core reset alone leaves the beat on the port
   logic egress_clear;
 
   always_ff @(posedge clk) begin
