@@ -446,10 +446,13 @@ module egress_port
   end
 
   // eg_ output stage, on the free clock
-  // core reset alone does not clear this stage. a beat on the port is held until taken, and
-  // a frame cut short ends with one beat carrying eg_last and eg_error, which is kept
-  // pending when the cut beat is held past the end of the reset. clear, which is high while
-  // both resets are in effect, empties the stage without an error beat
+  // a core reset does not withdraw a beat on the port: it is held until taken, and a frame
+  // cut short ends with one beat carrying eg_last and eg_error, which is kept pending when
+  // the cut beat is held past the end of the reset. while both resets are in effect (clear
+  // and reset), the stage holds that error beat instead of the beat on the port, and presents
+  // it also from an empty port once eg_ready has been low for READY_LOW_CYCLES cycles in a
+  // row. its state is then known whatever the flops powered up with, so a power-up leaves at
+  // most that one error beat, and a frame cut by both resets still ends with it
   logic terminate;
   logic terminate_pending;
   logic [63:0] next_data;
@@ -457,6 +460,15 @@ module egress_port
   logic next_last;
   logic next_error;
   logic next_valid;
+
+  // eg_ready low in each of the last READY_LOW_CYCLES cycles of both resets
+  localparam int READY_LOW_CYCLES = 6;
+  logic [READY_LOW_CYCLES-1:0] ready_low_history;
+  logic ready_low_long;
+  logic both_resets;
+
+  assign both_resets = clear && reset;
+  assign ready_low_long = &ready_low_history;
 
   assign terminate = eg_valid && !eg_last;
   assign terminating = reset || terminate_pending;
@@ -502,10 +514,11 @@ module egress_port
   // select
   // in core reset slot a takes the next beat and slot b the shown one, and the select picks
   // one of them by eg_ready alone. this puts every select flop in agreement without
-  // disturbing a held beat, also from an unknown power-up state
+  // disturbing a held beat. in both resets slot b takes the error beat instead, and the
+  // select picks slot b whenever eg_ready is low, also from an unknown power-up state
   always_comb begin
     if (reset) begin
-      show_a_next = flip;
+      show_a_next = eg_ready || (!eg_valid && !clear);
     end else begin
       show_a_next = flip ? !slot_a_shown : slot_a_shown;
     end
@@ -522,37 +535,25 @@ module egress_port
   // the select takes the flip in core reset and toggles on it otherwise, so the registers that
   // would read eg_ready a cycle late read the select instead, and eg_ready reaches only the select
   assign flip_seen = reset_seen ? slot_a_shown : slot_a_shown ^ slot_a_shown_before;
-  assign terminate_pending = terminating_seen && valid_seen && !last_seen && !flip_seen && !clear_seen;
+  assign terminate_pending = terminating_seen && valid_seen && !last_seen && !flip_seen;
 
   // slots
-  // clear empties the control bits of both slots, and the data bits load as they would without
-  // it. the select then shows an empty slot whichever way it points, and settles through the
-  // core reset rule above in the next cycle, also from an unknown power-up state
-  localparam int DATA_BITS = 64;
-
+  // in both resets slot a takes the next beat as in core reset, which is then the error beat
+  // with eg_valid only after a taken beat without eg_last, and slot b takes the error beat with
+  // eg_valid while a beat is on the port or eg_ready has been low long enough
   always_ff @(posedge free_clk) begin
     if (reset || !slot_a_shown) begin
-      slot_a[DATA_BITS-1:0] <= next_slot[DATA_BITS-1:0];
-    end
-    if (clear) begin
-      slot_a[SLOT_BITS-1:DATA_BITS] <= '0;
-    end else if (reset || !slot_a_shown) begin
-      slot_a[SLOT_BITS-1:DATA_BITS] <= next_slot[SLOT_BITS-1:DATA_BITS];
+      slot_a <= next_slot;
     end
   end
 
   always_ff @(posedge free_clk) begin
-    if (reset) begin
-      slot_b[DATA_BITS-1:0] <= shown[DATA_BITS-1:0];
-    end else if (slot_a_shown) begin
-      slot_b[DATA_BITS-1:0] <= next_slot[DATA_BITS-1:0];
-    end
-    if (clear) begin
-      slot_b[SLOT_BITS-1:DATA_BITS] <= '0;
+    if (both_resets) begin
+      slot_b <= {eg_valid || ready_low_long, 1'b1, 1'b1, 8'h01, 64'd0};
     end else if (reset) begin
-      slot_b[SLOT_BITS-1:DATA_BITS] <= shown[SLOT_BITS-1:DATA_BITS];
+      slot_b <= shown;
     end else if (slot_a_shown) begin
-      slot_b[SLOT_BITS-1:DATA_BITS] <= next_slot[SLOT_BITS-1:DATA_BITS];
+      slot_b <= next_slot;
     end
   end
 
@@ -572,13 +573,14 @@ module egress_port
     terminating_seen <= terminating;
     reset_seen <= reset;
     clear_seen <= clear;
+    ready_low_history <= {ready_low_history[READY_LOW_CYCLES-2:0], clear_seen && reset_seen && !slot_a_shown};
   end
 
   // beat held across a core reset
   // a last beat that was on the port during a core reset belongs to a frame whose entry the
   // reset removed from sent_stream, so it must not advance sent_head when it is taken later
   always_ff @(posedge free_clk) begin
-    held_reset_seen <= !clear_seen && (reset_seen || (held_reset_seen && !flip_seen));
+    held_reset_seen <= reset_seen || (held_reset_seen && !flip_seen);
   end
 
   // frames sent
@@ -650,7 +652,7 @@ module egress_port
   // checks
   always @(posedge clk) begin
     if (check_enable) begin
-      assert (!(!reset_seen && !clear_seen && valid_seen && flip_seen && !last_seen && !eg_valid))
+      assert (!(!reset_seen && valid_seen && flip_seen && !last_seen && !eg_valid))
         else $error("idle beat inside a frame");
       assert (!(token_s4.valid && beat_count - 4'(consumed) == 4'(BEAT_DEPTH)))
         else $error("beat buffer overflow");
