@@ -73,22 +73,22 @@ def edit(eco, logic):
 
     read_address_word = [ar_word_bit(b) for b in range(14)]
 
-    evaluate_net = eco.net("_026096_", evaluate)
-    evaluate_inverse = eco.net("_026097_", evaluate)
-    active_an_nets = [eco.net("_026153_", active_an[0]), eco.net("_041820_", active_an[1])]
-    active_an_inverse = [eco.net("_026154_", active_an[0]), eco.net("_041821_", active_an[1])]
-    switch_net = eco.net("_041851_", software_switch)
-    pn_upper_ones = eco.net("_052979_", eco.conjoin(*pn[1:]))
-    frame_accept = eco.net("_021000_", eco.conjoin(reg("u_sa.frame_ready"), reg("u_reasm.frame_valid")))
-    core_running = eco.net("_019134_", core_reset ^ 1)
+    evaluate_net = eco.net("_024521_", evaluate)
+    evaluate_inverse = eco.net("_024520_", evaluate)
+    active_an_nets = [eco.net("_054037_", active_an[0]), eco.net("_054042_", active_an[1])]
+    active_an_inverse = [eco.net("_054038_", active_an[0]), eco.net("_054043_", active_an[1])]
+    switch_net = eco.net("_047849_", software_switch)
+    pn_upper_ones = eco.net("_053911_", eco.conjoin(*pn[1:]))
+    frame_accept = eco.net("_019946_", eco.conjoin(reg("u_sa.frame_ready"), reg("u_reasm.frame_valid")))
+    core_running = eco.net("_017133_", core_reset ^ 1)
     lookup_state2_data = eco.pin_net("u_sa.lookup_state[2]", "D")
 
     # register file
-    regs_running = eco.net("_020207_", axi_reset ^ 1)
+    regs_running = eco.net("_020494_", axi_reset ^ 1)
     write_data3 = eco.net(WRITE_DATA3, eco.select(reg("u_regs.u_w_skid.read_pointer"),
                                                   reg("u_regs.u_w_skid.entry_data[1][3]"),
                                                   reg("u_regs.u_w_skid.entry_data[0][3]")))
-    count_enable = eco.net("_026117_", eco.conjoin(reg("u_regs.events_armed"), reg("u_regs.core_in_reset_sample") ^ 1))
+    count_enable = eco.net("_024527_", eco.conjoin(reg("u_regs.events_armed"), reg("u_regs.core_in_reset_sample") ^ 1))
     irq_status_address = eco.equals(read_address_word, 0x3)
     id_address = eco.net(ID_ADDRESS, eco.equals(read_address_word, 0x0))
     irq_data = eco.pin_net("u_regs.irq", "D")
@@ -113,8 +113,8 @@ def edit(eco, logic):
         "lookup_state2_d_base": lookup_state2_data,
         "read_at_threshold_qn": ~read_at_threshold,
         "regs_reset_n": regs_running,
-        "irq_write_select": eco.net("_055026_"),
-        "irq_write_strobe": eco.net("_042630_"),
+        "irq_write_select": eco.net("_054337_"),
+        "irq_write_strobe": eco.net("_024569_"),
         "write_data3": write_data3,
         "count_enable": count_enable,
         "irq_enable3_qn": ~eco.register_output("u_regs.irq_enable[3]"),
@@ -137,7 +137,7 @@ def edit(eco, logic):
         inputs["read_pn[%d]" % bit] = eco.pin_net("u_sa_state.u_macro", "rd_out[%d]" % (STATE_PN_LSB + bit))
         inputs["threshold_qn[%d]" % bit] = ~eco.register_output("u_regs.pn_threshold[%d]" % bit)
     # IRQ_STATUS is read where both of these nets are low, as the read of irq_flags[2] has it
-    irq_address_nets = [eco.net("_054250_"), eco.net("_054182_")]
+    irq_address_nets = [eco.net("_053126_"), eco.net("_047745_")]
     eco.check(eco.conjoin(eco.function(irq_address_nets[0]) ^ 1, eco.function(irq_address_nets[1]) ^ 1),
               irq_status_address, "IRQ_STATUS read decode")
     for bit in range(2):
@@ -157,17 +157,17 @@ def edit(eco, logic):
     eco.register_data("u_regs.switched_flag$_SDFF_PP0_", out["switched_flag_d"])
 
     # lookup_final where the patch puts it
-    eco.replace_pins([("_096273_", "A2"), ("_096273_", "A3")], out["lookup_final"], old=evaluate_net)
-    eco.replace_pins([("_096278_", "B"), ("_096273_", "B2"), ("_096267_", "B")], out["lookup_final"],
+    eco.replace_pins([("_094175_", "A2"), ("_094175_", "A3")], out["lookup_final"], old=evaluate_net)
+    eco.replace_pins([("_093723_", "C"), ("_094175_", "B2"), ("_094171_", "B")], out["lookup_final"],
                      old=evaluate_inverse)
     # the candidate AN of the lookup's reads
-    eco.replace_pins([("_081982_", "B2"), ("_081992_", "B1"), ("_089107_", "A2"), ("_089107_", "A3")],
+    eco.replace_pins([("_093721_", "B2"), ("_096439_", "B1"), ("_096446_", "C2")],
                      out["candidate_an[0]"], old=active_an_nets[0])
-    eco.replace_pins([("_081982_", "A2"), ("_081982_", "A3"), ("_081991_", "B")], out["candidate_an[0]"],
+    eco.replace_pins([("_093721_", "A2"), ("_093721_", "A3"), ("_096438_", "B")], out["candidate_an[0]"],
                      old=active_an_inverse[0])
-    eco.replace_pins([("_081979_", "A1"), ("_081994_", "B1"), ("_089108_", "A2"), ("_089108_", "A3")],
-                     out["candidate_an[1]"], old=active_an_nets[1])
-    eco.replace_pins([("_081979_", "B2"), ("_081993_", "B")], out["candidate_an[1]"], old=active_an_inverse[1])
+    eco.replace_pins([("_093996_", "B1"), ("_096440_", "B1"), ("_096447_", "B2"), ("_096447_", "B3"),
+                      ("_096463_", "B1")], out["candidate_an[1]"], old=active_an_nets[1])
+    eco.replace_pins([("_093996_", "A1")], out["candidate_an[1]"], old=active_an_inverse[1])
     eco.replace_pins([("u_sa.lookup_state[2]", "D")], out["lookup_state2_d"], old=lookup_state2_data)
     # the active AN write, in the logic of stream_an and EXHAUSTED
     replacements = [(switch_net, out["an_write"])]
@@ -179,9 +179,9 @@ def edit(eco, logic):
     eco.replace_in_cone(replacements, [r"u_sa\.stream_an\[", r"u_sa\.exhausted\["])
     # register file
     eco.replace_pins([("u_regs.irq", "D")], out["irq_d"], old=irq_data)
-    eco.replace_pins([("u_regs.r_pending_data[0]", "D"), ("_097534_", "A1")], out["read_value0"], old=read_value0)
-    eco.replace_pins([("u_regs.r_pending_data[3]", "D"), ("_096828_", "A1")], out["read_value3"], old=read_value3)
+    eco.replace_pins([("u_regs.r_pending_data[0]", "D"), ("_097489_", "A1")], out["read_value0"], old=read_value0)
+    eco.replace_pins([("u_regs.r_pending_data[3]", "D"), ("_096333_", "A1")], out["read_value3"], old=read_value3)
 
 
-WRITE_DATA3 = "_042631_"
-ID_ADDRESS = "_055216_"
+WRITE_DATA3 = "_024577_"
+ID_ADDRESS = "_054517_"

@@ -201,7 +201,7 @@ netlist with an edit, in three parts:
    lines for the ECO stage.
 
 The edit adds 105 instances to the synthesized netlist: 91 cells of the module, 6 copied gates,
-2 inverters and 6 registers, and rewires 115 pins of 77 base instances. The inverters serve the
+2 inverters and 6 registers, and rewires 114 pins of 77 base instances. The inverters serve the
 candidate AN where the base reads the active AN through its complement. The ECO's netlist and
 its routed netlist are proved against the patched RTL by the equivalence check (``make
 REVISION=eco equivalence_final``).
