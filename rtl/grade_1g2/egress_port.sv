@@ -509,20 +509,15 @@ module egress_port
   logic show_a_next;
 
   assign next_slot = {next_valid, next_error, next_last, next_keep, next_data};
-  assign flip = eg_ready || !eg_valid;
 
   // select
-  // in core reset slot a takes the next beat and slot b the shown one, and the select picks
-  // one of them by eg_ready alone. this puts every select flop in agreement without
-  // disturbing a held beat. in both resets slot b takes the error beat instead, and the
-  // select picks slot b whenever eg_ready is low, also from an unknown power-up state
-  always_comb begin
-    if (reset) begin
-      show_a_next = eg_ready || (!eg_valid && !clear);
-    end else begin
-      show_a_next = flip ? !slot_a_shown : slot_a_shown;
-    end
-  end
+  // the select toggles on a flip, and in core reset it takes the flip itself: slot a then takes
+  // the next beat and slot b the shown one, which puts every select flop in agreement without
+  // disturbing a held beat. in both resets slot b takes the error beat instead, and the flip is
+  // eg_ready alone, also from an unknown power-up state. the port stage of the layout flow needs
+  // each select input in this form, g(eg_ready, s1) xor s2
+  assign flip = eg_ready || (!eg_valid && !both_resets);
+  assign show_a_next = flip ^ (slot_a_shown && !reset);
 
   always_ff @(posedge free_clk) begin
     slot_a_shown <= show_a_next;
