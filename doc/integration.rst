@@ -27,9 +27,9 @@ rst_n (on clk) and axi_rst_n (on axi_clk) are active low and synchronous, and
 must be driven from flops of their own clock. rst_n must stay low for at least
 16 clk cycles and axi_rst_n for at least 8 axi_clk cycles. Either can be
 asserted alone at any time, or both together, and they can be released in
-either order. At power-up the two must overlap. Only both resets together clear
-the egress output, and the overlap keeps every beat off the port until a frame
-is built. What each reset does alone, and both together, is given in the
+either order. At power-up the two must overlap: only both resets together
+bring the egress output to a known state, from which the MAC may take an error
+beat before the first frame (interface specification, section Egress output). What each reset does alone, and both together, is given in the
 camera_bridge specification (section Clocks and resets).
 
 After rst_n the block needs 64 more clk cycles to clear its SA table, and

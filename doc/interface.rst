@@ -90,8 +90,7 @@ Ports
      - out
      - 1
      - clk
-     - beat valid, withdrawn before the beat is taken only by both resets
-       together
+     - beat valid, high until the beat is taken
    * - eg_ready
      - in
      - 1
@@ -268,22 +267,25 @@ Egress output
 
 A frame is sent as consecutive beats, byte 0 of the frame in byte lane 0 of the
 first beat. eg_keep is all ones on every beat but the last. Once eg_valid is
-raised for a beat, the beat stays valid and unchanged until eg_ready takes it
-or both resets clear the output, and the frame has no idle cycle between its
-beats. The egress starts a frame only when its ICV is already computed. The ICV
+raised for a beat, it stays high until eg_ready takes the beat, the beat stays
+unchanged but for the error beat of both resets below, and the frame has no
+idle cycle between its beats. The egress starts a frame only when its ICV is already computed. The ICV
 follows the last payload byte in the same beat or the next.
 
 The path from the CSI-2 ports to the egress runs on clk alone, so a frame that
 enters an idle bridge (nothing in flight and eg_ready high) leaves after the
 same number of cycles whether it enters in an even or an odd clk cycle.
 
-A core reset alone in the middle of a frame ends it with one beat that carries
-eg_last, eg_error, eg_keep 8'h01 and zero data, held until taken, so the MAC
-discards the frame. A beat already valid when the reset comes is first held
-until it is taken, and if it is a frame's last beat, that frame is not counted
-in FRAMES_SENT. eg_error is never set otherwise. Both resets together clear the
-output, and a frame that they cut gets no error beat (specification, section
-Clocks and resets).
+A core reset in the middle of a frame ends it with the error beat: one beat
+that carries eg_last, eg_error, eg_keep 8'h01 and zero data, held until taken,
+so the MAC discards the frame. A beat already valid when a core reset alone
+comes is first held until it is taken, and if it is a frame's last beat, that
+frame is not counted in FRAMES_SENT. While both resets are in effect, the beat
+on the port is replaced by the error beat, so a frame that they cut also ends
+with it, and an empty port presents the error beat alone whenever eg_ready has
+been low for six cycles in a row; the MAC discards it too. With eg_ready low
+through the power-up resets, that is one error beat before the first frame.
+eg_error is never set otherwise.
 
 Registers
 =========

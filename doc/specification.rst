@@ -243,13 +243,9 @@ A register-file reset alone (axi_rst_n) does the following.
 * The core, its SA tables and the frames in flight are not affected.
 
 Both resets together (rst_n and axi_rst_n asserted together, as at power-up) do
-what each does alone, except at the egress port. From the clk edge after the
-first one at which core_reset and axi_reset are both in effect until one clk
-cycle after either ends, eg_valid, eg_last, eg_error and eg_keep are 0 whatever
-eg_ready does. A beat on the port is withdrawn without being taken, and a frame
-that the resets cut gets no error beat unless the MAC takes it in the first
-cycles of the core reset, before the register-file reset is in effect. After
-the resets no beat is presented until a frame has been built.
+what each does alone, except that the egress port holds the error beat in place
+of its beat and may present it alone (interface specification, section Egress
+output).
 
 Modes
 =====
@@ -1401,7 +1397,12 @@ reference model, not from the RTL. It has these runs.
        controller's buffer, the bytes waiting at each port and the drain
    * - power_up_ready_low
      - both resets from a random power-up state with eg_ready low through them
-       and for 100 cycles after: no beat until a frame is built
+       and for 100 cycles after: the port empty or showing the error beat, at
+       most that one error beat taken, and no other beat until a frame is built
+   * - both_resets_held
+     - both resets while the MAC holds eg_ready low after ten beats of a frame:
+       eg_valid stays high, and the frame ends with the error beat once
+       eg_ready rises
    * - held_last_reset
      - a last beat held through a core reset and taken after it, then frames
        of another stream, counted in FRAMES_SENT on their own stream
@@ -1420,7 +1421,7 @@ reference model, not from the RTL. It has these runs.
 
 The sign-off command allows twelve runs, so some runs share one simulation:
 stream_order with cameras_in_step, power_up_ready_low with held_last_reset,
-crc_error and empty_packet from a random start, presentation_time with
+crc_error, empty_packet and both_resets_held from a random start, presentation_time with
 short_length, and corner_cases with reset_ready.
 
 Known mutant survivors
