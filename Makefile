@@ -260,9 +260,8 @@ eco_layout: synth
 
 # metal-fix revision
 # The edit of the ECO's routed database, then its changed nets routed in a copy that holds every other wire, and
-# the new wiring spliced into the edited layout. Its spare wiring names nets and spares of release 1.4's ECO layout,
-# so the layout targets run at commit af37783 and stay out of make signoff and CI; its RTL tree still serves the
-# derivative's roll-up proof.
+# the new wiring spliced into the edited layout. Its spare wiring names nets and spares of the ECO's layout, so a
+# new ECO layout needs the recipe joined to it again.
 export ECO_BUILD_DIR
 MFIX_WORK = $(BUILD_DIR)/mfix
 mfix_route = $(call router,mfix_edit) && \
@@ -712,13 +711,13 @@ signoff_revision: gds
 	  $(if $(SIGNOFF_RECORD),--record) || status=1; \
 	exit $$status
 
-# every level to its verdict: the ECO from the base's routed database, the 1.2 GHz grade, whose frozen check reads the
-# base's final layout, and the derivative; SIGNOFF_RELEASE=1 gives each run the
+# every level to its verdict: the ECO from the base's routed database, the metal fix from the ECO's, the 1.2 GHz
+# grade, whose frozen check reads the base's final layout, and the derivative; SIGNOFF_RELEASE=1 gives each run the
 # command's release bars, as for a release. make goes on past a level that fails, and its status is not zero while
 # any level is not signed off. Under make -j2 the ECO's chain runs beside the grade and the derivative, each level at
 # its pinned THREADS, so that every layout is the same as in a serial run. The sign-off command takes one level at a
 # time, since one run holds up to about 25 GB.
-SIGNOFF_REVISIONS = base eco 1g2 tall
+SIGNOFF_REVISIONS = base eco mfix 1g2 tall
 SIGNOFF_LEVELS = $(SIGNOFF_DIR)/levels
 signoff_folder = $(SIGNOFF_DIR)/$(DESIGN)$(if $(filter-out base,$(1)),_$(1))
 # $(call level_run,REVISION,TARGET): one level's make, whose failure is noted and does not stop the others
@@ -740,13 +739,16 @@ level_base: layout_base
 level_eco: level_base
 	@$(call level_run,eco,signoff_revision)
 
+level_mfix: level_eco
+	@$(call level_run,mfix,signoff_revision)
+
 level_1g2: layout_base layout_1g2
 	@$(call level_run,1g2,signoff_revision)
 
 level_tall: layout_tall
 	@$(call level_run,tall,signoff_revision)
 
-signoff: level_eco level_1g2 level_tall
+signoff: level_mfix level_1g2 level_tall
 	@$(call level_run,base,released_layouts)
 	@python3 scripts/verdicts.py $(foreach revision,$(SIGNOFF_REVISIONS),$(call signoff_folder,$(revision)))
 	@echo "signoff: $$(( ($$(date +%s) - $$(cat $(SIGNOFF_LEVELS)/start)) / 60 )) minutes"

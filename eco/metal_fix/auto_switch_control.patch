@@ -87,7 +87,7 @@
              ADDRESS_IRQ_STATUS: read_value = {27'd0, irq_status};
 --- a/rtl/camera_bridge.sv
 +++ b/rtl/camera_bridge.sv
-@@ -103,6 +103,7 @@
+@@ -106,6 +106,7 @@
    logic [10:0] payload_size [16];
    logic [15:0] stream_priority;
    logic [31:0] pn_threshold;
@@ -95,7 +95,7 @@
    logic cmd_req;
    logic [2:0] cmd_opcode;
    logic [6:0] cmd_argument;
-@@ -359,6 +360,7 @@
+@@ -363,6 +364,7 @@
      .desc_write_data(sa_desc_write_data),
      .desc_write_ready(sa_desc_write_ready),
      .pn_threshold(pn_threshold),
@@ -103,7 +103,7 @@
      .exhausted(exhausted),
      .switch_event(switch_event),
      .active_an(active_an),
-@@ -577,6 +579,7 @@
+@@ -591,6 +593,7 @@
    // register file
    axil_regs u_regs (
      .clk(axi_clk),
@@ -111,7 +111,7 @@
      .reset(axi_reset),
      .s_axil_awaddr(s_axil_awaddr),
      .s_axil_awvalid(s_axil_awvalid),
-@@ -600,6 +603,7 @@
+@@ -614,6 +617,7 @@
      .payload_size(payload_size),
      .stream_priority(stream_priority),
      .pn_threshold(pn_threshold),

@@ -108,13 +108,15 @@ to the register file's read data are timed with 1 ns, as every path between the
 two clocks is. The flop holds the bit in its own polarity, so its QN output
 carries the complement, and it keeps its place in its scan chain.
 
-The CONTROL write decode (write_control and write_strobe[0]) arrives at the
-flop's side at about 995 ps at SS, which left -40 ps when it passed an AO22, a
+The CONTROL write decode arrives at the flop's side late at SS: its last factor,
+write_fire, at about 1010 ps. It left -40 ps when the decode passed an AO22, a
 NOR2 and a NAND2 (trial 1). The data is therefore written as
 
    next = b xor (write and c), with b = bit or reset, c = not reset and (data xor bit)
 
-so that the late decode passes one NAND2 and one XOR2.
+and the decode is split into the CONTROL select with byte strobe 0, which meets
+c in a NAND2 early, and write_fire, so that the late factor passes one NOR2 and
+one XOR2.
 
 Mapping
 =======
@@ -133,36 +135,48 @@ register, memory and output.
    * - AUTO_SWITCH
      - spare_SDFHx1_6
      - D from spare_XOR2x1_7
-   * - bit
-     - spare_NOR2x1_16
-     - QN of the flop, tie
-   * - not (data xor bit)
+   * - not (write data bit 4)
+     - spare_AO22x1_7
+     - read pointer of the write buffer and its inverse, QN of both entries' bit 4
+   * - data xor bit
      - spare_XOR2x1_8
-     - write data bit 4, QN
+     - the AO22, QN
    * - c
-     - spare_NOR2x1_18
-     - reset, the XOR2
-   * - not (write and c)
+     - spare_AO22x1_6
+     - register-file reset (inverted), the XOR2, tie
+   * - not (select and c)
      - spare_NAND2x1_7
-     - CONTROL write decode, c
-   * - not b
+     - CONTROL select with byte strobe 0, c
+   * - write_fire and select and c
      - spare_NOR2x1_7
-     - bit, reset
+     - write_fire (inverted), the NAND2
+   * - b
+     - spare_NAND2x1_17
+     - QN, register-file reset (inverted)
    * - data of the flop
      - spare_XOR2x1_7
-     - not b, the NAND2
-   * - compare below the threshold and bit, for standby_ready
+     - b, the NOR2
+   * - not (read valid and bit), for read_standby and standby_ready
      - spare_AO22x1_4
-     - read_at_threshold QN and bit, tie
-   * - not (compare and bit), for read_standby
-     - spare_AO22x1_3
-     - read_at_threshold QN twice, QN twice
-   * - not (CONTROL read address)
+     - read-valid flag QN twice, QN twice
+   * - address bits 13 to 8 and 6 low
+     - spare_NOR2x1_18
+     - decode of bits 13 to 8 (inverted), address bit 6
+   * - address bit 7 low and word 1
+     - spare_NOR2x1_19
+     - address bit 7, word decode (inverted)
+   * - not (address bits 5 and 4 low)
      - spare_NAND2x1_8
-     - register block decode, word decode
+     - decodes of address bits 4 and 5
+   * - not (the two NOR2)
+     - spare_NAND2x1_18
+     - spare_NOR2x1_18, spare_NOR2x1_19
+   * - not (CONTROL read address)
+     - spare_AO22x1_8
+     - the two NAND2 twice each
    * - CONTROL read and bit
      - spare_NOR2x1_8
-     - the NAND2, QN
+     - the AO22, QN
    * - read data bit 4
      - spare_AO22x1_9
      - the NOR2 twice, old read data bit 4 twice
@@ -176,7 +190,7 @@ register, memory and output.
      - spare_NAND2x1_19
      - the NOR2, ID address decode (inverted)
 
-The ECO revision's inverter of the ID address decode (eco_156), which sets bit
+The ECO revision's inverter of the ID address decode (eco_153), which sets bit
 0 of the ID through an OR2, takes the constant 1, so bit 0 reads as in the base
 and neither its OR2 nor the OR2's wiring changes.
 
@@ -230,11 +244,23 @@ Each trial ran the stage on run r14's ECO database (run r15).
      - frozen check: no cell added, removed, moved or resized, M6 to M9 and V5
        to V8 unchanged, M1 open; both steps of the equivalence check pass
 
+On the ECO layout of the mended base (run r25) the nets that trial 4 tapped for
+the write data, the write decode, the register block decode and the compare's
+inverter are routed on M6 or M7. Write data bit 4 and the block decode are
+therefore built again from nets below M6 with free spares, and the read-valid
+flag, which meets the compare in the same product of read_standby and
+standby_ready, is gated in place of the compare. Two taps break the fewest-loads
+rule: the write buffer's pointer is tapped off the write decode's path (the tap
+on the decode's net left -33.4 ps), and the read-valid flag at its flop, since
+its inverter is among the moved loads. Layouts gave -44.2, -33.4 and +1.4 ps
+at the flop before the final wiring, which gives +49.7 ps there and +31.4 ps
+worst in the flow.
+
 Spare cells for the next base
 =============================
 
-This change used 14 of the 67 spare gates that the ECO revision left and one
-of its three spare flops, and it met its timing. It also showed what the spare
+This change uses 18 of the 66 spare gates that the ECO revision leaves and one
+of its three spare flops, and it meets its timing. It also showed what the spare
 set of release 1.1 lacks, which a next base should provide.
 
 .. list-table::
@@ -264,5 +290,5 @@ set of release 1.1 lacks, which a next base should provide.
      - 20 inverters, 4 TIEHI, and a few MUX2 and AND2/OR2 beside the NAND2,
        NOR2, XOR2 and AO22
    * - one pool for every later change
-     - 2 flops and 53 gates left after this change, all beside u_sa
+     - 2 flops and 48 gates left after this change, all beside u_sa
      - enough in each group for two more changes of this size
