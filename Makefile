@@ -496,7 +496,7 @@ grade_bench: $(GRADE_DIR)/bench/files.f
 # every mutant of the lines that the grade's egress port changes must fail the bench
 grade_mutants: $(GRADE_DIR)/bench/files.f
 	python3 tests/grade_1g2/mutants.py --simulator "$(grade_simulator)" --base rtl/egress_port.sv --grade $(GRADE_EGRESS) \
-	  --files $< --work $(GRADE_DIR)/mutants --jobs 4 --equivalent tests/grade_1g2/equivalent_mutants.txt > $(GRADE_DIR)/mutants.log 2>&1 || { tail -20 $(GRADE_DIR)/mutants.log; exit 1; }
+	  --files $< --work $(GRADE_DIR)/mutants --jobs 4 --seeds $(GRADE_SEEDS) --equivalent tests/grade_1g2/equivalent_mutants.txt > $(GRADE_DIR)/mutants.log 2>&1 || { tail -20 $(GRADE_DIR)/mutants.log; exit 1; }
 	@tail -1 $(GRADE_DIR)/mutants.log
 
 # the final layouts of the released levels, which later work must leave byte for byte as released

@@ -213,7 +213,11 @@ module egress_bench;
 
   // core reset, now and then in the middle of traffic, and in about half of them the register-file
   // reset too. as in the top level, the clear then starts a few cycles into the core reset and ends
-  // one cycle after it
+  // one cycle after it. most resets with both have the top level's length or more; in those the
+  // register-file reset may join late, and eg_ready may stay low through them, stay high for ten
+  // cycles and then low, or rise for two cycles after the clear starts, so that the error beat of
+  // both resets is seen from an empty port. half of the other resets that start with a held beat keep
+  // eg_ready low through them, so that the beat is held across the reset
   int resets = 0;
   int clears = 0;
   int reset_left = 8;
@@ -222,6 +226,8 @@ module egress_bench;
   bit both_resets = 1'b0;
   int reset_wait = 0;
   bit last_wanted = 1'b0;
+  int clear_start = 2;
+  int ready_plan = 0;
 
   // half of the resets wait a while for a beat that the MAC holds, half of those for a last beat,
   // so that held beats and frame counts across a reset are compared
@@ -235,16 +241,21 @@ module egress_bench;
     end else begin
       reset_wait = $urandom_range(1) == 1 ? 2000 : 0;
       last_wanted = $urandom_range(1) == 1;
-      reset_left = $urandom_range(1, 8);
+      both_resets = $urandom_range(1) == 1;
+      reset_left = $urandom_range(2) != 0 && both_resets ? $urandom_range(16, 24) : $urandom_range(1, 8);
+      clear_start = reset_left >= 16 && $urandom_range(1) == 1 ? $urandom_range(3, 10) : 2;
+      ready_plan = reset_left >= 16 ? $urandom_range(3) : base_eg_valid && !eg_ready && $urandom_range(1) == 1 ? 2 : 0;
       reset_gap = $urandom_range(200, 4000);
       reset_age = 0;
-      both_resets = $urandom_range(1) == 1;
       clears += int'(both_resets && reset_left >= 3);
       resets++;
     end
-    clear = reset && both_resets && reset_age >= 2;
+    clear = reset && both_resets && reset_age >= clear_start;
     reset_age += int'(reset);
     reset = reset_left > 0;
+    if (reset && ready_plan == 1) eg_ready = reset_age < 10;
+    if (reset && ready_plan == 2) eg_ready = 1'b0;
+    if (reset && ready_plan == 3) eg_ready = reset_age == clear_start + 2 || reset_age == clear_start + 3;
   endtask
 
   // comparison
