@@ -144,6 +144,17 @@ dict for {key pins} $groups {
   }
   $buffer swapMaster [[ord::get_db] findMaster $master]
   estimate_parasitics -placement
+
+  # the stage can sit far from its feed, whose driver the slew passes sized before it came
+  if {$stage_master ne ""} {
+    set driver [driver $feed]
+    set size [lsearch -exact $::clock_buffers [[$driver getMaster] getName]]
+    while {[net_slew $feed] > $::clock_slew_target && $size >= 0 && $size < [llength $::clock_buffers] - 1} {
+      incr size
+      $driver swapMaster [[ord::get_db] findMaster [lindex $::clock_buffers $size]]
+      estimate_parasitics -placement
+    }
+  }
   puts [format "%d registers of %s, %.0f and %.0f ps ahead: %s%s on %s, %.1f ps from the target at worst" [llength $pins] \
     $leaf $lead $fast_lead $master [expr {$stage_master eq "" ? "" : " after $stage_master"}] [$feed getName] \
     [register_offset $pins $targets]]
