@@ -99,8 +99,9 @@ registered terminating, eg_valid and eg_last with that flip.
 The select flips when eg_ready is high or eg_valid is low. In core reset slot a takes the next
 beat and slot b the shown one, and the select shows slot a when it flips and slot b otherwise. A
 held beat therefore stays unchanged through a reset, as in the base, and the select registers
-agree after the first cycle of reset. Neither design clears its output stage in a core reset
-alone.
+agree after the first cycle of reset. While both resets are in effect the select flips on
+eg_ready alone and slot b takes the error beat, so that the grade holds and presents the error
+beat as the base does.
 
 The ports behave exactly as the base's, cycle for cycle, and the interface specification applies
 unchanged. The eg_ outputs come from a two-input AND-OR of registers rather than from one
@@ -118,25 +119,27 @@ as the base would from the state in which its eg_ registers hold the shown slot.
    * - the base's egress port and the grade's in a miter, every output compared in every cycle
        from registers at zero, sequential equivalence proof
      - ``make grade_equivalence``
-     - proved in 11 s
+     - proved in 7 s
    * - the same with a select that never flips (``tests/grade_1g2/stuck_select.patch``)
      - ``make grade_equivalence_fault``
      - difference found at frame 2
    * - both ports behind the top level's clock gate, opened and closed at will, every signal of
        one name in both compared, by induction from any state in which they agree for four cycles
      - ``make grade_equivalence_gated``
-     - proved in 358 s and 397 s in two runs, 3,514 of 3,514 compared bits
+     - 3,525 of 3,525 compared bits proved
    * - the same with a select that never flips
      - ``make grade_equivalence_gated_fault``
      - 153 bits left unproven, eg_valid and eg_data among them, in 452 s
    * - random bench, both ports compared in every cycle, four seeds of 40,000 cycles with record
-       traffic, random eg_ready, clock gating and core resets in mid-frame
+       traffic, random eg_ready, clock gating, and core resets in mid-frame of 1 to 24 cycles, most
+       of the long ones with both resets
      - ``make grade_bench``
-     - about 375 frames, 18 frames cut by reset and 20,000 held cycles per seed, no difference
+     - 324 to 378 frames, 7 to 10 frames cut by reset, 15 to 18 resets and about 19,000 held
+       cycles per seed, no difference
    * - mutants of every statement that the grade adds, run on the bench
      - ``make grade_mutants``
-     - 119 of 121 killed; the other two are equivalent and listed with their reason in
-       ``tests/grade_1g2/equivalent_mutants.txt``
+     - 138 of 140 killed on the bench's four seeds; the other two are equivalent and listed with
+       their reason in ``tests/grade_1g2/equivalent_mutants.txt``
    * - the testbench, by the sign-off command
      - ``make REVISION=1g2 bench``
      - 16 of 16 runs pass, 38.402 Gb/s hashed

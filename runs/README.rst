@@ -47,4 +47,10 @@ r24  e9c2837   mended, base    +66.0 ps   0     +3.7 ps   n/a       0    10,193 
 r24  2630693   mended, ECO     +34.7 ps   0     +4.1 ps   n/a       0    10,202 um2  `r24_mends.rst`
 r24  6d28ccd   mended, 1g2     -2.9 ps    -8    +2.5 ps   n/a       0    10,319 um2  `r24_mends.rst`
 r24  c9450b5   mended, tall    +85.1 ps   0     +3.6 ps   n/a       0    10,264 um2  `r24_mends.rst`
+r25  e1878f1   r25, base       +73.1 ps   0     +3.6 ps   n/a       0    10,161 um2  `r25_both_resets.rst`
+r25  406942c   r25, ECO        +31.6 ps   0     +3.6 ps   n/a       0    10,170 um2  `r25_both_resets.rst`
+r25  a07e95e   r25, metal fix  +32.1 ps   0     +3.6 ps   n/a       0    10,170 um2  `r25_both_resets.rst`
+r25  7edebc8   r25, 1g2 try 1  +2.7 ps    0     +3.6 ps   n/a       0    10,287 um2  `r25_both_resets.rst`
+r25  a4e93e0   r25, 1g2        +2.9 ps    0     +3.8 ps   n/a       0    10,275 um2  `r25_both_resets.rst`
+r25  e1878f1   r25, tall       +53.0 ps   0     +3.4 ps   n/a       0    10,215 um2  `r25_both_resets.rst`
 ===  ========  ==============  =========  ====  ========  ========  ===  ==========  ==========================
